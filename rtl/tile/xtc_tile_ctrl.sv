@@ -1,0 +1,71 @@
+// Tile reset flop, restart counter and receive valid pipeline.
+module xtc_tile_ctrl (
+  input  logic rx_clk,
+  input  logic rx_rst_n,
+  input  logic grp_en,
+  input  logic align_write,        // SKEW or PHASE write at this edge
+  output logic reset,
+  output logic data_clock_enable,
+  output logic eq_valid
+);
+
+  logic       rst_n_q;
+  logic       grp_en_d1;
+  logic       grp_en_d2;
+  logic       restart;
+  logic [2:0] fill_count;          // words entered since the restart
+  logic       valid_s3;
+  logic       valid_s4;
+  logic       valid_s5;
+  logic       valid_s6;
+  logic       valid_s7;
+  logic       valid_s8;
+
+  // RESET FLOP
+  always_ff @(posedge rx_clk) begin
+    rst_n_q <= rx_rst_n;
+  end
+
+  assign reset = !rst_n_q;
+
+  // RESTART
+  assign restart = reset | !grp_en | align_write;
+
+  always_ff @(posedge rx_clk) begin
+    if (restart) begin
+      fill_count <= 3'd0;
+    end else if (fill_count != 3'd7) begin
+      fill_count <= fill_count + 3'd1;
+    end
+  end
+
+  // VALID PIPELINE
+  always_ff @(posedge rx_clk) begin
+    if (restart) begin
+      valid_s3 <= 1'b0;
+      valid_s4 <= 1'b0;
+      valid_s5 <= 1'b0;
+      valid_s6 <= 1'b0;
+      valid_s7 <= 1'b0;
+      valid_s8 <= 1'b0;
+    end else begin
+      valid_s3 <= fill_count == 3'd7;
+      valid_s4 <= valid_s3;
+      valid_s5 <= valid_s4;
+      valid_s6 <= valid_s5;
+      valid_s7 <= valid_s6;
+      valid_s8 <= valid_s7;
+    end
+  end
+
+  assign eq_valid = valid_s8;
+
+  // DATAPATH CLOCK ENABLE
+  always_ff @(posedge rx_clk) begin
+    grp_en_d1 <= grp_en;
+    grp_en_d2 <= grp_en_d1;
+  end
+
+  assign data_clock_enable = grp_en | grp_en_d1 | grp_en_d2 | reset;
+
+endmodule
