@@ -336,7 +336,8 @@ The leak counter is cleared at every edge at which the tile's own reset
 flop is low and counts every other edge, so after edge ``E`` it holds the
 number of edges since the last reset edge. A leak applies at an integrator
 edge where the counter's value before that edge has its low ``LEAK + 4``
-bits all ones and the update register holds a valid update.
+bits all ones (with ``LEAK`` as it stands before that edge) and the update
+register holds a valid update of that coefficient's class.
 
 Request timing
 --------------

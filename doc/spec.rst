@@ -204,7 +204,11 @@ tick it is +1 where ``I_q`` is below its reset value, -1 where it is above
 and 0 where it is equal; between ticks it is 0. A leak tick falls once every
 ``2^(LEAK + 4)`` cycles while ``LEAK`` is not zero.
 
-An update (``S_q`` and the leak) applies only where all of these hold:
+The update is registered (stage 12) together with its qualifier, and the
+integrator adds it at the next edge. The qualifier is sampled into the
+update register with the update, from the values that the inputs below
+hold before that edge. An update (``S_q`` and the leak) applies only where
+all of these hold:
 
 * the error word is valid (``err_valid``, which the group logic derives
   from valid decisions);
@@ -398,7 +402,11 @@ reset reaches the registers behind it.
 
 ``GROUP_CTRL.enable`` drives one registered copy, ``grp_en``, to the
 group's four tiles and its group logic. On a disable the valid pipeline is
-cleared first, and the datapath clocks stop two cycles later. The enable is
+cleared first, and the datapath clocks stop two cycles later. The tiles
+clear their valid bits at the first edge that samples ``grp_en`` low, so a
+word that had already left the tiles' stage 8 still leaves as a valid
+decision, one cycle later; its update is dropped, because ``grp_en`` is
+low when it reaches the update register. The enable is
 also ANDed into every integrator update, so that no coefficient moves while
 its group is off. On a re-enable the clocks start at once and the valid
 pipeline restarts.
@@ -442,9 +450,10 @@ word has bit 15 clear and the value in bits 14:0.
 
 Write timing: a data word accepted at edge ``t`` writes a tile register at
 edge ``t + 3``, and a top register at edge ``t + 1``. A read header accepted
-at edge ``t`` samples a tile register at edge ``t + 3``, that is, it returns
-the value that the register held after edge ``t + 2``, and a top register at
-edge ``t + 1``. A write and a read of one register that land at the same
+at edge ``t`` samples its register, in a tile or at the top, at edge
+``t + 3``, that is, it returns the value that the register held after edge
+``t + 2``. A ``TARGET`` written at edge ``t + 1`` is used by the error signs
+registered at edge ``t + 2`` and later. A write and a read of one register that land at the same
 edge return the old value. The reply is offered on ``cfg_out_*`` a fixed
 number of cycles after the header and held until it is taken.
 

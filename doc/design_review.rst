@@ -1,0 +1,173 @@
+Maratea-XTC design review
+=========================
+
+The plan was reviewed against the requirements before any RTL was written,
+by reviewers who had no part in it and worked concrete cases through it.
+A second reading of the plan added the cases S1 to S4. Each row gives the
+failing case, its severity, the fix that is now in the specification, and
+the test or run that covers it. Bench runs are named by their ``+test``
+plusarg, and model tests by their pytest name.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - high
+     - A synchronous reset never reaches registers behind a closed clock
+       gate, so configuration registers, integrators and the valid bits of
+       a disabled group keep their power-up values, and ``dec_valid`` is X
+       in a four-state simulation.
+     - Every clock gate's enable is ORed with the retimed reset. Valid
+       registers run on the ungated ``rx_clk``.
+     - four-state reset simulation from all X; bench ``reset_rx`` (reads
+       back every register after reset) and ``reset_both`` (random start)
+   * - R2
+     - high
+     - A group disabled mid-traffic freezes its valid bits at 1 behind its
+       gate, its integrators keep adding the last update, and on re-enable
+       the history holds stale samples while valid is high.
+     - Valid on the ungated clock; on a disable valid clears first and the
+       clocks stop two cycles later; the enable is ANDed into every
+       integrator update; after a restart valid waits for seven new
+       history words.
+     - bench ``group``; bench ``config`` (``SKEW`` and ``PHASE`` writes
+       mid-traffic)
+   * - R3
+     - high
+     - With the error defined as output minus target, adding
+       ``sgn(ew) * r`` raises a gain that is already too high. Model and
+       RTL would agree, so bit-exact tests pass.
+     - The integrator subtracts ``rnd(S / 2^(MU+4))``.
+     - model test ``test_r3_convergence``; bench ``model`` (a mis-set main
+       tap converges bit-exact with the model)
+   * - R4
+     - high
+     - A reset between a header and its data word makes the data word
+       decode as a header, and every later packet is off by one word. A
+       header in the first cycle after reset can be accepted while the
+       decoder is still in reset.
+     - Headers have bit 15 set and data words bit 15 clear; a stray data
+       word is dropped and a header aborts a pending write.
+       ``cfg_in_ready`` is held low while the decoder is in reset.
+     - bench ``reset_rx``
+   * - R5
+     - medium
+     - A read that no unit answers leaves ``cfg_in_ready`` low for ever.
+     - Every read header gets exactly one reply; reads of target 31,
+       targets 17 to 30 and unused addresses return zero.
+     - bench ``config``
+   * - R6
+     - high
+     - With transmit regressors of +-1 or +-3 the near-end taps never move
+       at useful ``MU`` and converge to under 5% of full scale.
+     - A transmit symbol enters the FIR and the LMS as 16 times its level.
+     - model test ``test_r6_next_cancelled``; bench ``workload`` includes
+       near-end coupling
+   * - R7
+     - medium
+     - Cross taps on aligned samples miss coupling that enters near the
+       receiver, at a lag of ``SKEW_j - SKEW_i`` outside 0 to
+       ``CROSS_TAPS-1``.
+     - No change of structure: the exchange of aligned samples and the tap
+       count are fixed. The specification states the window and the model
+       records the residual for one lag outside it.
+     - model test ``test_r7_lags``
+   * - R8
+     - high
+     - The tile's northern third is overfull (84% before the LMS
+       arithmetic, clock gates and repair) while the other two sit at 26%
+       and 9%.
+     - The three bands are sized from the first synthesis's area of their
+       units at 58%; exchange pins move with the middle band.
+     - floorplan check (band densities) in CI; placed-density picture in
+       the run record
+   * - R9
+     - high
+     - Stage 9 cannot hold the inverse Hadamard transform, the slicers and
+       the errors in 889 ps.
+     - Stage 9 registers ``s_k`` and ``d_k``; the error path takes stage
+       9b beside the decision register, so the receive latency is
+       unchanged.
+     - placed timing of the top's group logic at the slow corner
+   * - R10
+     - high
+     - The update has one cycle from the ``err_sign`` register to the
+       integrator, about 1,390 ps of logic.
+     - ``rnd(S / 2^(MU+4))`` is registered before the integrator adds it;
+       the regressor delay line is lengthened to match the 9-word loop.
+     - placed timing of the tile at the slow corner; model test
+       ``test_r10_mu_range``
+   * - R11
+     - medium
+     - North-edge outputs were said to miss their budget because of the
+       clock tree's insertion delay.
+     - Rejected as stated: port budgets count from the mean clock arrival
+       at the registers. The ``rx_clk`` tree is a trunk to the die's
+       centre and a balanced H-tree, which bounds the spread of the port
+       registers around the mean.
+     - sign-off clocks and timing checks at the top; flat timing of the
+       hierarchy
+   * - R12
+     - medium
+     - With ``fab_clk`` entering at a corner, the pass-through's port
+       registers spread far around their mean.
+     - ``fab_clk`` enters at mid-height on the west edge, the pass-through
+       pins sit in the middle 280 um of the west and east edges, and the
+       clock runs in a spine along the channel between rows 1 and 2.
+     - top placement and clock tree; port skew in sign-off
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - high
+     - The LMS cannot see a common offset on the taps at one lag in all
+       four tiles of a group: every ``z_j`` moves alike and rows 1 to 3 of
+       ``H`` cancel it, while the sign updates still move it. It walks
+       until coefficients and then ``z`` saturate, far beyond any short
+       simulation.
+     - Each integrator leaks one LSB towards its reset value on a
+       programmable tick (``ADAPT.LEAK``).
+     - model test ``test_leak`` (long run, marked) and bench ``model``
+       with the leak case
+   * - S2
+     - medium
+     - The transmit taps' lags and the alignment of ``tx_symbol`` to the
+       ADC samples were undefined. Taps on ``u[n]`` and ``u[n-1]`` leave
+       half of the near-end coupling at ``PHASE`` 8.
+     - The transmit taps are on ``ua[n+1]`` and ``ua[n]``, which the
+       look-ahead covers, and symbol ``m`` is presented in the cycle and
+       lane of the first ADC sample that it couples into.
+     - model test ``test_next_phase``
+   * - S3
+     - high
+     - Clearing both pass-through stages from a twice-retimed
+       ``fab_rst_n`` drops the first two words after release.
+     - Stage 1 has no reset; stage 2 is cleared by ``fab_rst_n``
+       registered once, so the reset travels with the data.
+     - bench ``reset_fab``
+   * - S4
+     - high
+     - ``cfg_in_ready`` stays high in the first cycle of the decoder's
+       reset, so a word is accepted and lost.
+     - ``cfg_in_ready`` is cleared while either retiming flop is low, so
+       it falls together with the decoder's reset.
+     - bench ``reset_rx``
