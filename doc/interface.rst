@@ -165,7 +165,8 @@ Tile ports
      - in
      - 1
      - north
-     - registered group enable
+     - group enable from the ``GROUP_CTRL`` flop; the tile registers it
+       once before any use
    * - ``adc_sample``
      - in
      - 24
@@ -359,8 +360,9 @@ For a word accepted at rising edge ``t``:
    * - ``SKEW`` or ``PHASE`` write
      - the tile's valid pipeline restarts from the write
    * - ``GROUP_CTRL`` change
-     - ``grp_en`` changes at edge ``t + 2``; the group's valid bits clear
-       and its datapath clocks stop two cycles later
+     - the tiles' registered ``grp_en`` and the group logic's copy change
+       at edge ``t + 2``; the group's valid bits clear and its datapath
+       clocks stop two cycles later
 
 Requests that meet
 ------------------

@@ -343,7 +343,7 @@ group's valid at stage 9 is the AND of its four tiles' ``eq_valid``, so
 words that a restarted tile has touched are never marked valid.
 
 A restart takes effect at one edge ``R``: an edge at which the tile's own
-reset flop is low, an edge at which the tile samples ``grp_en`` low, or the
+reset flop is low, an edge at which the tile's registered ``grp_en`` is low, or the
 edge that writes ``SKEW`` or ``PHASE``. At ``R`` the counter clears and
 every valid bit of the tile clears. The counter then counts each edge up to
 seven, and the stage 3 valid is loaded with "counter is seven" at each
@@ -400,8 +400,9 @@ configuration registers, each tile's datapath and each group's logic. The
 enable of every gate is ORed with the retimed reset, so that a synchronous
 reset reaches the registers behind it.
 
-``GROUP_CTRL.enable`` drives one registered copy, ``grp_en``, to the
-group's four tiles and its group logic. On a disable the valid pipeline is
+``GROUP_CTRL.enable`` drives ``grp_en`` of the group's four tiles, and
+each tile and the group logic take one registered copy of it, which changes
+at the same edge in all five. On a disable the valid pipeline is
 cleared first, and the datapath clocks stop two cycles later. The tiles
 clear their valid bits at the first edge that samples ``grp_en`` low, so a
 word that had already left the tiles' stage 8 still leaves as a valid

@@ -28,6 +28,7 @@ module xtc_tile #(
   localparam int NQ = 3 + 3 * CROSS_TAPS + 8;
 
   logic               reset;
+  logic               grp_en_q;
   logic               data_clock_enable;
   logic               integ_clock_enable;
   logic               cfg_clock_enable;
@@ -56,6 +57,7 @@ module xtc_tile #(
     .grp_en            (grp_en),
     .align_write       (align_write),
     .reset             (reset),
+    .grp_en_q          (grp_en_q),
     .data_clock_enable (data_clock_enable),
     .eq_valid          (eq_valid)
   );
@@ -149,7 +151,7 @@ module xtc_tile #(
     .clk                (data_clk),
     .integ_clk          (integ_clk),
     .reset              (reset),
-    .grp_en             (grp_en),
+    .grp_en             (grp_en_q),
     .err_sign           (err_sign),
     .err_valid          (err_valid),
     .y_prev_s5          (y_prev_s5),

@@ -5,6 +5,7 @@ module xtc_tile_ctrl (
   input  logic grp_en,
   input  logic align_write,        // SKEW or PHASE write at this edge
   output logic reset,
+  output logic grp_en_q,
   output logic data_clock_enable,
   output logic eq_valid
 );
@@ -28,8 +29,16 @@ module xtc_tile_ctrl (
 
   assign reset = !rst_n_q;
 
+  // GROUP ENABLE
+  // The pin comes straight from the top's GROUP_CTRL flop. Registering it
+  // here keeps the pin off the clock gate's enable, whose setup is taken
+  // ahead of the tile's clock tree.
+  always_ff @(posedge rx_clk) begin
+    grp_en_q <= grp_en;
+  end
+
   // RESTART
-  assign restart = reset | !grp_en | align_write;
+  assign restart = reset | !grp_en_q | align_write;
 
   always_ff @(posedge rx_clk) begin
     if (restart) begin
@@ -62,10 +71,10 @@ module xtc_tile_ctrl (
 
   // DATAPATH CLOCK ENABLE
   always_ff @(posedge rx_clk) begin
-    grp_en_d1 <= grp_en;
+    grp_en_d1 <= grp_en_q;
     grp_en_d2 <= grp_en_d1;
   end
 
-  assign data_clock_enable = grp_en | grp_en_d1 | grp_en_d2 | reset;
+  assign data_clock_enable = grp_en_q | grp_en_d1 | grp_en_d2 | reset;
 
 endmodule

@@ -17,6 +17,7 @@ module xtc_cfg_decoder (
   output logic [14:0] req_wdata,
   output logic [14:0] top_rdata,    // top register sampled at t+3
   input  logic [14:0] read_data,    // merged read return at t+4
+  output logic [3:0]  group_ctrl,   // to the tiles, which register it
   output logic [3:0]  grp_en,
   output logic [43:0] target        // group g at [11g +: 11]
 );
@@ -268,6 +269,8 @@ module xtc_cfg_decoder (
   assign target = {target3, target2, target1, target0};
 
   // GROUP ENABLE
+  assign group_ctrl = {group_ctrl3, group_ctrl2, group_ctrl1, group_ctrl0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grp_en <= '0;

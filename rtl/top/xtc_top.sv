@@ -33,6 +33,7 @@ module xtc_top (
   logic [3:0]   err_valid;
   logic [47:0]  decision;
   logic [3:0]   group_valid;
+  logic [3:0]   group_ctrl;
   logic [3:0]   grp_en;
   logic [43:0]  target;
   logic         req_valid;
@@ -70,7 +71,7 @@ module xtc_top (
   xtc_tile u_tile_g0_w0 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[0]),
+    .grp_en     (group_ctrl[0]),
     .adc_sample (adc_sample_q[0+:24]),
     .tx_symbol  (tx_symbol_q[0+:32]),
     .xchg_e_o   (xchg_east[0]),
@@ -94,7 +95,7 @@ module xtc_top (
   xtc_tile u_tile_g0_w1 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[0]),
+    .grp_en     (group_ctrl[0]),
     .adc_sample (adc_sample_q[24+:24]),
     .tx_symbol  (tx_symbol_q[0+:32]),
     .xchg_e_o   (xchg_east[1]),
@@ -118,7 +119,7 @@ module xtc_top (
   xtc_tile u_tile_g0_w2 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[0]),
+    .grp_en     (group_ctrl[0]),
     .adc_sample (adc_sample_q[48+:24]),
     .tx_symbol  (tx_symbol_q[0+:32]),
     .xchg_e_o   (xchg_east[2]),
@@ -142,7 +143,7 @@ module xtc_top (
   xtc_tile u_tile_g0_w3 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[0]),
+    .grp_en     (group_ctrl[0]),
     .adc_sample (adc_sample_q[72+:24]),
     .tx_symbol  (tx_symbol_q[0+:32]),
     .xchg_e_o   (xchg_east[3]),
@@ -167,7 +168,7 @@ module xtc_top (
   xtc_tile u_tile_g1_w0 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[1]),
+    .grp_en     (group_ctrl[1]),
     .adc_sample (adc_sample_q[96+:24]),
     .tx_symbol  (tx_symbol_q[32+:32]),
     .xchg_e_o   (xchg_east[4]),
@@ -191,7 +192,7 @@ module xtc_top (
   xtc_tile u_tile_g1_w1 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[1]),
+    .grp_en     (group_ctrl[1]),
     .adc_sample (adc_sample_q[120+:24]),
     .tx_symbol  (tx_symbol_q[32+:32]),
     .xchg_e_o   (xchg_east[5]),
@@ -215,7 +216,7 @@ module xtc_top (
   xtc_tile u_tile_g1_w2 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[1]),
+    .grp_en     (group_ctrl[1]),
     .adc_sample (adc_sample_q[144+:24]),
     .tx_symbol  (tx_symbol_q[32+:32]),
     .xchg_e_o   (xchg_east[6]),
@@ -239,7 +240,7 @@ module xtc_top (
   xtc_tile u_tile_g1_w3 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[1]),
+    .grp_en     (group_ctrl[1]),
     .adc_sample (adc_sample_q[168+:24]),
     .tx_symbol  (tx_symbol_q[32+:32]),
     .xchg_e_o   (xchg_east[7]),
@@ -264,7 +265,7 @@ module xtc_top (
   xtc_tile u_tile_g2_w0 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[2]),
+    .grp_en     (group_ctrl[2]),
     .adc_sample (adc_sample_q[192+:24]),
     .tx_symbol  (tx_symbol_q[64+:32]),
     .xchg_e_o   (xchg_east[8]),
@@ -288,7 +289,7 @@ module xtc_top (
   xtc_tile u_tile_g2_w1 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[2]),
+    .grp_en     (group_ctrl[2]),
     .adc_sample (adc_sample_q[216+:24]),
     .tx_symbol  (tx_symbol_q[64+:32]),
     .xchg_e_o   (xchg_east[9]),
@@ -312,7 +313,7 @@ module xtc_top (
   xtc_tile u_tile_g2_w2 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[2]),
+    .grp_en     (group_ctrl[2]),
     .adc_sample (adc_sample_q[240+:24]),
     .tx_symbol  (tx_symbol_q[64+:32]),
     .xchg_e_o   (xchg_east[10]),
@@ -336,7 +337,7 @@ module xtc_top (
   xtc_tile u_tile_g2_w3 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[2]),
+    .grp_en     (group_ctrl[2]),
     .adc_sample (adc_sample_q[264+:24]),
     .tx_symbol  (tx_symbol_q[64+:32]),
     .xchg_e_o   (xchg_east[11]),
@@ -361,7 +362,7 @@ module xtc_top (
   xtc_tile u_tile_g3_w0 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[3]),
+    .grp_en     (group_ctrl[3]),
     .adc_sample (adc_sample_q[288+:24]),
     .tx_symbol  (tx_symbol_q[96+:32]),
     .xchg_e_o   (xchg_east[12]),
@@ -385,7 +386,7 @@ module xtc_top (
   xtc_tile u_tile_g3_w1 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[3]),
+    .grp_en     (group_ctrl[3]),
     .adc_sample (adc_sample_q[312+:24]),
     .tx_symbol  (tx_symbol_q[96+:32]),
     .xchg_e_o   (xchg_east[13]),
@@ -409,7 +410,7 @@ module xtc_top (
   xtc_tile u_tile_g3_w2 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[3]),
+    .grp_en     (group_ctrl[3]),
     .adc_sample (adc_sample_q[336+:24]),
     .tx_symbol  (tx_symbol_q[96+:32]),
     .xchg_e_o   (xchg_east[14]),
@@ -433,7 +434,7 @@ module xtc_top (
   xtc_tile u_tile_g3_w3 (
     .rx_clk     (rx_clk),
     .rx_rst_n   (rst_n),
-    .grp_en     (grp_en[3]),
+    .grp_en     (group_ctrl[3]),
     .adc_sample (adc_sample_q[360+:24]),
     .tx_symbol  (tx_symbol_q[96+:32]),
     .xchg_e_o   (xchg_east[15]),
@@ -539,6 +540,7 @@ module xtc_top (
     .req_wdata     (req_wdata),
     .top_rdata     (top_rdata),
     .read_data     (read_data),
+    .group_ctrl    (group_ctrl),
     .grp_en        (grp_en),
     .target        (target)
   );
