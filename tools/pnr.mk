@@ -1,0 +1,5 @@
+# LAYOUT TOOL
+# Runs are pinned to eight cores with a thread count to match, so results repeat from run to run.
+PNR_THREADS ?= 8
+PNR_CPUS ?= 0-7
+PNR = taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) -no_splash -exit
