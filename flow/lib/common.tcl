@@ -1,0 +1,57 @@
+# LIBRARIES
+proc read_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(SC_LEF) {
+    read_lef $lef
+  }
+  foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}] {
+    read_lef $lef
+  }
+  read_timing_libraries
+}
+
+proc read_timing_libraries {} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  foreach lib [expr {[info exists ::env(ADDITIONAL_LIBS)] ? $::env(ADDITIONAL_LIBS) : {}}] {
+    read_liberty $lib
+  }
+}
+
+# CELL CHOICE
+# Repair may pick LVT and SLVT cells of the usual drives. DFFHQx4 has no scan twin and SDFL is a falling-edge
+# flop, so neither may appear once the scan flops are in.
+proc set_cell_choice {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DFFASRHQN* ICGx*DC_* *_ASAP7_75t_R *_ASAP7_75t_SRAM}
+}
+
+# STAGES
+proc result_path {name} {
+  return [file join $::env(RESULTS_DIR) $name]
+}
+
+proc load_stage {stage} {
+  read_timing_libraries
+  read_db [result_path $stage.odb]
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_cell_choice
+}
+
+proc save_stage {stage} {
+  write_db [result_path $stage.odb]
+  write_def [result_path $stage.def]
+}
+
+# REPORTS
+proc report_stage {stage} {
+  set report [result_path $stage.rpt]
+  report_design_area > $report
+  report_worst_slack -max -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 2 -digits 1 >> $report
+}

@@ -1,0 +1,9 @@
+gui::fit
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Misc/Regions" visible true
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {[ord::dbu_to_microns [$die dy]] / 1400.0}]
+save_image -resolution $resolution $::env(PICTURE_PNG)
