@@ -296,7 +296,7 @@ ignored on a write.
      - ``MU``
      - 2:0
      - 0
-     - LMS step, update shift ``MU + 4``
+     - LMS step 0 to 4, update shift ``MU + 4``; a write above 4 stores 4
    * - 3
      - ``ADAPT``
      - 6:0
@@ -328,12 +328,12 @@ ignored on a write.
      - ``TARGET0`` to ``TARGET3``
      - 10:0
      - 128
-     - slicer target ``A`` of the group
+     - slicer target ``A`` of the group, unsigned
 
 Coefficient ``q`` of a tile is ``sat8(rnd(INTEGq / 64))`` and is not
 addressed on its own. The index ``q`` follows the order given in the
 specification: own taps 0 to 2, cross taps 3 to 8, transmit taps 9 to 16.
-The leak counter is cleared at every edge at which the tile's own reset
+The leak counter is 19 bits wide and wraps. It is cleared at every edge at which the tile's own reset
 flop is low and counts every other edge, so after edge ``E`` it holds the
 number of edges since the last reset edge. A leak applies at an integrator
 edge where the counter's value before that edge has its low ``LEAK + 4``

@@ -199,7 +199,9 @@ The error is output minus target, so the update subtracts:
 
 ``I_q <= sat14(I_q - rnd(S_q / 2^(MU + 4)) + L_q)``
 
-``MU`` is 0 to 7, so the shift is 4 to 11. ``L_q`` is the leak: on a leak
+``MU`` is 0 to 4, so the shift is 4 to 8. A write of 5 to 7 stores 4,
+because with a 14-bit integrator a shift of 9 or more rounds every update
+of a transmit tap, and of most sample taps, to zero. ``L_q`` is the leak: on a leak
 tick it is +1 where ``I_q`` is below its reset value, -1 where it is above
 and 0 where it is equal; between ticks it is 0. A leak tick falls once every
 ``2^(LEAK + 4)`` cycles while ``LEAK`` is not zero.
@@ -217,11 +219,15 @@ all of these hold:
 * no configuration write to ``I_q`` lands in the same cycle. A write wins
   and the update is dropped.
 
-The leak holds the common-mode direction of the taps. A common offset on
-the taps at one lag in all four tiles of a group moves every ``z_j`` of that
-group equally, rows 1 to 3 of ``H`` cancel it, and so the error never pulls
-it back, while the sign updates still move it. Without the leak it walks
-until coefficients saturate.
+The leak holds the directions of the taps that the error cannot see. At
+each cross-tap lag, an equal offset on the taps that see ``y_i[n-d]`` in
+all four tiles of a group moves every ``z_j`` of that group equally, for
+each wire ``i``, and rows 1 to 3 of ``H`` cancel it. With the balanced
+transmit code, an equal offset on a tile's four transmit taps at one lag is
+also unseen. The sign updates still move these directions, so without the
+leak they walk until coefficients saturate. The leak must be on in
+operation. ``LEAK`` 2 holds them for every ``MU`` (see *Maratea-XTC
+reference model*).
 
 Loop timing
 ~~~~~~~~~~~

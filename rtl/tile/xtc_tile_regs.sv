@@ -25,6 +25,8 @@ module xtc_tile_regs #(
   localparam logic [4:0] ADDR_SKEW  = 5'd0;
   localparam logic [4:0] ADDR_PHASE = 5'd1;
   localparam logic [4:0] ADDR_MU    = 5'd2;
+  // Steps beyond a shift of 8 round every update of a 14-bit integrator to zero.
+  localparam logic [2:0] MuLargest  = 3'd4;
   localparam logic [4:0] ADDR_ADAPT = 5'd3;
   localparam int         ADDR_INTEG = 8;
 
@@ -75,7 +77,7 @@ module xtc_tile_regs #(
       case (req_addr)
         ADDR_SKEW:  skew <= req_wdata[3:0];
         ADDR_PHASE: phase <= req_wdata[3:0];
-        ADDR_MU:    mu <= req_wdata[2:0];
+        ADDR_MU:    mu <= (req_wdata[2:0] > MuLargest) ? MuLargest : req_wdata[2:0];
         default:    adapt <= req_wdata[6:0];
       endcase
     end
