@@ -1,0 +1,27 @@
+# eqcheck refuses a path through a symbolic link, and build/ is one.
+EQUIV_DIR = $(shell realpath -m build)/equiv
+KIT_LIBS = $(sort $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
+           $(sort $(wildcard /opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+comma = ,
+quoted_libs = $(subst ' ','$(comma) ',$(patsubst %,'%',$(KIT_LIBS)))
+
+# Usage: $(call equiv_job,TOP,FILES,REF_FLAGS)
+define equiv_job
+	rm -rf $(EQUIV_DIR)/$(1)
+	mkdir -p $(EQUIV_DIR)/$(1)/out
+	cp build/synth/$(1)/synth.v $(EQUIV_DIR)/$(1)/out/net.v
+	cp -r build/synth/$(1)/stages $(EQUIV_DIR)/$(1)/out/st
+	gatesyn ref --top $(1) $(addprefix --lib ,$(KIT_LIBS)) $(3) --findings $(EQUIV_DIR)/$(1)/out/findings.txt \
+		-o $(EQUIV_DIR)/$(1)/out/ref.v $(2) > $(EQUIV_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$(1)/ref.log; exit 1; }
+	sed -e "s|@LIBS@|$(quoted_libs)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv_$(4).yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	cd $(EQUIV_DIR)/$(1) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -h "Verdict" eqcheck.out; exit $$status
+endef
+
+.PHONY: equiv-tile equiv-top
+
+equiv-tile: build/synth/xtc_tile/synth.v
+	$(call equiv_job,xtc_tile,$(TILE_FILES),,tile)
+
+equiv-top: build/synth/xtc_top/synth.v
+	$(call equiv_job,xtc_top,$(TOP_FILES),--blackbox xtc_tile,top)

@@ -1,0 +1,48 @@
+SYNTH_DIR = build/synth
+TILE_UNITS = xtc_tile_front xtc_tile_fir xtc_tile_lms xtc_tile_regs xtc_tile_ctrl
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+TILE_FILES = $(call design_files,xtc_tile)
+TOP_FILES = $(call design_files,xtc_top)
+
+# TILE
+.PHONY: synth-tile synth-tile-trial synth-top
+
+synth-tile: build/xtc_tile/synth.v
+
+build/xtc_tile/synth.v: $(SYNTH_DIR)/xtc_tile/synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SYNTH_DIR)/xtc_tile/synth.v: designs/xtc_tile.json $(TILE_FILES) constraints/xtc_tile_func.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	SYNTH_TOP=xtc_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/xtc_tile_func.sdc \
+	SYNTH_RESETS=rx_rst_n SYNTH_UNITS="$(TILE_UNITS)" SYNTH_BOXES= SYNTH_BOX_LIBS= SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl $(TILE_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+# Trial builds with another CROSS_TAPS, kept apart from the netlist that the layout reads
+CROSS_TAPS ?= 2
+
+synth-tile-trial:
+	mkdir -p $(SYNTH_DIR)/xtc_tile_cross_taps_$(CROSS_TAPS)
+	SYNTH_TOP=xtc_tile SYNTH_OUT=$(SYNTH_DIR)/xtc_tile_cross_taps_$(CROSS_TAPS) SYNTH_SDC=constraints/xtc_tile_func.sdc \
+	SYNTH_RESETS=rx_rst_n SYNTH_UNITS="$(TILE_UNITS)" SYNTH_BOXES= SYNTH_BOX_LIBS= SYNTH_PARAMETERS=CROSS_TAPS=$(CROSS_TAPS) SYNTH_THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl $(TILE_FILES) > $(SYNTH_DIR)/xtc_tile_cross_taps_$(CROSS_TAPS)/synth.log 2>&1 \
+	|| { tail -20 $(SYNTH_DIR)/xtc_tile_cross_taps_$(CROSS_TAPS)/synth.log; exit 1; }
+
+# TOP
+# The tile stays a black box. Its slow Liberty is read once the tile's layout has written it.
+TILE_SLOW_LIB = build/xtc_tile/views/xtc_tile_ss.lib
+
+synth-top: build/xtc_top/synth.v
+
+build/xtc_top/synth.v: $(SYNTH_DIR)/xtc_top/synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(SYNTH_DIR)/xtc_top/synth.v: designs/xtc_top.json $(TOP_FILES) constraints/xtc_top_func.sdc tools/synth.tcl $(wildcard $(TILE_SLOW_LIB))
+	mkdir -p $(@D)
+	SYNTH_TOP=xtc_top SYNTH_OUT=$(@D) SYNTH_SDC=constraints/xtc_top_func.sdc \
+	SYNTH_RESETS="rx_rst_n fab_rst_n" SYNTH_UNITS= SYNTH_BOXES=xtc_tile SYNTH_BOX_LIBS=$(TILE_SLOW_LIB) SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl $(TOP_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
