@@ -1,0 +1,70 @@
+include = "signoff/xtc_tile.limits.toml"
+design = "designs/xtc_tile.json"
+
+[files]
+synth = "build/xtc_tile/synth.v"
+def = "build/xtc_tile/final.def"
+gds = "build/xtc_tile/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_tile_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after synthesis"
+
+# RESET
+[[timing.port]]
+name = ["rx_rst_n"]
+modes = ["func"]
+input_pct = [0, 75]
+
+[[timing.port]]
+name = ["rx_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+# SCAN PORTS
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# DATA AND REGISTER PORTS
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = ["rx_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
