@@ -1,0 +1,302 @@
+Maratea-XTC physical plan, top level
+====================================
+
+``xtc_top`` places the 16 hardened tiles in four rows of four, one row a
+wire group with group 0 to the south and wire 0 to the west, and fills the
+channels between them and the bands along its edges with its own 14,000
+cells: the input registers, the group logic, the decision registers, the
+configuration decoder and the pass-through. Data enters at the south edge,
+climbs to the tile rows, and leaves as decisions at the north edge. The
+pass-through crosses from west to east in the middle of the die. The tile
+itself is described in *Maratea-XTC physical plan*.
+
+Figures below name the run that produced them. Run records are in
+``runs/``.
+
+Outline
+-------
+
+The outline follows from the tile's abstract (44.000 x 123.660 um) and the
+10 um channels and bands. Tile corners are put on a grid of 0.432 um across
+(the site and the M3 and M5 track pitches) and 0.048 um up (the M4 and M5
+track pitches), so that every tile pin lies on a track of the top. The tile
+pitch is the largest step on that grid that leaves a channel of 10 um at
+most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Tile pitch across, channel between columns
+     - 54.000 um, 10.000 um
+   * - Tile pitch up, channel between rows
+     - 133.632 um, 9.972 um
+   * - West band, from the edge to the first column
+     - 10.368 um
+   * - South band, from the edge to the first row
+     - 10.032 um
+   * - East and north bands
+     - 10 um and the rest of the row grid
+   * - Die
+     - 226.368 x 544.590 um
+   * - Core
+     - 0.54 um inside the die across and 1.08 um up, 2,009 rows
+   * - Rows left beside the tiles
+     - 34,341 um2
+   * - Top cells at the floorplan, after the scan swap
+     - 1,764.5 um2, 13,654 cells (5% of the rows)
+
+Rows stop one site and one row short of every tile, so that neither a cell
+nor a supply rail touches a tile's edge. Taps stand every 25 um along each
+row and at both ends of every row piece.
+
+Bands and channels
+------------------
+
+Each band is a region that holds its registers, found by name, and the
+logic that feeds only them. Other cells are kept out. Buffers that later
+steps add join the band in which they are placed. The three columns between
+the tiles and the ends of the west and east edges belong to no band. They
+take repeaters and the little logic that feeds several bands.
+
+.. list-table:: Bands (``top_place_3`` floorplan)
+   :header-rows: 1
+
+   * - Band
+     - Place (um)
+     - Holds
+     - Cells
+     - Fill
+   * - South
+     - along the south edge, y up to 10.032
+     - input registers of the ADC samples and transmit symbols (stage 1)
+     - 186.6 um2
+     - 9.3%
+   * - Group 0, 1, 2
+     - the channel north of row g, between the west and east bands
+     - group g's logic (stages 9 and 9b) and its ``TARGET`` register
+     - 301 to 306 um2
+     - 14.7 to 14.9%
+   * - North
+     - along the north edge, y from 534.588
+     - group 3's logic and ``TARGET``, decision registers, configuration
+       decoder, register bus, reset retiming
+     - 391.5 um2
+     - 19.5%
+   * - West
+     - x up to 10.368, the middle 280 um of the edge
+     - pass-through stage 1
+     - 105.0 um2
+     - 3.8%
+   * - East
+     - x from 216.368, the middle 280 um of the edge
+     - pass-through stage 2 and the registered ``fab_rst_n``
+     - 122.3 um2
+     - 4.6%
+
+A group's ``TARGET`` register belongs to the configuration decoder in the
+RTL, but it starts the stage 9b error path, so it is placed with its group.
+Left in the north band it put 130 to 400 um of wire in front of the error
+adders, and a stage 9b path missed by 622 ps before repair. With the
+registers moved the worst miss before repair was 164 ps (``top_place_1``).
+
+The group logic needs the four tiles' outputs of its row, which leave from
+the tiles' north edges over 206 um. We place the bands at a target density
+of 0.35 with routability-driven spreading. At 0.6 the logic of group 1
+packed into the middle of its channel and its own nets overflowed global
+routing there (``top_grt_1``).
+
+Pins
+----
+
+The south edge is cut into the four tile columns. Each column takes the
+ADC samples and transmit symbols of its wire in all four groups, so that a
+sample's input register stands below its tile. Decisions of group g leave
+above column g.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place on the edge
+   * - ``adc_sample``, ``tx_symbol`` of wire i in every group
+     - south
+     - M5
+     - over tile column i
+   * - ``rx_clk``
+     - south
+     - M5
+     - middle of the edge, in the channel between columns 1 and 2
+   * - ``dec_data``, ``dec_valid`` of group g
+     - north
+     - M5
+     - over tile column g
+   * - ``rx_rst_n``, ``cfg_*``, ``scan_*``
+     - north
+     - M5
+     - from the middle of column 1 to the middle of column 2
+   * - ``pt_in_data``, with ``fab_clk`` and ``fab_rst_n`` between its
+       halves
+     - west
+     - M4
+     - middle 280 um (132.3 to 412.3 um), ``fab_clk`` at 271.8 um
+   * - ``pt_out_data``
+     - east
+     - M4
+     - middle 280 um
+
+Layers
+------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Over a tile only M6 and
+M7 are open, because the tile's abstract closes M1 to M5 over its whole
+outline. The exchange therefore runs along each row on M6 and the ADC buses
+climb to rows 1 to 3 on M7, with their repeaters in the channels and bands.
+
+Placement estimates price signal wires as M6 and M7, the layers of the
+long wires. The platform's average signal layer has 2.6 times their
+resistance and put a repeater every 30 to 40 um on them (``top_place_1``).
+Local wires of the group logic, which route on M2 to M4, are priced again
+at global routing, and setup is repaired there on the routes.
+
+Power grid
+----------
+
+The bumps feed M9 straps, which are the block's supply pins. The grid steps
+down to the tiles' M5 straps and to the rails of the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Joins
+   * - M9, upright
+     - 1.6
+     - 50 a net, VDD at x = 25 + 50k, VSS 25 um east of it
+     - bumps above, M8
+   * - M8, across
+     - 1.6
+     - 20 a pair, VDD and VSS 10 apart
+     - M9, M7
+   * - M7, upright
+     - 0.544
+     - 10.8 a pair
+     - M8, M6
+   * - M6, across
+     - 0.288
+     - 5.4 a pair
+     - M7, the tiles' M5 supply pins, the M5 straps of the rows
+   * - M5, upright, outside the tiles
+     - 0.12
+     - 5.4 a pair
+     - M6, the rails
+   * - M1 and M2 rails
+     - 0.018
+     - every row
+     -
+
+The M6 pairs stand 5.4 um apart, so that each channel between rows, 9.972
+um tall, holds at least one strap of each net. Each tile's ten M5 pin pairs
+are crossed by 22 or 23 M6 pairs. The via arrays between M6 and M7 and
+between M8 and M9 are given cut pitches of 0.078 um and 0.114 um, because
+the default arrays break the kit's via spacing rules.
+
+VDD and VSS bumps each stand on a 50 um grid, VSS offset from VDD by 25 um
+in both directions. Each bump feeds the M9 strap under it at three points
+across its 16 um pad. The static drop budget of the top is 2.0% of the
+supply, after the tile's 1.0%. The bump rows at y = 544 to 556 um lie on or
+beyond the north edge of this outline (544.590 um), so the feed points of
+the sign-off configuration must follow the outline.
+
+Clocks
+------
+
+The clock trees are not built yet. The plan is as follows.
+
+* ``rx_clk`` enters at the middle of the south edge and runs as a trunk up
+  the channel between columns 1 and 2 to the centre of the die. A balanced
+  H-tree reaches the 16 tiles' clock pins, which sit at the tiles' north
+  edges, and the registers of the bands and channels. The tree must clock
+  each tile's pin earlier than the top's registers by the tile's insertion
+  delay (181 to 209 ps in the present slow view), so that both levels'
+  registers see one arrival. The placement timing already credits the
+  tiles with that delay.
+* ``fab_clk`` enters at mid-height on the west edge, inside the channel
+  between rows 1 and 2, and runs as a spine along that channel to the west
+  and east bands, which hold its 577 registers.
+
+Scan chains
+-----------
+
+The top's flops are swapped for scan flops at the floorplan and stitched by
+location after the first global placement. ``SDFH`` has only an inverted
+output, so every chain inverts at each flop.
+
+.. list-table:: Chains (``top_place_3``)
+   :header-rows: 1
+
+   * - Chain
+     - Path
+     - Top flops
+   * - 0 to 3
+     - ``scan_in[g]`` through tiles w0 to w3 of group g, as the netlist
+       joins them, then from tile w3's scan output west along the group's
+       band through its flops and ``TARGET`` register to ``scan_out[g]``
+     - 191 each
+   * - 4
+     - ``scan_in[4]``, east along the north band, down the east edge, west
+       along the south band, ``scan_out[4]``
+     - 690
+   * - 5
+     - ``scan_in[5]``, down the west band, across, up the east band,
+       ``scan_out[5]``
+     - 577
+
+The place stage traces every chain back from its scan output and stops if
+a chain is open, passes other tiles, or leaves a scan flop out.
+
+Results
+-------
+
+Timing is at the SS corner with 5% OCV and ideal clocks, the tiles by their
+slow view. Global routing has no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed (``top_place_3``)
+     - Global route (``top_grt_2``)
+   * - ``rx_clk`` WNS, TNS
+     - +54.5 ps, 0
+     - +57.0 ps, 0
+   * - ``fab_clk`` WNS, TNS
+     - +241.1 ps, 0
+     - +231.4 ps, 0
+   * - Stage 9, tiles to ``s_k``
+     - +54.5 ps
+     - +57.0 ps
+   * - Stage 9b, ``s_k`` and ``TARGET`` to the error signs
+     - +76.7 ps
+     - +79.3 ps
+   * - Input band to row 3
+     - +217.5 ps
+     - +144.5 ps
+   * - Exchange
+     - +443.1 ps
+     - +408.6 ps
+   * - Cells (no taps), SLVT
+     - 21,694, 12.3%
+     - 21,694, 14.1%
+   * - Overflow
+     -
+     - 0 (0.6% of the die above what detailed routing can fill, in the
+       north band)
+
+Not done yet: clock trees, hold repair, detailed routing, the drop analysis
+of the grid, and timing at the fast corner.

@@ -1,0 +1,30 @@
+source flow/lib/common.tcl
+source flow/lib/bands.tcl
+source flow/xtc_top/reports.tcl
+
+load_stage place
+
+# GLOBAL ROUTE
+# The router writes its congestion report only where there is overflow, so an old one is removed first.
+set congestion_report [result_path global_route_congestion.rpt]
+file delete $congestion_report
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# REPAIR ON ROUTES
+# Local wires of the group logic run on M2 to M4, which the placement estimate prices as M6 and M7.
+global_route -start_incremental
+repair_timing -setup -skip_cell_moves -skip_buffering
+adopt_band_cells
+detailed_placement
+check_placement
+global_route -end_incremental -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+report_stage global_route
+report_top_timing global_route
+
+save_stage global_route
