@@ -344,14 +344,16 @@ before a reset reaches a port or a coefficient.
 After a reset, a restart or a group enable, the tile's stage 3 valid stays
 low until seven words have entered the history: the six history words and
 the word behind the previous ``y``. A 3-bit counter in each tile counts
-them. A restart clears every valid bit of the tile's pipeline, and the
+them. A restart clears the valid bits of stages 3 to 8, and the
 group's valid at stage 9 is the AND of its four tiles' ``eq_valid``, so
 words that a restarted tile has touched are never marked valid.
 
 A restart takes effect at one edge ``R``: an edge at which the tile's own
 reset flop is low, an edge at which the tile's registered ``grp_en`` is low, or the
 edge that writes ``SKEW`` or ``PHASE``. At ``R`` the counter clears and
-every valid bit of the tile clears. The counter then counts each edge up to
+the valid bits of stages 3 to 8 clear. Error words already past stage 8
+were made before the restart and keep their updates; only the tile's reset
+clears the ``err_sign`` and update registers. The counter then counts each edge up to
 seven, and the stage 3 valid is loaded with "counter is seven" at each
 edge that is not itself a restart. The first valid z word after a restart
 is therefore the word sampled by stage 1 at edge ``R + 5``, whose seven
@@ -371,7 +373,9 @@ before it fans out.
 ``rx_rst_n`` passes through two retiming flops at the top and then one more
 flop in each tile. Its minimum length is 16 ``rx_clk`` cycles, which covers
 the retiming, the restart counter and the longest valid pipeline (stage 1 to
-stage 14). While it is low, or within two cycles after it rises:
+stage 14). From the third edge after it is first sampled low (the retiming
+flops and the tile's flop must see it first) until two cycles after it
+rises:
 
 * ``cfg_in_ready``, ``cfg_out_valid`` and ``dec_valid`` are low;
 * every configuration register loads its reset value, and every integrator

@@ -143,8 +143,12 @@ def write_case(name, settings, channel, words, first_word, last_update, leak_cou
     record = synthesize(channel, words)
     result = xtc.run(port, record.adc, record.tx, first_word, last_update, leak_count)
 
+    # Each group's enable is one packet, and the port takes one word a cycle, so the
+    # enables' data words must land at least two edges apart.
     for group in range(xtc.GROUPS):
         assert first_word[group] >= 8
+    ordered = sorted(first_word)
+    assert all(later - earlier >= 2 for earlier, later in zip(ordered, ordered[1:]))
     for tile in port.tiles:
         if tile.leak:
             mask = (1 << (tile.leak + 4)) - 1
@@ -189,7 +193,7 @@ def converge_case():
                       'adapt': 7, 'integ': {1: main}})
     settings = {'tiles': tiles, 'target': [128, 120, 112, 136]}
     channel = coupled_channel(11, SKEW, PHASE)
-    return write_case('converge', settings, channel, 1500, [8, 9, 12, 17], 1440, 400)
+    return write_case('converge', settings, channel, 1500, [8, 10, 12, 17], 1440, 400)
 
 
 def leak_case():
@@ -206,7 +210,7 @@ def leak_case():
                       'adapt': adapt, 'integ': integ})
     settings = {'tiles': tiles, 'target': [112, 112, 128, 112]}
     channel = coupled_channel(23, SKEW[::-1], PHASE[::-1])
-    return write_case('leak', settings, channel, 1500, [8, 8, 10, 9], 1420, 600)
+    return write_case('leak', settings, channel, 1500, [8, 10, 12, 14], 1420, 600)
 
 
 def main():

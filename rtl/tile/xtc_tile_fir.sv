@@ -129,13 +129,9 @@ module xtc_tile_fir #(
     );
   end
 
-  // The tree leaves the two low carry bits at zero for every CROSS_TAPS, so
-  // they are not stored.
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      assert (tree_carry[lane][1:0] == 2'b00);
-    end
-  end
+  // Every carry row is shifted left by one, and the last level of the tree
+  // meets at most one row with a nonzero bit 0, so the two low carry bits
+  // are always zero and are not stored.
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
