@@ -3,7 +3,11 @@ FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-export LIB_FILES = $(foreach vt,LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+corner_libs = $(foreach vt,LVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+export LIB_FILES = $(call corner_libs,SS)
+export FAST_LIB_FILES = $(call corner_libs,FF)
+export TYPICAL_LIB_FILES = $(call corner_libs,TT)
+export SC_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
 
@@ -17,7 +21,8 @@ TILE = build/xtc_tile
 build/xtc_tile/%: export RESULTS_DIR = $(TILE)
 build/xtc_tile/%: export SDC_FILE = constraints/xtc_tile_func.sdc
 
-.PHONY: tile-floorplan tile-place tile-abstract
+.PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile
+.PHONY: tile-check-floorplan tile-check-slices tile-check-routed
 
 $(TILE)/setup.odb: $(TILE)/synth.v flow/xtc_tile/setup.tcl $(FLOW_LIB)
 	$(call flow_stage,xtc_tile,setup)
@@ -28,11 +33,71 @@ $(TILE)/floorplan.odb: $(TILE)/setup.odb flow/xtc_tile/floorplan.tcl flow/xtc_ti
 $(TILE)/place.odb: $(TILE)/floorplan.odb flow/xtc_tile/place.tcl
 	$(call flow_stage,xtc_tile,place)
 
+$(TILE)/cts.odb: $(TILE)/place.odb flow/xtc_tile/cts.tcl
+	$(call flow_stage,xtc_tile,cts)
+
+$(TILE)/grt.odb: $(TILE)/cts.odb flow/xtc_tile/grt.tcl
+	$(call flow_stage,xtc_tile,grt)
+
+$(TILE)/route.odb: $(TILE)/grt.odb flow/xtc_tile/route.tcl
+	$(call flow_stage,xtc_tile,route)
+
+$(TILE)/final.odb: $(TILE)/route.odb flow/xtc_tile/final.tcl
+	$(call flow_stage,xtc_tile,final)
+
+$(TILE)/%.def: $(TILE)/%.odb ;
+
+# GDS
+# The kit's own cell layouts are merged in as instances, with the platform's layer map.
+$(TILE)/final.gds: $(TILE)/final.def flow/lib/def_to_gds.py
+	taskset -c $(PNR_CPUS) klayout -zz -r flow/lib/def_to_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=xtc_tile \
+	  > $(TILE)/final_gds.log 2>&1 || { tail -20 $(TILE)/final_gds.log; exit 1; }
+
+# VIEWS
+$(TILE)/views/model.sdc: constraints/xtc_tile_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TILE)/views/xtc_tile_%.lib: $(TILE)/final.odb $(TILE)/views/model.sdc flow/xtc_tile/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(TILE)/views/model.sdc $(PNR) flow/xtc_tile/views.tcl > $(TILE)/views/$*.log 2>&1 \
+	  || { tail -20 $(TILE)/views/$*.log; exit 1; }
+
+$(TILE)/views/xtc_tile.lef: $(TILE)/views/xtc_tile_ss.lib
+
+TILE_VIEWS = $(TILE)/views/xtc_tile.lef $(foreach corner,ss tt ff,$(TILE)/views/xtc_tile_$(corner).lib)
+
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place: $(TILE)/place.odb
+tile-cts: $(TILE)/cts.odb
+tile-grt: $(TILE)/grt.odb
+tile-route: $(TILE)/route.odb
+tile-final: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds
+tile-abstract: $(TILE_VIEWS)
+tile: tile-gds tile-abstract $(TILE)/final.png
+
+$(TILE)/final.png: export PICTURE_NETS = 1
+
+# CHECKS
+# The floorplan check reads the floorplan for sizes and bands, and the placed and routed tile for the scan chain,
+# pins and layers. The slice check runs on the placed tile and again on the routed one.
+CHECK_LEF = $(TECH_LEF) $(SC_LEF)
+
+tile-check-floorplan: $(TILE)/floorplan.def $(TILE)/place.def
+	python3 flow/checks/floorplan_check.py --def $(TILE)/floorplan.def --lef $(CHECK_LEF) --utilization 0.58
+	python3 flow/checks/floorplan_check.py --def $(TILE)/place.def --lef $(CHECK_LEF) --scan
+
+tile-check-slices: $(TILE)/place.def
+	python3 flow/checks/slice_check.py --def $< --sites $(TILE)/slice_sites.tsv
+
+tile-check-routed: $(TILE)/final.def
+	python3 flow/checks/slice_check.py --def $< --sites $(TILE)/slice_sites.tsv
+	python3 flow/checks/floorplan_check.py --def $< --lef $(CHECK_LEF) --scan
 
 # PICTURES
 # OpenROAD's viewer draws a stage from its DEF.
 build/%.png: build/%.def flow/lib/picture.tcl flow/lib/picture_view.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(@:.png=_picture.log) 2>&1 \
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -no_splash -exit flow/lib/picture.tcl > $(@:.png=_picture.log) 2>&1 \
 	  || { tail -20 $(@:.png=_picture.log); exit 1; }
+
+-include flow/xtc_top/top.mk

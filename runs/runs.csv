@@ -1,2 +1,18 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 tile_place_1,xtc_tile,place,12.0,0.0,4.2,,,3143
+tile_place_2,xtc_tile,place,36.5,0.0,5.6,,,3211
+tile_route_1,xtc_tile,route,5.4,0.0,8.5,9441,2174,3336
+tile_place_3,xtc_tile,place,34.7,0.0,5.6,,,3161
+tile_cts_1,xtc_tile,cts,24.4,0.0,6.1,,,3234
+tile_final_1,xtc_tile,grt,15.0,0.0,7.5,118,,3281
+tile_final_1,xtc_tile,final,19.1,0.0,7.1,118,0,3281
+top_place_1,xtc_top,place,8.3,0.0,4.4,,,3564
+top_place_2,xtc_top,place,57.0,0.0,5.2,,,3118
+top_grt_1,xtc_top,global_route,-776.7,-42137.9,5.2,457,,3118
+top_place_3,xtc_top,place,54.5,0.0,4.5,,,2885
+top_grt_2,xtc_top,global_route,57.0,0.0,4.5,0,,2928
+tile_signoff_1,xtc_tile,signoff,18.9,0.0,7.1,,0,3248
+top_place_4,xtc_top,place,40.4,0.0,4.3,,,2973
+top_cts_1,xtc_top,cts,22.3,0.0,7.4,,,3196
+top_route_1,xtc_top,global_route,35.8,0.0,9.6,0,,3263
+top_route_1,xtc_top,final,20.6,0.0,9.1,0,0,3263

@@ -19,6 +19,18 @@ proc read_timing_libraries {} {
   }
 }
 
+# CORNERS
+# From the clock tree on, each stage times the slow corner (setup) and the fast one (hold) in one session.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}
+
 # CELL CHOICE
 # Repair may pick LVT and SLVT cells of the usual drives. DFFHQx4 has no scan twin and SDFL is a falling-edge
 # flop, so neither may appear once the scan flops are in.
@@ -39,6 +51,19 @@ proc load_stage {stage} {
   set_cell_choice
 }
 
+# Behind the clock tree the SDC is read with the tree built, so port budgets count from the mean register arrival.
+proc load_corner_stage {stage {clock_tree_built 0}} {
+  read_corner_libraries
+  read_db [result_path $stage.odb]
+  set ::clock_tree_built $clock_tree_built
+  read_sdc $::env(SDC_FILE)
+  if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_cell_choice
+}
+
 proc save_stage {stage} {
   write_db [result_path $stage.odb]
   write_def [result_path $stage.def]
@@ -54,4 +79,16 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
   report_checks -path_delay min -group_path_count 2 -digits 1 >> $report
+}
+
+# The worst setup and hold end at each corner, and the hold TNS over both.
+proc report_corners {stage} {
+  set report [result_path $stage.rpt]
+  foreach corner {slow fast} {
+    set file [open $report a]
+    puts $file "\ncorner $corner"
+    close $file
+    report_checks -corner $corner -path_delay min_max -format end -group_path_count 1 -digits 1 >> $report
+  }
+  report_tns -min -digits 1 >> $report
 }

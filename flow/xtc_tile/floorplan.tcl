@@ -139,6 +139,28 @@ add_pdn_connect -grid tile -layers {M2 M5}
 pdngen
 
 # SLICES
-plan_slices $band_boxes $utilization $::env(RESULTS_DIR)/slice_sites.tsv
+# In the south and middle bands the slice flops are packed at the band's utilization. In the north band the FIR's
+# logic lies between its slices, and packed so its slices end a third of the way up and the logic spills over into
+# the LMS, with about 2,000 nets across that line. The north slices are therefore spread over the height that the
+# FIR and the coefficient flops need at the tile's utilization.
+set fir_cells {}
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {[$inst getRegion] eq "NULL" && ([string match u_fir.* $name] || [regexp {^u_lms[./]coef_s14\[} $name])} {
+    lappend fir_cells $inst
+  }
+}
+set fir_rows [band_rows [scan_area $fir_cells]]
+set lane_flops {}
+foreach inst [$block getInsts] {
+  set key [slice_of [plain_name $inst]]
+  if {[lindex $key 0] eq "north" && [lindex $key 1] eq "lane0"} {
+    lappend lane_flops $inst
+  }
+}
+set north_density [expr {[scan_area $lane_flops] / ($column_width * $fir_rows * $row_height)}]
+puts [format "slices: north FIR %d rows, slice density %.3f" $fir_rows $north_density]
+set slice_densities [dict create south $utilization middle $utilization north $north_density]
+plan_slices $band_boxes $slice_densities $::env(RESULTS_DIR)/slice_sites.tsv
 
 save_stage floorplan

@@ -38,11 +38,11 @@ proc slice_of {name} {
 }
 
 # SLICE SITES
-# A slice is as many rows tall as its flops need at the band's density. Its flops are spread evenly over its
-# rows, so the logic of the same bit can sit between them. The database calls a fixed cell FIRM, and DEF writes
+# A slice is as many rows tall as its flops need at its band's slice density. Its flops are spread evenly over
+# its rows, so the logic of the same bit can sit between them. The database calls a fixed cell FIRM, and DEF writes
 # it as FIXED. Repair would otherwise size a fixed flop up in place and overlap its neighbour, so the slice flops
 # are also kept from being touched.
-proc plan_slices {band_boxes density sites_file} {
+proc plan_slices {band_boxes densities sites_file} {
   set block [ord::get_db_block]
   set site_width [[lindex [$block getRows] 0] getSpacing]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -69,6 +69,7 @@ proc plan_slices {band_boxes density sites_file} {
   puts $sites "# instance\tband\tcolumn\tbit\tx_um\ty_um"
   set placed 0
   dict for {band box} $band_boxes {
+    set density [dict get $densities $band]
     set band_y [ord::microns_to_dbu [lindex $box 1]]
     set band_top [ord::microns_to_dbu [lindex $box 3]]
     set column_index 0

@@ -1,0 +1,312 @@
+Maratea-XTC physical plan
+=========================
+
+``xtc_tile`` is hardened once and placed 16 times in ``xtc_top``, in four
+rows of four. Its data flows from south to north: ADC samples and transmit
+symbols enter at the south edge, the aligned samples are exchanged with the
+neighbouring tiles at the east and west edges, and the equalized outputs
+leave at the north edge with the register bus, the clock and scan. This
+note gives the tile's floorplan and clock tree and how each size follows
+from the netlist. The top level has a note of its own.
+
+Figures below name the run that produced them. Run records are in
+``runs/``.
+
+Outline
+-------
+
+The die is 44 um wide, so that four tiles and five 10 um channels give the
+top its 226 um width. The height follows from the cell area at 58%
+utilization. We count the cells of the synthesized netlist as they stand
+after the scan swap, because every flop becomes a scan flop of larger area
+at the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after the scan swap
+     - 3,018.5 um2 (``tile_place_2`` netlist, 22,611 cells)
+   * - Target utilization at the floorplan
+     - 58%
+   * - Core width
+     - 42.876 um (794 sites of 0.054 um), 0.54 um from the west edge
+   * - Rows
+     - 450 of 0.27 um, so the core is 121.5 um tall
+   * - Core offset at the bottom and top
+     - 1.08 um
+   * - Die
+     - 44.000 x 123.660 um
+   * - Utilization at the floorplan
+     - 57.94%
+
+Of the 42% left free, the port buffers, the clock tree and timing repair
+take about four points, and the cells without taps fill 62.4% of the core
+after routing (``tile_final_1``). The rest is room for the router.
+
+Bands
+-----
+
+The core is cut into three bands, each as many rows as its own cells need
+at 58%. A band holds its registers, found by name, and the logic that feeds
+only them. Buffers that later steps add join the band in which they are
+placed.
+
+.. list-table:: Bands (``tile_final_1`` floorplan)
+   :header-rows: 1
+
+   * - Band
+     - Holds
+     - Rows
+     - y (um)
+     - Cells
+     - Density
+   * - South
+     - history and interpolator, stages 2 and 3
+     - 53
+     - 1.08 to 15.39
+     - 354.6 um2
+     - 57.8%
+   * - Middle
+     - ``y`` registers, exchange copies and inputs, stages 4 and 5
+     - 32
+     - 15.39 to 24.03
+     - 209.9 um2
+     - 56.7%
+   * - North
+     - FIR, regressor delay line, LMS, registers, control
+     - 365
+     - 24.03 to 122.58
+     - the rest
+     - 58.1%
+
+Pins
+----
+
+The core is split into five columns of 8.575 um. Lanes 0 and 1 use the two
+western columns and lanes 2 and 3 the two eastern ones, and each lane's pins
+sit over its own column. The middle column takes the control pins at the
+north edge. Exchange pins face the neighbouring tiles and sit beside the
+middle band, where their registers are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place on the edge
+   * - ``adc_sample``, ``tx_symbol``
+     - south
+     - M5
+     - over the lane's column
+   * - ``eq_data``, ``err_sign``
+     - north
+     - M5
+     - over the lane's column
+   * - ``rx_clk``, ``rx_rst_n``, ``grp_en``, ``eq_valid``, ``err_valid``,
+       ``reg_*``, ``scan_*``
+     - north
+     - M5
+     - middle column
+   * - ``xchg_e_o``, ``xchg_i[47:0]``
+     - east
+     - M4
+     - 15.39 to 24.03 um
+   * - ``xchg_w_o``, ``xchg_i[95:48]``
+     - west
+     - M4
+     - 15.39 to 24.03 um
+
+Slot 1 of ``xchg_i`` comes from the east neighbour and slot 3 from the west
+one. Slot 2 is split, lanes 0 and 1 from the east and lanes 2 and 3 from
+the west. Every switching port meets one buffer inside the tile, so that
+the top sees a known load and drive at each pin.
+
+Grid and layers
+---------------
+
+Signals route on M2 to M5 and the clock on M4 and M5, so the tile uses
+nothing above M5 and the top routes over it from M6 up. The supply grid has
+rails on M1 and M2 along the rows and M5 straps 0.12 um wide. A VDD and a
+VSS strap stand 0.072 um apart, and the pairs repeat every 4.32 um, ten
+pairs over the tile. The straps are the tile's supply pins, and the top
+reaches them from its own grid through M6 and M7. Tap cells stand at both
+ends of every row and every 25 um along it.
+
+Slice plan
+----------
+
+Every interpolator, FIR and coefficient register is placed bit by bit. The
+five columns above hold, from west to east, lane 0, lane 1, the
+coefficients, lane 2 and lane 3. Bit b of each register sits in slice b of
+its lane's column, with the LSB to the south, inside the band of its stage.
+The flops of a slice are spread evenly over its rows, so that the logic of
+the same bit can sit between them. They are placed after the floorplan and
+fixed, and kept from repair.
+
+A slice is as many rows tall as its flops need at its band's slice density.
+In the south and middle bands that is the utilization, 58%. In the north
+band the FIR's multipliers and adder trees lie between its slices. Packed
+at 58%, the slices filled only rows 24.03 to 47.25 um, the FIR logic spilled
+over into the LMS, and the tile could not be routed (``tile_route_1``). The
+north slices are therefore spread over the height that the FIR and the
+coefficient flops need at 58%, which is 194 rows, and their slice density is
+0.219.
+
+.. list-table:: Slice stacks (``tile_final_1`` floorplan)
+   :header-rows: 1
+
+   * - Band
+     - Registers
+     - Flops a column
+     - y (um)
+   * - South
+     - ``interp_outer_s3``, ``interp_inner_s3``
+     - 42
+     - 1.08 to 6.75
+   * - Middle
+     - ``y_s4``, ``y_west_s4``, ``y_s5``, ``y_prev_s5``
+     - 80
+     - 15.39 to 21.87
+   * - North, lanes
+     - ``fir_prod_s6``, ``fir_tx_prod_s6``, ``fir_sum_s7``,
+       ``fir_carry_s7``, ``z_s8``
+     - 270
+     - 24.03 to 78.57
+   * - North, coefficients
+     - ``coef_s14``
+     - 136
+     - 24.03 to 51.03
+
+The LMS sits above the FIR stack. 408 nets cross the line between the two,
+against 1,960 across the top of the packed stack.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH``), and all 3,484 form one chain from
+``scan_in`` to ``scan_out``. The chain is stitched by location after the
+first global placement. It runs down the west half of the tile in strips
+2.7 um tall, snaking across each strip, and back up the east half, so both
+ends lie at the north edge beside the scan pins. ``SDFH`` has only an
+inverted output, so the chain inverts at every flop.
+
+Clock tree
+----------
+
+``rx_clk`` enters at the north edge in the middle column. The three clock
+gates sit near it, and the tree is built under each gate and for the free
+clock together, with the gated branches balanced against the free one.
+
+.. list-table:: Clock branches (``tile_cts_1``)
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+   * - Free ``rx_clk`` (valid bits, control)
+     - 73
+   * - Datapath gate ``u_gate_data``
+     - 3,155
+   * - Integrator gate ``u_gate_integ``
+     - 238
+   * - Configuration gate ``u_gate_cfg``
+     - 18
+
+The tree is built from LVT buffers (``BUFx4``, ``BUFx6f``, ``BUFx8``,
+``BUFx12f``, root ``BUFx12f``) with skew bounded at 20 ps. Clock wires are
+estimated as M5, since the platform's clock value of 51 ohm/um is well over
+the 19 ohm/um of M5, where the tree is routed. Port registers must stay near
+the mean clock arrival, because port budgets count from it.
+
+.. list-table:: Tree (``tile_cts_1``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Latency at the registers
+     - 179.5 to 188.1 ps
+   * - Skew, tree builder
+     - 8.6 ps
+   * - Largest clock slew at a register (SS)
+     - 45.5 ps
+   * - Clock buffers
+     - 214
+   * - Clock wire
+     - 4,081 um
+
+The clock gates' pins are reached about 145 ps before the last register.
+Their enables still keep 201 ps or more of setup slack (``tile_final_1``).
+
+Timing closure
+--------------
+
+From the clock tree on, each stage times the SS and FF corners in one
+session. After the tree is built the SDC is read again, so that port delays
+count from the mean register arrival. Hold is repaired to a margin of 6 ps
+at both corners, because flat timing of the top reads the tile's hold 4 to
+6 ps worse than the tile alone. Timing models are written one corner a
+session, from the SDC without its driving cells.
+
+.. list-table:: Routed tile (``tile_final_1``)
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+   * - SS
+     - +19.1 ps
+     - +19.3 ps
+   * - FF
+     - +97.5 ps
+     - +7.1 ps
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Tile
+     - Routed tile (``tile_final_1``)
+   * - Port paths, from the pin to the first register or from the last
+       register to the pin
+     - 25% of the period (222 ps), counted from the mean clock arrival
+     - met, worst setup slack +19.1 ps on ``adc_sample[0]``
+   * - Static IR drop on each rail
+     - 1.0% of the supply
+     - not judged yet (``tile_signoff_1``)
+   * - SLVT cells
+     - 20% of the cells
+     - 16.6%
+   * - Cells
+     - 48,000
+     - 24,520
+
+Checks
+------
+
+Two checks of our own hold the layout to this plan. Each reads a DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Reads
+     - Holds
+   * - ``tile-check-floorplan``
+     - floorplan and placement
+     - utilization within one point below 58%, each band the fewest rows
+       that hold its cells at 58%, the north band within two points of
+       58%, pin edges and layers, metal up to M5, one scan chain through
+       every flop with its enable from ``scan_en``
+   * - ``tile-check-slices``
+     - placement
+     - every slice flop fixed at its planned site, inside its band and
+       column, bits in order from the south, and no interpolator, FIR or
+       coefficient flop left out of the plan
+   * - ``tile-check-routed``
+     - routed tile
+     - both checks again, without the floorplan sizes

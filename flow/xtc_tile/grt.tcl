@@ -1,0 +1,30 @@
+source flow/lib/common.tcl
+source flow/lib/bands.tcl
+
+load_corner_stage cts 1
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# Signals on M2 to M5 and the clock on M4 and M5, so nothing of the tile lies above its M5 straps.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2-M5 0.25
+global_route -congestion_report_file [result_path grt_congestion.rpt]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+set hold_margin 6
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+adopt_band_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file [result_path grt_congestion_repair.rpt]
+check_placement
+estimate_parasitics -global_routing
+
+report_stage grt
+report_corners grt
+save_stage grt
