@@ -167,3 +167,9 @@ sources.VSS = [
     ["M9", 150.0, 494.0], ["M9", 150.0, 500.0], ["M9", 150.0, 506.0],
     ["M9", 200.0, 494.0], ["M9", 200.0, 500.0], ["M9", 200.0, 506.0],
 ]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[8:5]"]
+reason = "header bits 8 to 5 are ignored, as the configuration packet format defines them"
