@@ -25,3 +25,20 @@ equiv-tile: build/synth/xtc_tile/synth.v
 
 equiv-top: build/synth/xtc_top/synth.v
 	$(call equiv_job,xtc_top,$(TOP_FILES),--blackbox xtc_tile,top)
+
+# PLACED TILE
+# The placed netlist carries the stitched chain, so scan_out leaves both sides and the chain is held in
+# functional mode by scan_en = 0.
+.PHONY: equiv-tile-placed
+
+equiv-tile-placed: build/xtc_tile/place.v
+	rm -rf $(EQUIV_DIR)/xtc_tile_placed
+	mkdir -p $(EQUIV_DIR)/xtc_tile_placed/out
+	sed -e 's/^\( *\)output scan_out;/\1wire scan_out;/' -e '/^module xtc_tile/,/);/{/^ *scan_out,$$/d}' \
+		build/xtc_tile/place.v > $(EQUIV_DIR)/xtc_tile_placed/out/net.v
+	gatesyn ref --top xtc_tile $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out \
+		--findings $(EQUIV_DIR)/xtc_tile_placed/out/findings.txt -o $(EQUIV_DIR)/xtc_tile_placed/out/ref.v $(TILE_FILES) \
+		> $(EQUIV_DIR)/xtc_tile_placed/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/xtc_tile_placed/ref.log; exit 1; }
+	sed -e "s|@LIBS@|$(quoted_libs)|" -e "s|@THREADS@|$(THREADS)|" tools/equiv_tile_placed.yaml > $(EQUIV_DIR)/xtc_tile_placed/job.yaml
+	cd $(EQUIV_DIR)/xtc_tile_placed && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -h "Verdict" eqcheck.out; exit $$status

@@ -6,3 +6,6 @@ PNR = taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) -no_splash -exit
 
 # Router options beyond OpenROAD's commands, sourced by the layout scripts
 export PNR_HOOKS = tools/pnr_hooks.tcl
+
+# A constraint whose object is missing is only a warning to the router, so a stage's log is read for it.
+pnr_log_check = ! grep -E "^\[WARNING STA-[0-9]+\] (port|pin|net|instance|cell|clock) '.*' not found" $(1)
