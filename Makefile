@@ -25,5 +25,22 @@ design-tile:
 design-top:
 	signoff run signoff/xtc_top.toml --only lock,design,bench --out build/signoff/top_design -j $(THREADS)
 
+# MODEL TESTS
+.PHONY: model-test model-long
+model-test:
+	cd tests/model && python3 -m pytest -q
+
+model-long:
+	cd tests/model && python3 -m pytest -q -s -m long
+
 # CONTINUOUS INTEGRATION
-ci: design-tile design-top early-tile early-top equiv-tile equiv-top
+# The tile's flow runs to global placement; its placed netlist is proved against the RTL, its placed DEF is
+# held to the floorplan and slice plans, and the early sign-off of both levels reads it and the top's netlist.
+.PHONY: ci ci-layout ci-signoff
+ci: model-test check-reset4 ci-layout ci-signoff
+
+ci-layout: tile-place tile-check-floorplan tile-check-slices equiv-tile-placed equiv-top
+
+ci-signoff: design-tile design-top
+	$(MAKE) early-tile EARLY_TILE=build/xtc_tile/place.def
+	$(MAKE) early-top

@@ -14,6 +14,7 @@ FLOW_LIB = $(wildcard flow/lib/*.tcl)
 # Each stage reads the database of the stage before it and writes its own, with a DEF beside it.
 define flow_stage
 	$(PNR) flow/$(1)/$(2).tcl > build/$(1)/$(2).log 2>&1 || { tail -40 build/$(1)/$(2).log; exit 1; }
+	$(call pnr_log_check,build/$(1)/$(2).log)
 endef
 
 # TILE

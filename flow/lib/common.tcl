@@ -92,3 +92,22 @@ proc report_corners {stage} {
   }
   report_tns -min -digits 1 >> $report
 }
+
+# STAGE CHECKS
+# A stage stops on an unconstrained endpoint, an unclocked or multiply clocked register, a timing loop or a
+# supply net in more than one piece, so that a placed database never hides one.
+proc check_stage_integrity {stage} {
+  set report [result_path ${stage}_setup_check.rpt]
+  check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  set file [open $report]
+  set text [string trim [read $file]]
+  close $file
+  if {$text ne ""} {
+    error "$stage: timing setup is not clean: $text"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      error "$stage: supply net $net is not connected: $message"
+    }
+  }
+}

@@ -31,5 +31,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+check_stage_integrity place
 report_stage place
 save_stage place
+write_verilog [result_path place.v]
