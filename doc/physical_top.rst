@@ -60,7 +60,7 @@ steps add join the band in which they are placed. The three columns between
 the tiles and the ends of the west and east edges belong to no band. They
 take repeaters and the little logic that feeds several bands.
 
-.. list-table:: Bands (``top_place_3`` floorplan)
+.. list-table:: Bands (``top_place_4`` floorplan)
    :header-rows: 1
 
    * - Band
@@ -75,15 +75,16 @@ take repeaters and the little logic that feeds several bands.
      - 9.3%
    * - Group 0, 1, 2
      - the channel north of row g, between the west and east bands
-     - group g's logic (stages 9 and 9b) and its ``TARGET`` register
+     - group g's logic (stages 9 and 9b), its ``TARGET`` register and
+       that register's clock gate
      - 301 to 306 um2
      - 14.7 to 14.9%
    * - North
      - along the north edge, y from 534.588
      - group 3's logic and ``TARGET``, decision registers, configuration
        decoder, register bus, reset retiming
-     - 391.5 um2
-     - 19.5%
+     - 389.7 um2
+     - 19.4%
    * - West
      - x up to 10.368, the middle 280 um of the edge
      - pass-through stage 1
@@ -206,6 +207,11 @@ are crossed by 22 or 23 M6 pairs. The via arrays between M6 and M7 and
 between M8 and M9 are given cut pitches of 0.078 um and 0.114 um, because
 the default arrays break the kit's via spacing rules.
 
+The M5 straps of the channels end a row (0.27 um) short of the tiles'
+north and south edges. Ended 0.16 um below row 2, a VSS strap ran beside
+the tile's ``tx_symbol[27]`` pin above it, and the router left four
+spacing faults there.
+
 VDD and VSS bumps each stand on a 50 um grid, VSS offset from VDD by 25 um
 in both directions. Each bump feeds the M9 strap under it at three points
 across its 16 um pad. The static drop budget of the top is 2.0% of the
@@ -216,19 +222,73 @@ the sign-off configuration must follow the outline.
 Clocks
 ------
 
-The clock trees are not built yet. The plan is as follows.
+Each clock has a planned upper tree of ``BUFx12f`` buffers, placed where
+the channels cross or in the bands on those lines, and the tree builder's
+trees below it (``top_cts_1``). The builder is run once from the ports. It
+looks through the planned buffers, builds below each tap and balances the
+taps of one clock against each other, the branches behind the clock gates
+included. Its skew bound is 40 ps, because below that it spends skew on
+purpose and the registers spread over 100 ps.
 
-* ``rx_clk`` enters at the middle of the south edge and runs as a trunk up
-  the channel between columns 1 and 2 to the centre of the die. A balanced
-  H-tree reaches the 16 tiles' clock pins, which sit at the tiles' north
-  edges, and the registers of the bands and channels. The tree must clock
-  each tile's pin earlier than the top's registers by the tile's insertion
-  delay (181 to 209 ps in the present slow view), so that both levels'
-  registers see one arrival. The placement timing already credits the
-  tiles with that delay.
-* ``fab_clk`` enters at mid-height on the west edge, inside the channel
-  between rows 1 and 2, and runs as a spine along that channel to the west
-  and east bands, which hold its 577 registers.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``rx_clk``
+     - ``fab_clk``
+   * - Port
+     - middle of the south edge
+     - middle of the west edge
+   * - Trunk
+     - up the channel between columns 1 and 2, with repeaters in the south
+       band and at the crossing above row 0, to the centre of the die
+     - along the channel between rows 1 and 2 to the centre
+   * - Registers
+     - one buffer behind the centre, then along the channel between rows 1
+       and 2 to the column channels west and east, and up and down those to
+       a tap at each crossing above rows 0 and 2
+     - from the centre the same length west and east to a tap in each
+       pass-through band
+   * - Below the taps
+     - the tree builder, 185 buffers for 1,454 registers and 14 clock gates
+     - the tree builder, 52 buffers for 577 registers
+   * - Tiles
+     - an H-tree of its own from the centre
+     -
+
+A quadrant tap of ``rx_clk`` takes the registers of its quadrant. Rows 0
+and 1, the south band and the channels above both rows form the south
+quadrants. Without the taps the builder ran a 260 um wire from the centre
+back to the south band, and on the global routes that half of the die was
+clocked 55 ps late.
+
+The tiles' H-tree is centred on their clock pins, which sit on the tiles'
+north edges, so its centre is 63 um north of the die's. From the die's
+centre it runs up the column channel and along row 2 to the column
+channels west and east, up and down each to a tap midway between two pin
+rows, from each tap to a buffer just above each pin row, and from there to
+two pins. Every pin sees the same four buffers and, but for 8 um at the
+centre, the same wire. The 16 pins are reached within 7 ps of each other,
+at a slew of 37 ps.
+
+The tiles' registers should see the clock when the top's registers do, so
+the tile pins must lead the top's registers by the tile's insertion delay.
+The tile's Liberty gives 155 to 185 ps at SS and 95 to 115 ps at FF at the
+pins' slew. On the extracted routes the pins lead the mean of the top's
+registers by 163 to 169 ps at SS and 90 to 94 ps at FF.
+
+The clock gates of the ``TARGET`` registers are placed in their group
+bands with the registers. In the north band they drove up to 400 um of
+clock wire at slews of 700 ps.
+
+Sign-off holds every register on a port path within 5% of the period of
+the mean arrival at each corner, 44.5 ps for ``rx_clk`` and 50 ps for
+``fab_clk``.
+
+The plan put the registers of the bands and channels on the H-tree
+itself. They hang on the builder's trees below the four quadrant taps
+instead, because with the taps given to the builder as separate clock nets
+the gated branches were not balanced against the rest.
 
 Scan chains
 -----------
@@ -260,43 +320,100 @@ output, so every chain inverts at each flop.
 The place stage traces every chain back from its scan output and stops if
 a chain is open, passes other tiles, or leaves a scan flop out.
 
+Flow
+----
+
+The stages are ``make top`` with the targets below. Each stage reads the
+database of the one before it and writes its own, with a DEF beside it.
+From the clock tree on, every stage times SS (setup) and FF (hold) in one
+session, the tiles by their slow and fast views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+   * - ``top-floorplan``
+     - outline, tiles, scan swap, bands, pins, taps, grid
+   * - ``top-place``
+     - placement, scan stitching, repair at ideal clocks
+   * - ``top-cts``
+     - planned clock buffers, the tree builder, port buffers, the SDC read
+       again with the trees built, setup and hold repair
+   * - ``top-global-route``
+     - global route, setup and hold repair on the routes
+   * - ``top-route``
+     - detailed route on M2 to M7
+   * - ``top-final``
+     - fillers, extraction, timing at both corners
+   * - ``top-gds``
+     - ``final.gds`` with the tiles' and the kit's layouts as instances,
+       and ``final.png``
+   * - ``top-views``
+     - ``xtc_top.lef`` and Liberty at SS, TT and FF, one corner a session,
+       from the SDC without its driving cells
+
+Most hold repair is on the inputs. Their minimum delay of 0 counts from the
+mean register arrival, and the late derate puts the capturing registers
+some 35 ps after it at FF, so each input needs about 80 ps. Every port that
+meets logic gets a buffer before repair, and hold repair may use the kit's
+LVT delay cells, which gave the delay with a third of the cells that plain
+buffers took.
+
 Results
 -------
 
-Timing is at the SS corner with 5% OCV and ideal clocks, the tiles by their
-slow view. Global routing has no overflow.
+Timing is on the extracted routes with 5% OCV, the tiles by their views
+(``top_route_1``). TNS is 0 at both corners.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Placed (``top_place_3``)
-     - Global route (``top_grt_2``)
-   * - ``rx_clk`` WNS, TNS
-     - +54.5 ps, 0
-     - +57.0 ps, 0
-   * - ``fab_clk`` WNS, TNS
-     - +241.1 ps, 0
-     - +231.4 ps, 0
-   * - Stage 9, tiles to ``s_k``
-     - +54.5 ps
-     - +57.0 ps
-   * - Stage 9b, ``s_k`` and ``TARGET`` to the error signs
-     - +76.7 ps
-     - +79.3 ps
-   * - Input band to row 3
-     - +217.5 ps
-     - +144.5 ps
-   * - Exchange
-     - +443.1 ps
-     - +408.6 ps
-   * - Cells (no taps), SLVT
-     - 21,694, 12.3%
-     - 21,694, 14.1%
-   * - Overflow
-     -
-     - 0 (0.6% of the die above what detailed routing can fill, in the
-       north band)
+     - SS
+     - FF
+   * - ``rx_clk`` setup WNS
+     - +20.6 ps
+     - +234.8 ps
+   * - ``rx_clk`` hold WNS
+     - +26.5 ps
+     - +9.1 ps
+   * - ``fab_clk`` setup WNS
+     - +215.7 ps
+     - +321.8 ps
+   * - ``fab_clk`` hold WNS
+     - +15.5 ps
+     - +9.1 ps
+   * - ``rx_clk`` registers
+     - 436.1 to 465.5 ps
+     - 271.2 to 290.8 ps
+   * - Tile clock pins
+     - 277.6 to 284.5 ps
+     - 183.1 to 187.8 ps
+   * - ``fab_clk`` registers
+     - 207.5 to 212.0 ps
+     - 121.2 to 131.4 ps
 
-Not done yet: clock trees, hold repair, detailed routing, the drop analysis
-of the grid, and timing at the fast corner.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup path
+     - stage 9, ``u_tile_g3_w3`` to ``u_group_g3.sub_sum``
+   * - Global routing overflow
+     - 0 (0.3% of the die above what detailed routing can fill, in the
+       north band)
+   * - Router violations
+     - 0
+   * - Wire
+     - 667,776 um, 285,432 vias
+   * - Cells without taps and fill, SLVT
+     - 25,523, 4.7%
+   * - Sign-off of timing and layout
+     - 14 checks pass, antenna not applicable. Setup +21.9 ps at SS, hold
+       +5.5 ps at FF, port registers at most 17.1 ps off the mean, clock
+       slew 29.7 ps at TT, static drop 1.11% on VSS.
+
+Not done yet: drc and lvs of the top's GDS, the bench and the equivalence
+check on the routed netlist, and flat timing across the tile boundary.

@@ -115,15 +115,17 @@ foreach group {0 1 2} {
   dict set band_boxes group$group [list $tile_left $channel_bottom $tiles_right [expr {$channel_bottom + $pitch_y - $tile_height}]]
 }
 
-# A group's TARGET register goes with its logic, because the stage 9b error path starts there.
+# A group's TARGET register goes with its logic, because the stage 9b error path starts there, and its clock
+# gate goes with it. Left in the north band, the gate drove 400 um of clock wire at a slew of 700 ps.
 set band_registers {
   south  {{^u_input_band[./]}}
-  north  {{^u_decision_band[./]} {^u_cfg_decoder[./](?!target[0-2])} {^u_reg_bus[./]} {^u_reset_retime[./]} {^u_group_g3[./]}}
+  north  {{^u_decision_band[./]} {^u_cfg_decoder[./](?!target[0-2]|u_gate_target[0-2][./])} {^u_reg_bus[./]}
+          {^u_reset_retime[./]} {^u_group_g3[./]}}
   west   {{^u_passthrough[./]west_stage\[}}
   east   {{^u_passthrough[./](data_out|rst_n_q)}}
-  group0 {{^u_group_g0[./]} {^u_cfg_decoder[./]target0\[}}
-  group1 {{^u_group_g1[./]} {^u_cfg_decoder[./]target1\[}}
-  group2 {{^u_group_g2[./]} {^u_cfg_decoder[./]target2\[}}
+  group0 {{^u_group_g0[./]} {^u_cfg_decoder[./]target0\[} {^u_cfg_decoder[./]u_gate_target0[./]}}
+  group1 {{^u_group_g1[./]} {^u_cfg_decoder[./]target1\[} {^u_cfg_decoder[./]u_gate_target1[./]}}
+  group2 {{^u_group_g2[./]} {^u_cfg_decoder[./]target2\[} {^u_cfg_decoder[./]u_gate_target2[./]}}
 }
 set contents [band_contents $band_registers]
 dict for {name box} $band_boxes {
@@ -207,7 +209,9 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name tile -voltage_domains CORE -macro -cells xtc_tile
+# The core's M5 straps end a row short of the tiles. Ended 0.16 um below a tile, a VSS strap left the router no
+# room beside the tile's M5 input pin above it (four spacing faults).
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells xtc_tile -halo {0.054 0.27 0.064 0.27}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 

@@ -1,8 +1,11 @@
 source flow/lib/common.tcl
 source flow/lib/bands.tcl
+source flow/xtc_top/corners.tcl
 source flow/xtc_top/reports.tcl
 
-load_stage place
+load_top_stage cts
+set_wire_rc -signal -layers {M6 M7}
+set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
 # The router writes its congestion report only where there is overflow, so an old one is removed first.
@@ -12,12 +15,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
+report_tns -min -digits 1
 
 # REPAIR ON ROUTES
 # Local wires of the group logic run on M2 to M4, which the placement estimate prices as M6 and M7.
+set hold_margin 5
 global_route -start_incremental
 repair_timing -setup -skip_cell_moves -skip_buffering
+repair_timing -hold -hold_margin $hold_margin
 adopt_band_cells
 detailed_placement
 check_placement
@@ -25,6 +32,9 @@ global_route -end_incremental -allow_congestion -verbose
 
 estimate_parasitics -global_routing
 report_stage global_route
+report_corners global_route
 report_top_timing global_route
+report_clock_arrivals global_route
+report_clock_corners global_route
 
 save_stage global_route

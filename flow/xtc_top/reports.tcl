@@ -42,14 +42,108 @@ proc report_top_timing {stage} {
   set vt_counts [dict create L 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} {
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [string match FILLER* $master]} {
       continue
     }
     regexp {_ASAP7_75t_(\w+)$} $master -> vt
     dict incr vt_counts $vt
   }
   set cells [expr {[dict get $vt_counts L] + [dict get $vt_counts SL]}]
-  puts $report [format "cells: %d without taps, %d SLVT (%.1f%%)" $cells [dict get $vt_counts SL] \
+  puts $report [format "cells: %d without taps and fill, %d SLVT (%.1f%%)" $cells [dict get $vt_counts SL] \
     [expr {100.0 * [dict get $vt_counts SL] / $cells}]]
   close $report
+}
+
+# CORNERS
+# Setup and hold of each clock at each corner, in STAGE_corners.rpt.
+proc report_clock_corners {stage} {
+  set report [open [result_path ${stage}_corners.rpt] w]
+  foreach corner {slow fast} {
+    foreach clock {rx_clk fab_clk} {
+      set line [format "%-5s %-8s" $corner $clock]
+      foreach side {max min} {
+        set paths [find_timing_paths -path_delay $side -path_group $clock -scenes $corner -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 1e9]
+        set worst [get_property [lindex $paths 0] slack]
+        set total 0.0
+        foreach path $paths {
+          set slack [get_property $path slack]
+          if {$slack < 0} {
+            set total [expr {$total + $slack}]
+          }
+        }
+        append line [format "  %s WNS %7.1f ps, TNS %7.1f ps" [dict get {max setup min hold} $side] $worst $total]
+      }
+      puts $report $line
+    }
+  }
+  close $report
+}
+
+# CLOCK ARRIVALS
+# For each clock and corner, the spread of the registers' arrivals as sign-off measures it (midway between early
+# and late), the worst port register against the mean, and the arrival at each tile's clock pin, in
+# STAGE_arrivals.rpt.
+proc pin_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc port_registers {} {
+  set found [dict create]
+  foreach cell [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set found [get_full_name $cell] 1
+  }
+  return $found
+}
+
+# Rising-edge registers of a clock, without the tiles and the clock gates, as sign-off counts them for the mean.
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc report_clock_arrivals {stage} {
+  set report [open [result_path ${stage}_arrivals.rpt] w]
+  set ports [port_registers]
+  foreach clock {rx_clk fab_clk} {
+    set pins [register_clock_pins $clock]
+    foreach corner {slow fast} {
+      set times [lmap pin $pins {pin_arrival $pin $clock $corner}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set worst 0
+      set worst_pin ""
+      set count 0
+      foreach pin $pins time $times {
+        if {[dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
+          incr count
+          if {abs($time - $mean) >= $worst} {
+            set worst [expr {abs($time - $mean)}]
+            set worst_pin [get_full_name $pin]
+          }
+        }
+      }
+      puts $report [format "%s %s: %d registers from %.1f to %.1f ps, mean %.1f ps; %d port registers, worst %.1f ps off the mean (%s)" \
+        $clock $corner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $count $worst $worst_pin]
+      if {$clock eq "rx_clk"} {
+        set tiles [lmap pin [get_pins u_tile_g*/rx_clk] {format %.1f [pin_arrival $pin $clock $corner]}]
+        puts $report "  tile clock pins: $tiles"
+      }
+    }
+  }
+  close $report
+  puts [read [set file [open [result_path ${stage}_arrivals.rpt]]]][close $file]
+  report_clock_latency -include_internal_latency -digits 1
 }

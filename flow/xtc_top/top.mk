@@ -17,8 +17,11 @@ TILE_INTERIM = $(TOP)/tile_interim
 TOP_TILE_VIEWS ?= $(if $(wildcard $(TILE_DELIVERED)/xtc_tile.lef),$(TILE_DELIVERED),$(TILE_INTERIM))
 $(TOP)/%: export ADDITIONAL_LEFS = $(TOP_TILE_VIEWS)/xtc_tile.lef
 $(TOP)/%: export ADDITIONAL_LIBS = $(TOP_TILE_VIEWS)/xtc_tile_ss.lib
+$(TOP)/%: export TILE_SLOW_LIB = $(TOP_TILE_VIEWS)/xtc_tile_ss.lib
+$(TOP)/%: export TILE_FAST_LIB = $(TOP_TILE_VIEWS)/xtc_tile_ff.lib
+$(TOP)/%: export TILE_TYPICAL_LIB = $(TOP_TILE_VIEWS)/xtc_tile_tt.lib
 
-.PHONY: top-tile-interim top-floorplan top-place top-global-route
+.PHONY: top-tile-interim top-floorplan top-place top-cts top-global-route top-route top-final top-gds top-views top
 
 # The tile's SDC without its driving cells, which the timing view would otherwise count into every arc.
 $(TILE_INTERIM)/xtc_tile_func.sdc: constraints/xtc_tile_func.sdc
@@ -41,12 +44,62 @@ $(TOP)/floorplan.odb: $(TOP)/setup.odb flow/xtc_top/floorplan.tcl
 $(TOP)/place.odb: $(TOP)/floorplan.odb flow/xtc_top/place.tcl flow/xtc_top/scan_chains.tcl flow/xtc_top/reports.tcl
 	$(call flow_stage,xtc_top,place)
 
-$(TOP)/global_route.odb: $(TOP)/place.odb flow/xtc_top/global_route.tcl flow/xtc_top/reports.tcl
+# From the clock tree on, each stage reads the tile's slow and fast views as two corners.
+TOP_CORNERS = $(TOP_TILE_VIEWS)/xtc_tile_ss.lib $(TOP_TILE_VIEWS)/xtc_tile_ff.lib flow/xtc_top/corners.tcl flow/xtc_top/reports.tcl
+
+$(TOP)/cts.odb: $(TOP)/place.odb flow/xtc_top/cts.tcl flow/xtc_top/clock_plan.tcl $(TOP_CORNERS)
+	$(call flow_stage,xtc_top,cts)
+
+$(TOP)/global_route.odb: $(TOP)/cts.odb flow/xtc_top/global_route.tcl $(TOP_CORNERS)
 	$(call flow_stage,xtc_top,global_route)
+
+$(TOP)/route.odb: $(TOP)/global_route.odb flow/xtc_top/route.tcl $(TOP_CORNERS)
+	$(call flow_stage,xtc_top,route)
+
+$(TOP)/final.odb: $(TOP)/route.odb flow/xtc_top/final.tcl $(TOP_CORNERS)
+	$(call flow_stage,xtc_top,final)
+
+$(TOP)/final.def: $(TOP)/final.odb ;
+
+# GDS
+# The kit's cells and the tiles are merged in as instances of their own layouts.
+TILE_GDS = $(abspath build/xtc_tile/final.gds)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(TOP_TILE_VIEWS)/xtc_tile.lef flow/xtc_top/top_gds.py
+	taskset -c $(PNR_CPUS) klayout -zz -r flow/xtc_top/top_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=xtc_top \
+	  -rd macro=xtc_tile -rd macro_lef=$(TOP_TILE_VIEWS)/xtc_tile.lef -rd macro_gds=$(TILE_GDS) \
+	  > $(TOP)/final_gds.log 2>&1 || { tail -20 $(TOP)/final_gds.log; exit 1; }
+
+# The routed top is drawn with its wires by the common picture script, in place of the heat maps of the placement.
+$(TOP)/final.png: $(TOP)/final.def flow/lib/picture.tcl flow/lib/picture_view.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -threads $(PNR_THREADS) \
+	  -no_splash -exit flow/lib/picture.tcl > $(TOP)/final_picture.log 2>&1 || { tail -20 $(TOP)/final_picture.log; exit 1; }
+
+# VIEWS
+$(TOP)/views/model.sdc: constraints/xtc_top_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP)/views/xtc_top_ss.lib: $(TOP_TILE_VIEWS)/xtc_tile_ss.lib
+$(TOP)/views/xtc_top_tt.lib: $(TOP_TILE_VIEWS)/xtc_tile_tt.lib
+$(TOP)/views/xtc_top_ff.lib: $(TOP_TILE_VIEWS)/xtc_tile_ff.lib
+$(TOP)/views/xtc_top_%.lib: $(TOP)/final.odb $(TOP)/views/model.sdc flow/xtc_top/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(TOP)/views/model.sdc $(PNR) flow/xtc_top/views.tcl > $(TOP)/views/$*.log 2>&1 \
+	  || { tail -20 $(TOP)/views/$*.log; exit 1; }
+
+$(TOP)/views/xtc_top.lef: $(TOP)/views/xtc_top_ss.lib
+
+TOP_VIEWS = $(TOP)/views/xtc_top.lef $(foreach corner,ss tt ff,$(TOP)/views/xtc_top_$(corner).lib)
 
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb $(TOP)/place.png
+top-cts: $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds $(TOP)/final.png
+top-views: $(TOP_VIEWS)
+top: top-gds top-views
 
 # PICTURES
 $(TOP)/%.png: $(TOP)/%.def flow/xtc_top/picture.tcl
