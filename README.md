@@ -1,0 +1,84 @@
+# Maratea-XTC
+
+Maratea-XTC is the skew and crosstalk canceller of one receive port of a
+chord-coded backplane link, hardened in ASAP7 at 1.125 GHz. A port has four
+wire groups of four wires on the balanced 4-wire Hadamard code. Every cycle
+the block takes four 6-bit ADC samples per wire, aligns the wires of each
+group by 0 to 15 UI, interpolates to one of 16 phases, cancels far-end and
+near-end crosstalk with an adaptive MIMO FIR row per wire (sign-error LMS),
+and slices the three subchannels of each group: 48 decision bits a cycle,
+54 Gb/s. The switch core's 288-bit transmit bus crosses the block on its own
+1.0 GHz clock in exactly two stages.
+
+The top level `xtc_top` holds sixteen hardened copies of `xtc_tile`, one per
+wire, in four rows of four.
+
+![xtc_top, routed](doc/images/xtc_top.png)
+
+The picture is the routed top of run `top_route_1` (tiles in pink, the
+top's M8 and M9 straps in blue, the pass-through bands in green); the tile
+alone is in `doc/images/xtc_tile.png` (run `tile_final_1`). Both are made
+by `make doc-images` from the flow's pictures.
+
+## Targets and results
+
+Figures are from the runs named in the last column, on the commit that
+adds this table. Run records are in `runs/`.
+
+| Target | Limit | Tile | Top | Run |
+|---|---|---|---|---|
+| rx_clk setup, SS, extracted | 889 ps | +18.9 ps | +21.9 ps | tile_signoff_1, top_route_1 |
+| fab_clk setup, SS | 1000 ps | | +215.7 ps | top_route_1 |
+| hold, FF | 0 | +7.1 ps | +5.5 ps | tile_signoff_1, top_route_1 |
+| port register skew (rx_clk) | 5% or 30 ps | 8.2 ps | 17.1 ps | tile_signoff_1, top_route_1 |
+| clock slew at TT | 60 ps | 28.9 ps | 29.7 ps | tile_signoff_1, top_route_1 |
+| static IR drop | 1.0% tile, 2.0% top | open | 1.11% | top_route_1 |
+| router and DRC violations | 0 | 0 | 0 (router) | tile_signoff_1, top_route_1 |
+| cells (no taps or fill) | 48,000 / 30,000 | 24,520 | 25,523 | tile_signoff_1, top_route_1 |
+| SLVT share | 25% | 16.6% | 4.7% | tile_final_1, top_route_1 |
+| tile utilization | 58% | 57.9% at floorplan, 63.0% routed | | tile_final_1 |
+| routing layers | M5 / M7 | M2 to M5 | up to M7 | tile_signoff_1, top_route_1 |
+| receive latency | 12 cycles + SKEW | 11 cycles | | bench workload |
+| decision throughput | 48 bits a cycle | 48 | | bench workload |
+| pass-through latency | exactly 2 cycles | 2 | | bench workload |
+
+The design is **not signed off**. What stays open is listed in
+`signoff/pending`, each row with its figure, and the closing runs are in
+`runs/`.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the model tests, the four-state reset simulation, the tile's flow
+through global placement with its floorplan, slice and equivalence checks,
+the top's equivalence check, and the sign-off command's design, bench,
+coverage, mutant and early checks at both levels.
+
+`make tile` and `make top` take each level from RTL to GDS and views, and
+`make signoff` rebuilds both levels and runs the full sign-off and the
+project's own checks. `make model-long` runs the 120M-word leak test of the
+model.
+
+Tools needed: the `signoff` command (the project's sign-off), Python 3 with
+NumPy and pytest, OpenROAD, OpenSTA, Yosys, KLayout and Verilator, and the
+synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, which also says which tool runs each step. The ASAP7
+platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, physical plan, model, review table, integration and verification notes |
+| `rtl/` | SystemVerilog: `common/`, `tile/`, `top/` |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model |
+| `tests/` | model tests, bench cases and their generator, and the project's own checks |
+| `constraints/` | SDC by level and mode |
+| `designs/`, `signoff/` | sign-off configurations, with the locked limits |
+| `flow/` | the layout flow by level and stage, and the layout checks |
+| `tools/` | everything that names a particular tool |
+| `runs/` | the table of runs and their records |
