@@ -417,3 +417,15 @@ Timing is on the extracted routes with 5% OCV, the tiles by their views
 
 Not done yet: drc and lvs of the top's GDS, the bench and the equivalence
 check on the routed netlist, and flat timing across the tile boundary.
+
+Floorplan check
+---------------
+
+``make top-check-floorplan`` holds the floorplan and the placed top to the
+outline, tile grid, channels, bands, pin edges, supply straps, scan chains
+and SLVT share given above, and ``make top-check-routed`` adds the signal
+layers of the routed top, where all three layouts pass (SLVT at 6.2%, 10.7%
+and 4.7% of the top cells). The check fails on a copy of the floorplan with
+``u_tile_g1_w3`` moved 2 um east, which leaves a 12.000 um channel, an
+8.000 um east band and a tile off the grid, and on a copy with
+``pt_out_data[0]`` moved to the north edge.

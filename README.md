@@ -64,8 +64,8 @@ model.
 
 Tools needed: the `signoff` command (the project's sign-off), Python 3 with
 NumPy and pytest, OpenROAD, OpenSTA, Yosys, KLayout and Verilator, and the
-synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, which also says which tool runs each step. The ASAP7
+synthesis, layout, simulation and equivalence tools named in the notes
+in `tools/`, which also say which tool runs each step. The ASAP7
 platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 ## Layout of the repository
