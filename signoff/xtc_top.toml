@@ -170,6 +170,6 @@ sources.VSS = [
 
 # STRUCTURE
 [[allow]]
-what = "unread_input"
-names = ["cfg_in_data[8:5]"]
-reason = "header bits 8 to 5 are ignored, as the configuration packet format defines them"
+what = "constant_output"
+names = ["cfg_out_data[15]"]
+reason = "a reply word has bit 15 clear, which tells it from a header in the packet format"
