@@ -175,6 +175,10 @@ module xtc_tb;
   bit          m_gv9b [GROUPS];
   bit          m_pending;
   bit [15:0]   m_hdr;
+  int          clock_stop_edge [GROUPS];  // edge D at which a refilled group's grp_en fell, or -1
+  int          clock_start_edge [GROUPS]; // edge E at which it rose again after the clocks stopped, or -1
+  bit [11:0]   stop_dec [GROUPS][5];      // decisions of words D-7 to D-3
+  int          stop_checked [GROUPS][2];  // edges compared while stopped and after the restart
 
   int          h_skew [RING][WIRES];
   int          h_phase [RING][WIRES];
@@ -661,6 +665,27 @@ module xtc_tb;
     compute_z(e - 8);
     compute_err(e - 10, p);
 
+    // stopped datapath clocks of a disabled group
+    for (int gg = 0; gg < n_groups; gg++) begin
+      bit refilled;
+      if (tile_rst || top_rst || (clock_start_edge[gg] >= 0 && e > clock_start_edge[gg] + 5)) begin
+        clock_stop_edge[gg] = -1;
+        clock_start_edge[gg] = -1;
+      end
+      if (en_p[gg] && !m_en[gg] && !top_rst) begin
+        refilled = 1'b1;
+        for (int i = 0; i < 4; i++) for (int s = 3; s < 9; s++) refilled &= m_vt[4 * gg + i][s];
+        clock_stop_edge[gg] = (check_on && refilled) ? e : -1;
+        clock_start_edge[gg] = -1;
+      end else if (clock_stop_edge[gg] >= 0 && clock_start_edge[gg] < 0 && !en_p[gg] && m_en[gg]) begin
+        // A group off for two edges or fewer keeps its clocks running.
+        if (e >= clock_stop_edge[gg] + 3) clock_start_edge[gg] = e;
+        else clock_stop_edge[gg] = -1;
+      end
+      if (clock_stop_edge[gg] >= 0 && e >= clock_stop_edge[gg] + 1 && e <= clock_stop_edge[gg] + 5)
+        stop_dec[gg][e - clock_stop_edge[gg] - 1] = d_hist[(e - 8) & RMASK][gg];
+    end
+
     // read sampling
     if (rd_busy && rc_valid[c]) begin
       rd_value = tile_read(rc_tile[c], rc_addr[c], c);
@@ -921,6 +946,22 @@ module xtc_tb;
                      "dec_valid 1", $sformatf("%b", ob_dv[g]), SEC_VALID);
           restart_check_edge[g] = -1;
         end
+      end
+
+      // The group's clocks stop after edge D + 2, so dec_data holds the decision of word D - 7 up to edge
+      // E + 1. The words left in stages 5 to 8 then leave after edges E + 2 to E + 5, invalid but exact.
+      if (clock_stop_edge[g] >= 0) begin
+        int k;
+        k = -1;
+        if (e >= clock_stop_edge[g] + 3 && (clock_start_edge[g] < 0 || e <= clock_start_edge[g] + 1)) k = 0;
+        else if (clock_start_edge[g] >= 0 && e >= clock_start_edge[g] + 2) k = e - clock_start_edge[g] - 1;
+        if (k >= 0) stop_checked[g][k > 0]++;
+        if (k >= 0 && ob_dd[12 * g +: 12] !== stop_dec[g][k])
+          mismatch("stopped clocks", e, k == 0 ?
+                   $sformatf("group %0d off since edge %0d, decision held on dec_data", g, clock_stop_edge[g]) :
+                   $sformatf("group %0d restarted at edge %0d, word %0d left in its pipeline", g, clock_start_edge[g],
+                             clock_stop_edge[g] - 7 + k), $sformatf("%03h", stop_dec[g][k]),
+                   $sformatf("%03h", ob_dd[12 * g +: 12]), SEC_GROUP);
       end
     end
 
@@ -1383,6 +1424,39 @@ module xtc_tb;
     end
   endtask
 
+  // The first tick of LEAK 9 comes 8,192 edges after the reset, so a counter that does not start from zero
+  // ticks early, by 4,096 edges where bit 12 is set. One integrator per tile is written far from its reset
+  // value just before edge 4,096, so that a tick there moves it, and read back after it. The check relies on
+  // the long read-back of reset values before it to reach that edge cheaply.
+  function automatic int leak_tap(int j);
+    case (j % 3)
+      0: return 0;
+      1: return 4;
+      default: return 12;
+    endcase
+  endfunction
+
+  task automatic leak_tick_check();
+    int value;
+    bit updating;
+    if (m_leak > 4096 - 100) begin
+      bench_error($sformatf("the LEAK 9 check starts at leak count %0d, too late to set up before 4096", m_leak));
+      return;
+    end
+    $display("reset_rx: LEAK 9 set at leak count %0d", m_leak);
+    while (m_leak < 4096 - 60) @(rx_tick);
+    for (int j = 0; j < n_wires; j++)
+      write_reg(j, A_INTEG + leak_tap(j), integ_reset(leak_tap(j)) + ((j & 1) ? 2500 : -2500));
+    wait_queue();
+    if (m_leak > 4095 - 4) bench_error("integrator writes still landing at edge 4096 of the leak count");
+    while (m_leak < 4095) @(rx_tick);
+    updating = 1'b1;
+    for (int j = 0; j < n_wires; j++) for (int k = 0; k < 3; k++) updating &= m_v12[j][k];
+    if (!updating) bench_error("an update register is idle at edge 4096 of the leak count, so a tick goes unseen");
+    cycles(2);
+    for (int j = 0; j < n_wires; j++) read_reg(j, A_INTEG + leak_tap(j), value);
+  endtask
+
   task automatic run_reset_rx();
     int release_edge;
     int start_edge;
@@ -1412,9 +1486,13 @@ module xtc_tb;
              release_edge, last_accept_edge - 1);
     read_all_reset_values();
 
-    // a reset between a header and its data word, then the lone data word after it
+    // first LEAK 9 tick after the reset
     program_everything();
+    write_reg(T_ALL, A_ADAPT, 7 | (9 << 3));
     wait_queue();
+    leak_tick_check();
+
+    // a reset between a header and its data word, then the lone data word after it
     cycles(60);
     send(header(1'b1, 2, A_ADAPT));
     wait_queue();
@@ -1564,6 +1642,19 @@ module xtc_tb;
     write_reg_edge(T_ALL, A_PHASE, 6, data_edge);
     for (int g = 0; g < n_groups; g++) restart_check_edge[g] = data_edge + 3;
     cycles(30);
+
+    // One tile of each group at a time, because a group's valid hides a tile that fails to restart when its
+    // neighbours restart with it. SKEW is rewritten with its present value.
+    for (int i = 0; i < 4; i++) begin
+      for (int g = 0; g < n_groups; g++) begin
+        int j;
+        j = 4 * g + i;
+        if (i % 2 == 0) write_reg_edge(j, A_SKEW, h_skew[rx_edge & RMASK][j], data_edge);
+        else write_reg_edge(j, A_PHASE, (5 * j + 3) % 16, data_edge);
+        restart_check_edge[g] = data_edge + 3;
+      end
+      cycles(20);
+    end
 
     // integrator writes against the running update, each read back at once
     for (int k = 0; k < 9; k++) begin
@@ -1727,7 +1818,21 @@ module xtc_tb;
     restart_check_edge[0] = data_edge + 2;
     cycles(120);
     for (int q = 0; q < n_taps; q += 4) read_reg(1, A_INTEG + q, value);
+
+    // groups 2 and 3 stopped together
+    write_reg(T_TOP, A_GROUP + 2, 0);
+    write_reg(T_TOP, A_GROUP + 3, 0);
+    cycles(30);
+    write_reg_edge(T_TOP, A_GROUP + 3, 1, data_edge);
+    restart_check_edge[3] = data_edge + 2;
+    write_reg_edge(T_TOP, A_GROUP + 2, 1, data_edge);
+    restart_check_edge[2] = data_edge + 2;
+    cycles(40);
     wait_idle();
+    for (int g = 0; g < n_groups; g++)
+      if (stop_checked[g][0] == 0 || stop_checked[g][1] != 4)
+        bench_error($sformatf("group %0d: %0d edges compared with its clocks stopped, %0d after the restart", g,
+                              stop_checked[g][0], stop_checked[g][1]));
   endtask
 
   // RUN: EXTREMES
@@ -1884,6 +1989,9 @@ module xtc_tb;
       m_en[g] = 1'b0;
       m_gv9b[g] = 1'b0;
       restart_check_edge[g] = -1;
+      clock_stop_edge[g] = -1;
+      clock_start_edge[g] = -1;
+      stop_checked[g] = '{0, 0};
       for (int vv = 0; vv < 5; vv++) begin
         m_gv9[vv][g] = 1'b0;
         m_gv10[vv][g] = 1'b0;

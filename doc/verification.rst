@@ -1,0 +1,208 @@
+Maratea-XTC verification
+========================
+
+Maratea-XTC is verified at the top level by one self-checking testbench,
+``xtc_tb`` in ``tb/xtc_tb.sv``, with its package ``tb/xtc_tb_pkg.sv`` and the
+file list ``tb/xtc_tb.f``. The testbench instantiates ``xtc_top`` once, drives
+every input port and checks every output port against its own bit-exact
+model of the block. The model is written from *Maratea-XTC specification*
+and *Maratea-XTC interface*, and it does not look inside the design. The
+testbench has no DPI, writes no files and overrides no parameter, as the
+sign-off requires, and the sign-off runs it in Verilator.
+
+Scoreboard
+----------
+
+The model steps once for every ``rx_clk`` edge, at the falling edge that
+follows it, from the inputs captured at the rising edge. It keeps the
+three reset flops, the packet decoder, the tile and top registers with
+their write and read timing, the restart counters and valid pipelines,
+the group valid, the integrators with the leak counter, and the ``z``,
+``s_k``, decision and error-sign words of the datapath. The pass-through
+is checked on its own ``fab_clk`` edges. Checking starts once the receive
+reset has been sampled through all three flops, because datapath
+registers have no reset.
+
+The checks made at every edge are:
+
+* ``dec_valid`` of each group, and ``dec_data`` wherever it is valid;
+* ``cfg_in_ready``, and every reply word with its timing;
+* every read of an integrator or register, against the model's value
+  after edge ``t + 2``;
+* the refill rule after an announced restart: ``dec_valid`` low from edge
+  ``R + 2`` to ``R + 14`` and high after ``R + 15``;
+* ``dec_data`` of a group whose datapath clocks have stopped (below);
+* ``pt_out_data`` against the word of the previous ``fab_clk`` edge, or
+  zero while the registered reset is low.
+
+The documents leave two points open: whether the top's own valid bits
+clear on the first or the second reset flop, and whether a group disable
+clears them or only the tiles' bits. The model carries the four readings,
+and ``dec_valid`` must follow one of them at every edge.
+
+Every failure prints a ``MISMATCH`` line with the edge, the expected and
+the observed value and the section of the document that sets the rule.
+A check that cannot be made, such as a missing case file, a read that was
+never sampled or a run that reaches no saturation, is a ``BENCH ERROR``.
+A run passes only when its last line is ``BENCH PASS``. Any error ends it
+with ``BENCH FAIL`` and ``$error``, and a watchdog ends a run at 15 us.
+
+Runs
+----
+
+A run is selected with ``+test=NAME``. Each starts with both resets, and
+all use ``rx_clk`` at 0.889 ns and ``fab_clk`` at 1.0 ns.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 14 58 10 8
+
+   * - Run
+     - What it covers
+     - Edges
+     - Time (s)
+   * - ``workload``
+     - Channel traffic with skew, far-end and near-end coupling and noise.
+       The figures (48 bits a cycle, 11 cycles of receive latency, 2 of
+       pass-through latency) and zero decision errors after convergence.
+     - 2,018
+     - 0.9
+   * - ``model``
+     - Replay of the reference model's cases (below).
+     - 8,421
+     - 2.6
+   * - ``reset_rx``
+     - Receive reset mid-traffic, the reset value of every register and
+       integrator, a write offered in the first cycle after reset, a reset
+       between a header and its data word, and the first tick of
+       ``LEAK`` 9 after a reset.
+     - 4,942
+     - 1.3
+   * - ``reset_fab``
+     - Pass-through resets of 4 to 9 cycles with receive traffic running.
+     - 544
+     - 0.2
+   * - ``reset_both``
+     - Both resets together from a random start, with random words on the
+       request port during reset. Run with ``+verilator+rand+reset+2``.
+     - 644
+     - 0.2
+   * - ``config``
+     - ``SKEW`` and ``PHASE`` writes mid-traffic, to one tile at a time in
+       every tile and by broadcast, with the refill rule after each.
+       Integrator writes against a running update, back-to-back and
+       broadcast packets, ``MU`` above its range, reads and writes that no
+       register answers, stray data words and aborted headers.
+     - 1,334
+     - 0.5
+   * - ``backpressure``
+     - Replies held by ``cfg_out_ready`` with words queued behind them,
+       and random ``cfg_out_ready`` over many reads.
+     - 1,124
+     - 0.4
+   * - ``group``
+     - Group disable and re-enable in every group: integrators frozen
+       while off, a write that lands while off, a two-cycle disable, and
+       ``dec_data`` while the clocks are stopped and after the restart.
+     - 1,214
+     - 0.5
+   * - ``extremes``
+     - Full-scale ADC patterns and extreme integrators, ``SKEW``,
+       ``PHASE`` and ``TARGET``. Every saturation (``y`` both ways, ``z``,
+       integrators, coefficients) must be reached.
+     - 1,314
+     - 0.5
+
+The nine runs take about 7 s together in Verilator, against the
+sign-off's limit of 40 s.
+
+Case replay
+-----------
+
+The ``model`` run replays the cases in ``tests/cases/`` (``converge`` and
+``leak``), which the reference model writes (*Maratea-XTC reference
+model*). The testbench follows the replay rules of *Testbench cases*,
+Replay. It releases the reset so that the leak counter holds ``C0`` after
+edge ``S0``, sends the setup words and times each ``GROUP_CTRL`` write so
+that the group's first valid word is ``W0_g``. Where two groups' writes
+would need the same cycle, one group is enabled earlier and its wire 0
+has ``SKEW`` rewritten at ``S0 + W0_g - 8``, which restarts that tile
+later. Every valid decision is compared with ``dec.hex`` and every
+integrator at the end with ``integ.hex``. The testbench's own model is
+compared with both files as well, so a fault in the model shows as a
+``reference`` mismatch and is not mistaken for one in the design.
+
+Stopped clocks
+--------------
+
+A group disable clears the valid pipeline and stops the datapath clocks
+two cycles later. We check the data that the stopped registers hold, even
+though ``dec_valid`` is low, because a clock gate that stays open changes
+nothing else at the ports. Let ``D`` be the edge at which the registered
+``grp_en`` falls in a group that has refilled, and ``E`` the edge at which
+it rises again, at least three edges later. Then:
+
+* ``dec_data`` of the group holds the decision of word ``D - 7`` after
+  every edge from ``D + 3`` to ``E + 1``;
+* after edges ``E + 2`` to ``E + 5``, it carries the decisions of words
+  ``D - 6`` to ``D - 3``, which were in stages 8 to 5 when the clocks
+  stopped.
+
+A reset inside the window cancels the check.
+
+Mutation check
+--------------
+
+The sign-off's mutation check draws 30 mutants over the RTL and 20 more
+in control logic. The present draw left the seven survivors below. Five of
+them now fail a run, and two change no port.
+
+.. list-table:: Survivors and the runs that now catch them
+   :header-rows: 1
+   :widths: 6 50 12 32
+
+   * - No.
+     - Change
+     - Run
+     - Check that fails
+   * - 94
+     - ``xtc_tile_lms.sv`` line 229, leak counter reset with bit 12 set,
+       in ``u_tile_g3_w3``
+     - ``reset_rx``
+     - integrator read after edge 4,096 of the leak count
+   * - 98
+     - ``xtc_tile_regs.sv`` line 58, ``SKEW`` and ``PHASE`` write strobe
+       stuck at 0, in ``u_tile_g2_w0``
+     - ``config``
+     - refill rule after a write to that tile alone
+   * - 9
+     - ``xtc_clock_gate.sv`` line 9, test enable inverted at the datapath
+       gate of ``u_tile_g0_w3``
+     - ``group``
+     - ``dec_data`` after the restart of group 0
+   * - 24
+     - ``xtc_group.sv`` line 45, reset term of the group gate inverted, in
+       ``u_group_g2``
+     - ``group``
+     - ``dec_data`` held while group 2 is stopped
+   * - 102
+     - ``xtc_tile_ctrl.sv`` line 73, ``grp_en_d2`` stuck at 1, in
+       ``u_tile_g3_w3``
+     - ``group``
+     - ``dec_data`` after the restart of group 3
+
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* 101, ``xtc_cfg_decoder.sv`` line 62, the header register's gate loses
+  its reset term. The header register has no reset, and every use of it
+  is qualified by ``req_valid``, which the reset clears and which rises
+  only after a header has been loaded, so nothing loaded during reset can
+  reach a port, even from an unknown start.
+* 107, ``xtc_tile_ctrl.sv`` line 41, the restart of ``u_tile_g0_w1`` on
+  reset or a low ``grp_en`` stuck at 0. Its three neighbours restart at
+  the same edges, and the group's valid is the AND of the four tiles'
+  ``eq_valid``, so ``dec_valid`` and everything it qualifies are
+  unchanged. The tile's own ``SKEW`` and ``PHASE`` restarts still act.
+
+Both were applied to a copy of the RTL, and all nine runs still passed.
