@@ -1,0 +1,93 @@
+# FLAT TIMING
+# Both levels are timed as one netlist, the tiles by their own cells and wires instead of their Liberty.
+FLAT_DIR = build/flat_timing
+FLAT_CPUS ?= 12-13
+FLAT_SCENES = func/ss func/ff shift/ss shift/ff
+FLAT_SDC_func ?= constraints/xtc_top_func.sdc
+FLAT_SDC_shift ?= constraints/xtc_top_shift.sdc
+FLAT_LIB_DIR = $(FLAT_DIR)/liberty
+flat_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(FLAT_LIB_DIR)/$(notdir $(lib)),$(lib)))
+FLAT_LIBS_ss = $(call flat_libs,$(LIB_FILES))
+FLAT_LIBS_ff = $(call flat_libs,$(FAST_LIB_FILES))
+FLAT_MACRO_LEF ?= build/xtc_tile/views/xtc_tile.lef
+
+# ROUTED AND PLACED LAYOUTS
+# The layouts are named by absolute path, so that a stale one never starts the layout flow from here.
+FLAT_TILE_DEF ?= build/xtc_tile/final.def
+FLAT_TOP_DEF ?= build/xtc_top/final.def
+FLAT_TILE_PLACED ?= build/xtc_tile/place.def
+FLAT_TOP_PLACED ?= build/xtc_top/place.def
+FLAT_ESTIMATE_STAGE ?= cts
+
+FLAT_SCRIPTS = tests/flat_timing/extract.tcl tests/flat_timing/flat_timing.tcl tests/flat_timing/summary.tcl
+
+.PHONY: flat-timing flat-timing-estimate
+
+# CLOCK GATES HELD OPEN
+# In shift mode scan_en holds every ICG open. The kit's falling arc from CLK to GCLK carries a condition that then
+# disables the gate's default arc, so the timer would pass no rising edge and leave every gated register
+# unclocked. A run-time copy of the sequential libraries drops that condition.
+$(FLAT_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+	cmp -s $< $@ && { echo "FLAT FAIL: no held-open gate arc found in $<"; rm -f $@; exit 1; } || true
+
+# Usage: $(call flat_extract,LEVEL,DEF,MACRO_LEF,PARASITICS,DIR)
+define flat_extract
+	mkdir -p $(5)
+	FLAT_DEF=$(2) FLAT_MACRO_LEF="$(3)" FLAT_NETLIST=$(5)/$(1).v FLAT_SPEF=$(5)/$(1).spef FLAT_PARASITICS=$(4) \
+	  FLAT_LIBS="$(LIB_FILES) $(if $(3),$(dir $(3))xtc_tile_ss.lib)" TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) taskset -c $(FLAT_CPUS) openroad -threads 2 -no_splash -exit \
+	  tests/flat_timing/extract.tcl > $(5)/$(1)_extract.log 2>&1 \
+	  || { rm -f $(5)/$(1).v $(5)/$(1).spef; grep -h '^FLAT FAIL' $(5)/$(1)_extract.log \
+	  || echo "FLAT FAIL: extraction of $(1) stopped, see $(5)/$(1)_extract.log"; exit 1; }
+endef
+
+# Usage: $(call flat_scenes,DIR,TILE_DEF,TOP_DEF,PARASITICS)
+# The two corners of a mode run side by side on one thread each. Every scene runs, whatever another one gave, and
+# the summary turns them into the single result line.
+define flat_scenes
+	rm -rf $(addprefix $(1)/,func_ss func_ff shift_ss shift_ff)
+	@for mode in func shift; do \
+	  for corner in ss ff; do \
+	    dir=$(1)/$${mode}_$${corner}; mkdir -p $$dir; \
+	    if [ $$corner = ss ]; then libs="$(FLAT_LIBS_ss)"; else libs="$(FLAT_LIBS_ff)"; fi; \
+	    if [ $$mode = func ]; then sdc=$(FLAT_SDC_func); else sdc=$(FLAT_SDC_shift); fi; \
+	    { FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$dir FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_PARASITICS=$(4) \
+	        FLAT_TILE_DEF=$(2) FLAT_TOP_DEF=$(3) FLAT_TILE_PLACED=$(FLAT_TILE_PLACED) FLAT_TOP_PLACED=$(FLAT_TOP_PLACED) \
+	        FLAT_TILE_NETLIST=$(1)/xtc_tile.v FLAT_TOP_NETLIST=$(1)/xtc_top.v \
+	        FLAT_TILE_SPEF=$(1)/xtc_tile.spef FLAT_TOP_SPEF=$(1)/xtc_top.spef \
+	        taskset -c $(FLAT_CPUS) sta -threads 1 -no_splash -exit tests/flat_timing/flat_timing.tcl \
+	        > $$dir/sta.log 2>&1; echo $$? > $$dir/exit_code; } & \
+	  done; \
+	  wait; \
+	done
+	grep -h "^flat " $(addsuffix /sta.log,$(addprefix $(1)/,func_ss func_ff shift_ss shift_ff)) || true
+	tclsh tests/flat_timing/summary.tcl $(1) $(4) $(FLAT_SCENES)
+endef
+
+# ROUTED CHECK
+$(FLAT_DIR)/routed/xtc_tile.spef: $(wildcard $(abspath $(FLAT_TILE_DEF))) tests/flat_timing/extract.tcl
+	$(call flat_extract,xtc_tile,$(FLAT_TILE_DEF),,extract,$(@D))
+
+$(FLAT_DIR)/routed/xtc_top.spef: $(wildcard $(abspath $(FLAT_TOP_DEF) $(FLAT_MACRO_LEF))) tests/flat_timing/extract.tcl
+	$(call flat_extract,xtc_top,$(FLAT_TOP_DEF),$(FLAT_MACRO_LEF),extract,$(@D))
+
+flat-timing: $(FLAT_DIR)/routed/xtc_tile.spef $(FLAT_DIR)/routed/xtc_top.spef $(FLAT_SCRIPTS) $(FLAT_LIBS_ss) $(FLAT_LIBS_ff)
+	$(call flat_scenes,$(FLAT_DIR)/routed,$(FLAT_TILE_DEF),$(FLAT_TOP_DEF),extract)
+
+# ESTIMATE FROM PLACEMENT
+# Propagated clocks need a tree, so the estimate reads the clock tree stage, which is placed and not yet routed.
+# Its result line always fails, because estimated wires are no sign-off.
+FLAT_TILE_ESTIMATE_DEF = build/xtc_tile/$(FLAT_ESTIMATE_STAGE).def
+FLAT_TOP_ESTIMATE_DEF = build/xtc_top/$(FLAT_ESTIMATE_STAGE).def
+
+$(FLAT_DIR)/estimate/xtc_tile.spef: $(wildcard $(abspath $(FLAT_TILE_ESTIMATE_DEF))) tests/flat_timing/extract.tcl
+	$(call flat_extract,xtc_tile,$(FLAT_TILE_ESTIMATE_DEF),,estimate,$(@D))
+
+$(FLAT_DIR)/estimate/xtc_top.spef: $(wildcard $(abspath $(FLAT_TOP_ESTIMATE_DEF) $(FLAT_MACRO_LEF))) tests/flat_timing/extract.tcl
+	$(call flat_extract,xtc_top,$(FLAT_TOP_ESTIMATE_DEF),$(FLAT_MACRO_LEF),estimate,$(@D))
+
+flat-timing-estimate: $(FLAT_DIR)/estimate/xtc_tile.spef $(FLAT_DIR)/estimate/xtc_top.spef $(FLAT_SCRIPTS) $(FLAT_LIBS_ss) \
+  $(FLAT_LIBS_ff)
+	$(call flat_scenes,$(FLAT_DIR)/estimate,$(FLAT_TILE_ESTIMATE_DEF),$(FLAT_TOP_ESTIMATE_DEF),estimate)
