@@ -28,7 +28,7 @@ First review
        in a four-state simulation.
      - Every clock gate's enable is ORed with the retimed reset. Valid
        registers run on the ungated ``rx_clk``.
-     - four-state reset simulation from all X; bench ``reset_rx`` (reads
+     - four-state reset check (``make check-reset4``); bench ``reset_rx`` (reads
        back every register after reset) and ``reset_both`` (random start)
    * - R2
      - high
@@ -47,7 +47,7 @@ First review
        ``sgn(ew) * r`` raises a gain that is already too high. Model and
        RTL would agree, so bit-exact tests pass.
      - The integrator subtracts ``rnd(S / 2^(MU+4))``.
-     - model test ``test_r3_convergence``; bench ``model`` (a mis-set main
+     - model test ``test_main_tap_converges_from_off_target``; bench ``model`` (a mis-set main
        tap converges bit-exact with the model)
    * - R4
      - high
@@ -70,7 +70,7 @@ First review
      - With transmit regressors of +-1 or +-3 the near-end taps never move
        at useful ``MU`` and converge to under 5% of full scale.
      - A transmit symbol enters the FIR and the LMS as 16 times its level.
-     - model test ``test_r6_next_cancelled``; bench ``workload`` includes
+     - model test ``test_near_end_cancelled``; bench ``workload`` includes
        near-end coupling
    * - R7
      - medium
@@ -80,7 +80,8 @@ First review
      - No change of structure: the exchange of aligned samples and the tap
        count are fixed. The specification states the window and the model
        records the residual for one lag outside it.
-     - model test ``test_r7_lags``
+     - model tests ``test_far_end_in_window_cancelled`` and
+       ``test_far_end_out_of_window_limit``
    * - R8
      - high
      - The tile's northern third is overfull (84% before the LMS
@@ -88,8 +89,8 @@ First review
        and 9%.
      - The three bands are sized from the first synthesis's area of their
        units at 58%; exchange pins move with the middle band.
-     - floorplan check (band densities) in CI; placed-density picture in
-       the run record
+     - tile floorplan check (band densities) in CI; runs ``tile_place_1``
+       and ``tile_route_1``
    * - R9
      - high
      - Stage 9 cannot hold the inverse Hadamard transform, the slicers and
@@ -97,15 +98,17 @@ First review
      - Stage 9 registers ``s_k`` and ``d_k``; the error path takes stage
        9b beside the decision register, so the receive latency is
        unchanged.
-     - placed timing of the top's group logic at the slow corner
+     - placed and routed timing of the top's group logic at SS (runs
+       ``top_place_3`` and ``top_route_1``)
    * - R10
      - high
      - The update has one cycle from the ``err_sign`` register to the
        integrator, about 1,390 ps of logic.
      - ``rnd(S / 2^(MU+4))`` is registered before the integrator adds it;
        the regressor delay line is lengthened to match the 9-word loop.
-     - placed timing of the tile at the slow corner; model test
-       ``test_r10_mu_range``
+     - placed and routed timing of the tile at SS (runs ``tile_place_1``
+       and ``tile_signoff_1``); model test
+       ``test_convergence_at_loop_delay``
    * - R11
      - medium
      - North-edge outputs were said to miss their budget because of the
@@ -114,8 +117,8 @@ First review
        at the registers. The ``rx_clk`` tree is a trunk to the die's
        centre and a balanced H-tree, which bounds the spread of the port
        registers around the mean.
-     - sign-off clocks and timing checks at the top; flat timing of the
-       hierarchy
+     - sign-off clocks and timing checks at the top (run
+       ``top_route_1``); flat timing of the hierarchy
    * - R12
      - medium
      - With ``fab_clk`` entering at a corner, the pass-through's port
@@ -123,7 +126,7 @@ First review
      - ``fab_clk`` enters at mid-height on the west edge, the pass-through
        pins sit in the middle 280 um of the west and east edges, and the
        clock runs in a spine along the channel between rows 1 and 2.
-     - top placement and clock tree; port skew in sign-off
+     - top clock tree (run ``top_cts_1``); port skew in sign-off
 
 Second review
 -------------
@@ -146,8 +149,9 @@ Second review
        simulation.
      - Each integrator leaks one LSB towards its reset value on a
        programmable tick (``ADAPT.LEAK``).
-     - model test ``test_leak`` (long run, marked) and bench ``model``
-       with the leak case
+     - model tests ``test_leak_pulls_common_offset_back`` and
+       ``test_leak_holds_unseen_directions`` (120M words, marked long), and
+       bench ``model`` with the leak case
    * - S2
      - medium
      - The transmit taps' lags and the alignment of ``tx_symbol`` to the
@@ -156,7 +160,7 @@ Second review
      - The transmit taps are on ``ua[n+1]`` and ``ua[n]``, which the
        look-ahead covers, and symbol ``m`` is presented in the cycle and
        lane of the first ADC sample that it couples into.
-     - model test ``test_next_phase``
+     - model test ``test_transmit_taps_follow_interpolator``
    * - S3
      - high
      - Clearing both pass-through stages from a twice-retimed
