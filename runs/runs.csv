@@ -16,3 +16,4 @@ top_place_4,xtc_top,place,40.4,0.0,4.3,,,2973
 top_cts_1,xtc_top,cts,22.3,0.0,7.4,,,3196
 top_route_1,xtc_top,global_route,35.8,0.0,9.6,0,,3263
 top_route_1,xtc_top,final,20.6,0.0,9.1,0,0,3263
+tile_signoff_2,xtc_tile,signoff,18.9,0.0,7.1,,0,3248
