@@ -109,9 +109,10 @@ all use ``rx_clk`` at 0.889 ns and ``fab_clk`` at 1.0 ns.
    * - ``extremes``
      - Full-scale ADC patterns and extreme integrators, ``SKEW``,
        ``PHASE`` and ``TARGET``. Every saturation (``y`` both ways, ``z``,
-       integrators, coefficients) must be reached.
-     - 1,314
-     - 0.5
+       integrators, coefficients) must be reached. Then every integrator
+       is driven over both rails and read back (see Integrator rails).
+     - 1,820
+     - 0.6
 
 The nine runs take about 7 s together in Verilator, against the
 sign-off's limit of 40 s.
@@ -150,46 +151,83 @@ it rises again, at least three edges later. Then:
 
 A reset inside the window cancels the check.
 
+Integrator rails
+----------------
+
+A fault in the saturation of one integrator shows only after that
+integrator has been pushed over a rail, and the adaptation normally pulls
+integrators away from the rails. The ``extremes`` run therefore ends with
+``TARGET`` set to 2047 in every group. That is above every
+``|s_k|``, so the error of a wire always has the opposite sign to its
+``z`` and each update pushes the taps away from zero. One tile of each
+group (tiles 0, 5, 10 and 15) adapts with all 17 integrators written at
++8191 or -8192, even and odd taps at opposite rails and the pattern
+swapped between neighbouring groups. The other tiles hold zero
+integrators and do not adapt, because their ``z`` would mix into the
+error signs. For every tap and each direction the model notes the first
+tile that saturates, and that integrator is read back. A tap that never
+saturates in one direction is a ``BENCH ERROR``.
+
 Mutation check
 --------------
 
-The sign-off's mutation check draws 30 mutants over the RTL and 20 more
-in control logic. The present draw left the seven survivors below. Five of
-them now fail a run, and two change no port.
+The sign-off's mutation check runs at both levels. Each draws 30 mutants
+over the RTL and 20 more in control logic. A top-level mutant changes one
+instance, and a tile-level mutant is drawn from the tile's RTL, so it
+changes all 16 tiles. The present draws left ten survivors. Seven of them
+now fail a run, and three change no port.
 
 .. list-table:: Survivors and the runs that now catch them
    :header-rows: 1
-   :widths: 6 50 12 32
+   :widths: 6 8 44 12 30
 
    * - No.
+     - Level
      - Change
      - Run
      - Check that fails
    * - 94
+     - top
      - ``xtc_tile_lms.sv`` line 229, leak counter reset with bit 12 set,
        in ``u_tile_g3_w3``
      - ``reset_rx``
      - integrator read after edge 4,096 of the leak count
    * - 98
+     - top
      - ``xtc_tile_regs.sv`` line 58, ``SKEW`` and ``PHASE`` write strobe
        stuck at 0, in ``u_tile_g2_w0``
      - ``config``
      - refill rule after a write to that tile alone
    * - 9
+     - top
      - ``xtc_clock_gate.sv`` line 9, test enable inverted at the datapath
        gate of ``u_tile_g0_w3``
      - ``group``
      - ``dec_data`` after the restart of group 0
    * - 24
+     - top
      - ``xtc_group.sv`` line 45, reset term of the group gate inverted, in
        ``u_group_g2``
      - ``group``
      - ``dec_data`` held while group 2 is stopped
    * - 102
+     - top
      - ``xtc_tile_ctrl.sv`` line 73, ``grp_en_d2`` stuck at 1, in
        ``u_tile_g3_w3``
      - ``group``
      - ``dec_data`` after the restart of group 3
+   * - 23
+     - tile
+     - ``xtc_tile_lms.sv`` line 261, the sign of tap 8's sum inverted in
+       its saturated value, which becomes 0 or -1 instead of a rail
+     - ``extremes``
+     - read of the first tile to saturate tap 8
+   * - 104
+     - tile
+     - ``xtc_tile_ctrl.sv`` line 78, ``grp_en_q | grp_en_d1`` stuck at 1
+       in the datapath clock enable, so that clock never stops
+     - ``group``
+     - ``dec_data`` after the restart of each group
 
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,5 +242,13 @@ Mutants that no port shows
   the same edges, and the group's valid is the AND of the four tiles'
   ``eq_valid``, so ``dec_valid`` and everything it qualifies are
   unchanged. The tile's own ``SKEW`` and ``PHASE`` restarts still act.
+* 5 (tile level), ``xtc_tile_ctrl.sv`` line 41, the same restart loses
+  its reset term in every tile. The tile's reset flop and the
+  ``GROUP_CTRL`` flops take the same retimed reset, and ``grp_en_q``
+  registers ``GROUP_CTRL``, so ``grp_en_q`` is high during a tile reset
+  only in its first cycle, or from an unknown start before the reset has
+  arrived. The clear that this delays lets a stray ``eq_valid`` through
+  only at edges where the group's valid flop is itself held in reset.
 
-Both were applied to a copy of the RTL, and all nine runs still passed.
+All three were applied to a copy of the RTL, and all nine runs still
+passed.

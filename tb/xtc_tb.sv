@@ -229,6 +229,7 @@ module xtc_tb;
   int          count_ysat_neg;
   int          count_zsat;
   int          count_isat;
+  int          isat_tile [TAPS][2];       // first tile whose integrator q saturated low or high, or -1
   int          count_csat;
   int          variant_miss [4];
   int          rx_reset_first;            // first edge that samples rx_rst_n low, of the latest reset
@@ -644,7 +645,10 @@ module xtc_tb;
           lk = 0;
           if (tick) lk = (integ < integ_reset(q)) ? 1 : ((integ > integ_reset(q)) ? -1 : 0);
           raw = integ - upd_p[j][q] + lk;
-          if (saturates(raw, 14)) count_isat++;
+          if (saturates(raw, 14)) begin
+            count_isat++;
+            if (check_on && isat_tile[q][raw > 0] < 0) isat_tile[q][raw > 0] = j;
+          end
           integ = sat(raw, 14);
         end
         h_integ[c][j][q] = integ;
@@ -1836,6 +1840,46 @@ module xtc_tb;
   endtask
 
   // RUN: EXTREMES
+  // TARGET 2047 lies above every |s_k| (at most 2,044), so each update pushes the taps of the one adapting
+  // tile of a group over the rail they were written at. The first tile to saturate a tap each way is read
+  // back, because a wrong saturated value shows first there.
+  task automatic integrator_rails();
+    int value;
+    int j;
+    int rail;
+
+    // all tiles idle at zero
+    write_reg(T_ALL, A_ADAPT, 0);
+    for (int q = 0; q < n_taps; q++) write_reg(T_ALL, A_INTEG + q, 0);
+    for (int g = 0; g < n_groups; g++) write_reg(T_TOP, A_TARGET + g, 2047);
+    wait_queue();
+    cycles(4);
+    for (int q = 0; q < n_taps; q++) isat_tile[q] = '{-1, -1};
+
+    // one tile a group at its rails
+    for (int g = 0; g < n_groups; g++) begin
+      j = 5 * g;
+      for (int q = 0; q < n_taps; q++) begin
+        rail = (q + g) % 2 == 0 ? 8191 : -8192;
+        write_reg(j, A_INTEG + q, rail);
+      end
+      write_reg(j, A_ADAPT, 7);
+    end
+    wait_queue();
+    cycles(40);
+
+    // first saturation each way
+    for (int q = 0; q < n_taps; q++) begin
+      for (int high = 0; high < 2; high++) begin
+        if (isat_tile[q][high] < 0)
+          bench_error(high ? $sformatf("INTEG%0d never saturated high", q) : $sformatf("INTEG%0d never saturated low", q));
+        else
+          read_reg(isat_tile[q][high], A_INTEG + q, value);
+      end
+    end
+    wait_idle();
+  endtask
+
   task automatic run_extremes();
     int value;
     int skews [WIRES];
@@ -1873,6 +1917,7 @@ module xtc_tb;
     write_reg(T_ALL, A_INTEG + 4, -8192);
     cycles(150);
     wait_idle();
+    integrator_rails();
     $display("extremes: saturation seen: y high %0d, y low %0d, z %0d, integrators %0d, coefficients %0d",
              count_ysat_pos, count_ysat_neg, count_zsat, count_isat, count_csat);
     if (count_ysat_pos == 0 || count_ysat_neg == 0 || count_zsat == 0 || count_isat == 0 || count_csat == 0)
@@ -1977,6 +2022,7 @@ module xtc_tb;
         end
       end
     end
+    for (int q = 0; q < n_taps; q++) isat_tile[q] = '{-1, -1};
     for (int j = 0; j < n_wires; j++) begin
       m_cnt[j] = 0;
       m_v11[j] = 1'b0;
