@@ -11,6 +11,7 @@ gds = "build/xtc_top/final.gds"
 name = "xtc_tile"
 lef = "build/xtc_tile/views/xtc_tile.lef"
 gds = "build/xtc_tile/final.gds"
+report = "build/signoff/xtc_tile/report.json"
 lib = { slow = "build/xtc_tile/views/xtc_tile_ss.lib", typical = "build/xtc_tile/views/xtc_tile_tt.lib", fast = "build/xtc_tile/views/xtc_tile_ff.lib" }
 
 # MODES
