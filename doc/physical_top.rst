@@ -43,12 +43,13 @@ most.
    * - Core
      - 0.54 um inside the die across and 1.08 um up, 2,009 rows
    * - Rows left beside the tiles
-     - 34,341 um2
+     - 34,150 um2
    * - Top cells at the floorplan, after the scan swap
      - 1,764.5 um2, 13,654 cells (5% of the rows)
 
-Rows stop one site and one row short of every tile, so that neither a cell
-nor a supply rail touches a tile's edge. Taps stand every 25 um along each
+Rows stop one site and at least 0.33 um short of every tile, so that
+neither a cell nor a supply rail touches a tile's edge, and so that the
+last rail beside a tile reaches the channels' M5 straps (see Power grid). Taps stand every 25 um along each
 row and at both ends of every row piece.
 
 Bands and channels
@@ -177,20 +178,20 @@ down to the tiles' M5 straps and to the rails of the rows.
      - Pitch (um)
      - Joins
    * - M9, upright
-     - 1.6
-     - 50 a net, VDD at x = 25 + 50k, VSS 25 um east of it
+     - 1.8, six straps 4 um apart under each bump column
+     - 50 a net, VDD bundles centred at x = 13.184 + 50k, VSS 25 um east
      - bumps above, M8
    * - M8, across
-     - 1.6
-     - 20 a pair, VDD and VSS 10 apart
+     - 1.8
+     - 10 a pair, VDD at y = 22.295 + 10k, VSS 5 um above
      - M9, M7
    * - M7, upright
      - 0.544
-     - 10.8 a pair
+     - 5.4 a pair
      - M8, M6
    * - M6, across
      - 0.288
-     - 5.4 a pair
+     - 5.568 a pair, 1/24 of the tile pitch
      - M7, the tiles' M5 supply pins, the M5 straps of the rows
    * - M5, upright, outside the tiles
      - 0.12
@@ -201,23 +202,92 @@ down to the tiles' M5 straps and to the rails of the rows.
      - every row
      -
 
-The M6 pairs stand 5.4 um apart, so that each channel between rows, 9.972
-um tall, holds at least one strap of each net. Each tile's ten M5 pin pairs
-are crossed by 22 or 23 M6 pairs. The via arrays between M6 and M7 and
-between M8 and M9 are given cut pitches of 0.078 um and 0.114 um, because
-the default arrays break the kit's via spacing rules.
+The die draws about 258 mW at 0.7 V, 369 mA a rail, which is 16 tiles at
+14.4 mW each and 28 mW of the top's own cells. The static drop budget of
+the top is 2.0% of the supply (14 mV), after the tile's 1.0%.
 
-The M5 straps of the channels end a row (0.27 um) short of the tiles'
-north and south edges. Ended 0.16 um below row 2, a VSS strap ran beside
-the tile's ``tx_symbol[27]`` pin above it, and the router left four
-spacing faults there.
+Bump map
+~~~~~~~~
 
 VDD and VSS bumps each stand on a 50 um grid, VSS offset from VDD by 25 um
-in both directions. Each bump feeds the M9 strap under it at three points
-across its 16 um pad. The static drop budget of the top is 2.0% of the
-supply, after the tile's 1.0%. The bump rows at y = 544 to 556 um lie on or
-beyond the north edge of this outline (544.590 um), so the feed points of
-the sign-off configuration must follow the outline.
+in both directions. The map is centred on the die (226.368 x 544.590 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Columns (x, um)
+     - Rows (y, um)
+     - Bumps
+   * - VDD
+     - 13.184 + 50i, i = 0 to 4
+     - 22.295 + 50j, j = 0 to 10
+     - 55
+   * - VSS
+     - 38.184 + 50i, i = 0 to 3
+     - 47.295 + 50j, j = 0 to 9
+     - 40
+
+The outermost pads (16 um) end 5.2 um inside the west and east edges and
+14.3 um inside the south and north edges. The earlier map put its east
+column at x = 225 um, where half of each pad lay beyond the die.
+
+The sign-off configuration feeds each bump at 12 points: on the four
+inner M9 straps of its bundle (x offsets of -6, -2, 2 and 6 um), each at
+the bump's y and 6 um above and below it. Every point lies on a strap and
+inside the pad. The two outer straps of a bundle (offsets of 10 um) lie
+outside the pad and are fed through M8.
+
+Sizing
+~~~~~~
+
+M8 and M9 carry no signals, but the kit allows at most 2 um of width on
+either, so M9 is built as a bundle. Six 1.8 um straps make 10.8 um of
+metal a column, 0.037 ohm/um at the 0.4 ohm a square used in sign-off,
+against 0.25 ohm/um for the single 1.6 um strap. The grid generator drops
+M9 straps that stand less than about 2 um apart, which sets the bundle
+pitch of 4 um.
+
+An M8 pair every 10 um puts a strap of each net under every bump row, so
+a bump's current enters M8 where it lands. With the former 20 um M8 pitch
+the feed points lay between M8 straps, and up to 20 um of a 1.6 um M9
+strap lay between a bump and the M8 it fed. That cost 17.5 mV.
+
+Sign-off places each tile's whole current on its M5 supply pins at their
+mid-height (the centre of the pins' bounding box), 2 mA a pin. The M6
+pitch is therefore 1/24 of the tile pitch (133.632 um), and on every tile
+row a VSS and a VDD strap straddle that line, 0.192 um below and above
+it. With the 5.4 um pitch the line fell up to 2.7 um from the nearest M6
+strap, and the pins (0.12 um, 3.9 ohm/um) cost 7 to 11 mV there. M7
+straps every 5.4 um a pair then take the current of that line to M8.
+
+The channels' M5 straps end 0.27 um short of the tiles. Ended 0.16 um
+below row 2, a VSS strap ran beside the tile's ``tx_symbol[27]`` pin above
+it, and the router left four spacing faults there. Rows stop at least
+0.33 um short of a tile, so that the last rail below or above a tile lies
+inside those straps and gets its vias. With rows 0.276 to 0.294 um from a
+tile, the rail lay at the strap's end, had no via, and was fed along 22 um
+of M1 and M2 from the column channels (23 mV).
+
+The via arrays between M6 and M7 and between M8 and M9 are given cut
+pitches of 0.078 um and 0.114 um, because the default arrays break the
+kit's via spacing rules.
+
+.. list-table:: Static drop at sign-off (``top_ir_1``)
+   :header-rows: 1
+
+   * - Net
+     - Drop
+     - Worst place
+   * - VDD
+     - 1.41% (9.9 mV)
+     - ``u_tile_g1_w2``, at its pins' mid-height
+   * - VSS
+     - 1.56% (10.9 mV)
+     - ``u_tile_g0_w3``, at its pins' mid-height
+
+On that layout sign-off gives setup +43.5 ps at SS and hold +3.3 ps at FF,
+and the router left no violation.
 
 Clocks
 ------
@@ -413,7 +483,8 @@ Timing is on the extracted routes with 5% OCV, the tiles by their views
    * - Sign-off of timing and layout
      - 14 checks pass, antenna not applicable. Setup +21.9 ps at SS, hold
        +5.5 ps at FF, port registers at most 17.1 ps off the mean, clock
-       slew 29.7 ps at TT, static drop 1.11% on VSS.
+       slew 29.7 ps at TT, static drop 1.11% on VSS, before each tile was
+       counted at its own run's power.
 
 Not done yet: drc and lvs of the top's GDS, the bench and the equivalence
 check on the routed netlist, and flat timing across the tile boundary.

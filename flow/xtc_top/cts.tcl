@@ -151,6 +151,23 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports: $port_buffers buffers added"
 
+# Synthesis puts an HB1xp67 between the tie cell and cfg_out_data[15]. Placed 40 um from its pin it gave a slew
+# of 0.322 ns at SS in sign-off (limit 0.32 ns), which repair on the estimates did not see, so a delay cell that
+# drives a port becomes a BUFx2.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match HB* [[$inst getMaster] getName]]} {
+      replace_cell $inst BUFx2_ASAP7_75t_L
+      puts "ports: [$inst getName] drives [$bterm getName], now BUFx2"
+    }
+  }
+}
+
 # REPAIR
 # Most hold misses are inputs, whose minimum delay of 0 counts from the mean arrival, against registers that
 # the late derate puts some 35 ps later at FF. Setup repair adds no buffers, as at placement.

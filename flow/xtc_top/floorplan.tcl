@@ -179,28 +179,51 @@ place_edge_pins $west_pins west M4 $pass_bottom $pass_top
 place_edge_pins [port_bits pt_out_data] east M4 $pass_bottom $pass_top
 
 # TAPS
-# Rows stop one site and one row short of the tiles, so that no cell or rail touches a tile edge.
+# Rows stop one site and at least 0.33 um short of the tiles, so that no cell or rail touches a tile edge. The
+# channels' M5 straps end 0.27 um short of a tile, and a rail any closer than 0.33 um lies at the strap end, where
+# its via to M5 does not fit. Such a rail was fed only from the column channels, 22 um away, and dropped 23 mV.
+set tile_row_gap 0.33
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $site_width -halo_width_y $row_height
+  -halo_width_x $site_width -halo_width_y $tile_row_gap
 
 # POWER GRID
 # Rails on M1 and M2 in the channels and bands rise through M5 and M6 straps. The M6 straps also cross the
-# tiles' M5 supply pins. M7, M8 and M9 carry the supply down from the bumps, whose rows of VDD and VSS lie 25 um
-# apart, so the M9 straps run under them.
+# tiles' M5 supply pins. M7, M8 and M9 carry the supply down from the bumps.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# BUMP MAP
+# VDD bumps stand on a 50 um grid centred on the die, 5 across and 11 up. VSS bumps sit half a pitch off in both
+# directions, 4 across and 10 up. Sign-off feeds the M9 straps under each bump's pad at the same places.
+set bump_pitch 50.0
+set bump_x [expr {$die_width / 2 - 2 * $bump_pitch}]
+set bump_y [expr {$die_height / 2 - 5 * $bump_pitch}]
+
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.2
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset [expr {25.0 - $core_margin_x}] \
+
+# Sign-off feeds a tile's whole current into its M5 pins along their middle, so the M6 pitch is 1/24 of the tile
+# pitch and a VSS and VDD pair straddles that line on every tile row. Between two straps the pins' 3.9 ohm/um
+# cost 7 to 11 mV.
+set m6_pitch [expr {$pitch_y / 24}]
+set tile_middle [expr {$tile_bottom + $tile_height / 2}]
+set m6_offset [expr {fmod($tile_middle - 0.192 - $core_margin_y, $m6_pitch)}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+
+# M8 pairs every 10 um put a strap of each net under every bump row. M9 runs in bundles of six 1.8 um straps
+# under each bump column, because one strap may be at most 2 um wide. The grid generator drops M9 straps that
+# stand less than about 2 um apart, so the bundle pitch is 4 um.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 3.2 -pitch 10.0 -offset [expr {$bump_y - $core_margin_y}] \
   -starts_with POWER
+foreach shift {-10 -6 -2 2 6 10} {
+  add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing [expr {$bump_pitch / 2 - 1.8}] -pitch $bump_pitch \
+    -offset [expr {$bump_x + $shift - $core_margin_x}] -starts_with POWER
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -105,3 +105,10 @@ top: top-gds top-views
 $(TOP)/%.png: $(TOP)/%.def flow/xtc_top/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -threads $(PNR_THREADS) -no_splash -exit \
 	  flow/xtc_top/picture.tcl > $(@:.png=_picture.log) 2>&1 || { tail -20 $(@:.png=_picture.log); exit 1; }
+
+# FEED POINTS
+# Every feed point of the sign-off configuration must sit on an M9 strap of its own net in the routed top. The
+# layout is not rebuilt here, so a missing DEF fails the check.
+.PHONY: top-check-feeds
+top-check-feeds:
+	python3 flow/xtc_top/feed_points.py --def $(TOP)/final.def --config signoff/xtc_top.toml
