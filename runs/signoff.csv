@@ -15,3 +15,19 @@ xtc_tile,setup_slack_ns,0.018913
 xtc_tile,synth_cells,22611
 xtc_tile,timed_endpoints,14186
 xtc_tile,wire_length_um,139666
+xtc_top,bench_cycles,2018
+xtc_top,bench_pt_latency_cycles,2
+xtc_top,bench_rx_bits_per_cycle,48
+xtc_top,bench_rx_latency_cycles,11
+xtc_top,cell_area_um2,3303.03
+xtc_top,core_area_um2,122203
+xtc_top,die_area_um2,123278
+xtc_top,excepted_endpoints,0
+xtc_top,exceptions,2
+xtc_top,hold_slack_ns,0.003343
+xtc_top,period_ns,0.889
+xtc_top,power_mw,257.657
+xtc_top,setup_slack_ns,0.043492
+xtc_top,synth_cells,13654
+xtc_top,timed_endpoints,14790
+xtc_top,wire_length_um,666895
