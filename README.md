@@ -15,7 +15,7 @@ wire, in four rows of four.
 
 ![xtc_top, routed](doc/images/xtc_top.png)
 
-The picture is the routed top of run `top_route_1` (tiles in pink, the
+The picture is the routed top of run `top_ir_1` (tiles in pink, the
 top's M8 and M9 straps in blue, the pass-through bands in green); the tile
 alone is in `doc/images/xtc_tile.png` (run `tile_final_1`). Both are made
 by `make doc-images` from the flow's pictures.
@@ -27,19 +27,18 @@ adds this table. Run records are in `runs/`.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | open | tile_signoff_2, top_full |
-| rx_clk setup, SS, extracted | 889 ps | +18.9 ps | +21.9 ps | tile_signoff_2, top_route_1 |
-| fab_clk setup, SS | 1000 ps | | +215.7 ps | top_route_1 |
-| hold, FF | 0 | +7.1 ps | +5.5 ps | tile_signoff_2, top_route_1 |
-| port register skew (rx_clk) | 5% or 30 ps | 8.2 ps | 17.1 ps | tile_signoff_2, top_route_1 |
-| clock slew at TT | 60 ps | 28.9 ps | 29.7 ps | tile_signoff_2, top_route_1 |
-| static IR drop | 1.0% tile, 2.0% top | 0.54% | 5.57% (open) | tile_signoff_2, top_full |
-| router and DRC violations | 0 | 0 | 0 (router) | tile_signoff_2, top_route_1 |
-| cells (no taps or fill) | 48,000 / 30,000 | 24,520 | 25,523 | tile_signoff_2, top_route_1 |
-| SLVT share | 25% | 16.6% | 4.7% | tile_final_1, top_route_1 |
+| sign-off verdict | SIGNOFF PASS | PASS | see below | tile_signoff_2, top_signoff_1 |
+| setup WNS, SS, extracted | 889 ps and 1.0 ns | +18.9 ps | +43.5 ps | tile_signoff_2, top_ir_1 |
+| hold WNS, FF | 0 | +7.1 ps | +3.3 ps | tile_signoff_2, top_ir_1 |
+| port register skew | 5% or 30 ps | 8.2 ps | 36.7 ps (within 5% of 889 ps) | tile_signoff_2, top_ir_1 |
+| clock slew at TT | 60 ps | 28.9 ps | 26.3 ps | tile_signoff_2, top_ir_1 |
+| static IR drop | 1.0% tile, 2.0% top | 0.54% | 1.56% (VSS), 1.41% (VDD) | tile_signoff_2, top_ir_1 |
+| router and DRC violations | 0 | 0 | 0 | tile_signoff_2, top_ir_1 and top_signoff_1 |
+| cells (no taps or fill) | 48,000 / 30,000 | 24,520 | 26,662 | tile_signoff_2, top_ir_1 |
+| SLVT share | 25% | 16.6% | 7.1% | make check-vtmix-tile, check-vtmix-top |
 | tile utilization | 58% | 57.9% at floorplan, 63.0% routed | | tile_final_1 |
-| routing layers | M5 / M7 | M2 to M5 | up to M7 | tile_signoff_2, top_route_1 |
-| flat timing across the hierarchy, func | 0 | | setup +34.6 ps SS, hold +7.7 ps FF | make flat-timing on tile_final_1, top_route_1 |
+| routing layers | M5 / M7 | M2 to M5 | M1 to M7 | tile_signoff_2, make top-check-routed |
+| flat timing across the hierarchy, func | 0 | | setup +5.0 ps SS, hold +6.7 ps FF | make flat-timing on tile_final_1, top_ir_1 |
 | scan shift through every chain | every chain | 1 chain, 3,484 flops | 6 chains, 57,775 flops | make check-scan-tile, check-scan-top |
 | receive latency | 12 cycles + SKEW | 11 cycles | | bench workload |
 | decision throughput | 48 bits a cycle | 48 | | bench workload |
