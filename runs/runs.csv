@@ -18,3 +18,4 @@ top_route_1,xtc_top,global_route,35.8,0.0,9.6,0,,3263
 top_route_1,xtc_top,final,20.6,0.0,9.1,0,0,3263
 tile_signoff_2,xtc_tile,signoff,18.9,0.0,7.1,,0,3248
 top_ir_1,xtc_top,final,50.0,0.0,8.3,0,0,3303
+top_signoff_1,xtc_top,signoff,43.5,0.0,3.3,0,0,3303

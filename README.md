@@ -22,12 +22,12 @@ by `make doc-images` from the flow's pictures.
 
 ## Targets and results
 
-Figures are from the runs named in the last column, on the commit that
-adds this table. Run records are in `runs/`.
+Figures are from the runs named in the last column, on the layouts that
+commit `b88a65a`'s RTL and the flow as of this table's commit build. Run records are in `runs/`.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | see below | tile_signoff_2, top_signoff_1 |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | tile_signoff_2, top_signoff_1 |
 | setup WNS, SS, extracted | 889 ps and 1.0 ns | +18.9 ps | +43.5 ps | tile_signoff_2, top_ir_1 |
 | hold WNS, FF | 0 | +7.1 ps | +3.3 ps | tile_signoff_2, top_ir_1 |
 | port register skew | 5% or 30 ps | 8.2 ps | 36.7 ps (within 5% of 889 ps) | tile_signoff_2, top_ir_1 |
@@ -44,9 +44,23 @@ adds this table. Run records are in `runs/`.
 | decision throughput | 48 bits a cycle | 48 | | bench workload |
 | pass-through latency | exactly 2 cycles | 2 | | bench workload |
 
-The design is **not signed off**. What stays open is listed in
-`signoff/pending`, each row with its figure, and the closing runs are in
-`runs/`.
+Both levels are signed off: the sign-off command gave SIGNOFF PASS on the
+tile (run `tile_signoff_2`) and then on the top (run `top_signoff_1`), and
+the project's own checks pass on the same layouts. `signoff/pending` is
+empty. The steps of `make signoff` were run one by one with the same
+commands; the target itself has not yet been run end to end in one go.
+The RTL is frozen at `b88a65a` (`runs/rtl_freeze.rst`).
+
+Known weaknesses, none of which fails a check:
+
+* Hold at the top has 3.3 ps of margin at FF, and flat setup across the
+  hierarchy 5.0 ps at SS.
+* DRC at the top ran on a fifth of the die's windows, as the sign-off
+  command samples a die of this size.
+* Two mutants of control logic survive because no port can show them
+  (*Maratea-XTC verification*).
+* The cross taps cover far-end coupling at lags 0 and 1 only, as the
+  specification states (review finding R7).
 
 ## Building and testing
 
