@@ -22,8 +22,9 @@ by `make doc-images` from the flow's pictures.
 
 ## Targets and results
 
-Figures are from the runs named in the last column, on the layouts that
-commit `b88a65a`'s RTL and the flow as of this table's commit build. Run records are in `runs/`.
+Figures are from the runs named in the last column. They were taken on
+the frozen RTL of commit `b88a65a` with the flow and bench of commit
+`315f787`. Run records are in `runs/`.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
