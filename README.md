@@ -48,8 +48,11 @@ the frozen RTL of commit `b88a65a` with the flow and bench of commit
 Both levels are signed off: the sign-off command gave SIGNOFF PASS on the
 tile (run `tile_signoff_2`) and then on the top (run `top_signoff_1`), and
 the project's own checks pass on the same layouts. `signoff/pending` is
-empty. The steps of `make signoff` were run one by one with the same
-commands; the target itself has not yet been run end to end in one go.
+empty. `make signoff` ran end to end in 53 minutes and exited 0: SIGNOFF
+PASS on `xtc_tile` (27 checks) and on `xtc_top` (30 checks), then every
+own check passed (tile and top floorplan, scan shift through all chains,
+four-state reset, Vt mix, and flat timing at setup +5.0 ps and hold
++6.7 ps).
 The RTL is frozen at `b88a65a` (`runs/rtl_freeze.rst`).
 
 Known weaknesses, none of which fails a check:
