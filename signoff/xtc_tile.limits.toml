@@ -21,3 +21,9 @@ name = ["rx_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE
+# The frozen netlist's cells at 58% utilization in a 44 um wide die (44.000 x 123.660 um).
+[[goal]]
+figure = "die_area_um2"
+max = 5442

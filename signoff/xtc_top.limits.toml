@@ -80,3 +80,9 @@ max = 12
 figure = "bench_pt_latency_cycles"
 min = 2
 max = 2
+
+# OUTLINE
+# Four rows of four tiles with 10 um channels and edge bands (226.368 x 544.590 um).
+[[goal]]
+figure = "die_area_um2"
+max = 123280

@@ -1,4 +1,4 @@
-include = "signoff/xtc_top.limits.toml"
+include = ["signoff/xtc_top.limits.toml", "signoff/xtc_top_faults.toml"]
 design = "designs/xtc_top.json"
 
 [files]
