@@ -11,9 +11,11 @@ TOP_FILES = $(call design_files,xtc_top)
 
 synth-tile: build/xtc_tile/synth.v
 
-build/xtc_tile/synth.v: $(SYNTH_DIR)/xtc_tile/synth.v
+# The stage 7 carry vector is declared from bit 2 and the stage 8 register drives eq_data straight. Both are
+# renamed as the sign-off RTL reading names them, so that its register check pairs them.
+build/xtc_tile/synth.v: $(SYNTH_DIR)/xtc_tile/synth.v tools/register_names.py
 	mkdir -p $(@D)
-	cp $< $@
+	python3 tools/register_names.py $< $@ --shift u_fir.fir_carry_s7 -2 --port u_fir.z_s8 eq_data 10
 
 $(SYNTH_DIR)/xtc_tile/synth.v: designs/xtc_tile.json $(TILE_FILES) constraints/xtc_tile_func.sdc tools/synth.tcl
 	mkdir -p $(@D)
@@ -32,8 +34,9 @@ synth-tile-trial:
 	|| { tail -20 $(SYNTH_DIR)/xtc_tile_cross_taps_$(CROSS_TAPS)/synth.log; exit 1; }
 
 # TOP
-# The tile stays a black box. Its slow Liberty is read once the tile's layout has written it.
-TILE_SLOW_LIB = build/xtc_tile/views/xtc_tile_ss.lib
+# The tile stays a black box, timed by the routed tile's slow view. CI synthesizes the top before any tile is
+# routed, with TOP_SYNTH_TILE_LIB empty, and the box then has no timing.
+TOP_SYNTH_TILE_LIB ?= build/xtc_tile/views/xtc_tile_ss.lib
 
 synth-top: build/xtc_top/synth.v
 
@@ -41,8 +44,8 @@ build/xtc_top/synth.v: $(SYNTH_DIR)/xtc_top/synth.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(SYNTH_DIR)/xtc_top/synth.v: designs/xtc_top.json $(TOP_FILES) constraints/xtc_top_func.sdc tools/synth.tcl $(wildcard $(TILE_SLOW_LIB))
+$(SYNTH_DIR)/xtc_top/synth.v: designs/xtc_top.json $(TOP_FILES) constraints/xtc_top_func.sdc tools/synth.tcl $(TOP_SYNTH_TILE_LIB)
 	mkdir -p $(@D)
 	SYNTH_TOP=xtc_top SYNTH_OUT=$(@D) SYNTH_SDC=constraints/xtc_top_func.sdc \
-	SYNTH_RESETS="rx_rst_n fab_rst_n" SYNTH_UNITS= SYNTH_BOXES=xtc_tile SYNTH_BOX_LIBS=$(TILE_SLOW_LIB) SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \
+	SYNTH_RESETS="rx_rst_n fab_rst_n" SYNTH_UNITS= SYNTH_BOXES=xtc_tile SYNTH_BOX_LIBS="$(TOP_SYNTH_TILE_LIB)" SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl $(TOP_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }

@@ -7,9 +7,7 @@ foreach vt {LVT SLVT} {
     read_liberty [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
 }
 foreach lib $::env(SYNTH_BOX_LIBS) {
-    if {[file exists $lib]} {
-        read_liberty $lib
-    }
+    read_liberty $lib
 }
 read_lef -tech $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
