@@ -8,6 +8,8 @@ include $(wildcard tools/*.mk)
 -include flow/flow.mk
 -include flow/checks/checks_top.mk
 -include tests/flat_timing/flat_timing.mk
+-include flow/handoff/handoff.mk
+-include flow/reports/reports.mk
 
 # EARLY SIGN-OFF
 # The layout flow may point these at its placed DEF.
@@ -40,8 +42,12 @@ model-long:
 # CONTINUOUS INTEGRATION
 # The tile's flow runs to global placement; its placed netlist is proved against the RTL, its placed DEF is
 # held to the floorplan and slice plans, and the early sign-off of both levels reads it and the top's netlist.
-.PHONY: ci ci-layout ci-signoff
-ci: model-test check-reset4 ci-layout ci-signoff
+# The top is synthesized without the routed tile's view, which CI never builds.
+.PHONY: ci ci-steps ci-layout ci-signoff
+ci:
+	$(MAKE) ci-steps TOP_SYNTH_TILE_LIB=
+
+ci-steps: model-test check-reset4 ci-layout ci-signoff
 
 ci-layout: tile-place tile-check-floorplan tile-check-slices equiv-tile-placed equiv-top
 
@@ -52,19 +58,42 @@ ci-signoff:
 	$(MAKE) early-top
 
 # FULL SIGN-OFF
-# Both levels from RTL to GDS, the sign-off command at each, then the project's own checks. Every step runs,
-# and the target fails at the end if any of them failed.
+# Both levels from RTL to GDS, the sign-off command at each, then the project's own checks. The tile's sign-off
+# runs beside the top's layout, and the own checks beside the top's sign-off, each pinned to cores of its own.
+# Every step runs, each step's time and exit code go to build/signoff/steps.txt, and the target fails at the end
+# if any step failed.
 SIGNOFF_THREADS ?= 8
-OWN_CHECKS = tile-check-routed top-check-routed check-reset4 check-scan-tile check-scan-top \
+SIGNOFF_CPUS ?= 0-11
+SIGNOFF_TILE_CPUS ?= 8-14
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS = build/signoff/steps.txt
+OWN_CHECKS = tile-check-routed top-check-routed top-check-feeds check-reset4 check-scan-tile check-scan-top \
              check-vtmix-tile check-vtmix-top flat-timing
 
-.PHONY: signoff
-signoff: tile top
+# Usage: $(call signoff_step,NAME,COMMAND)
+signoff_step = start=$$(date +%s); $(2); code=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s exit $$code" >> $(SIGNOFF_STEPS); [ $$code -eq 0 ]
+
+.PHONY: signoff own-checks
+signoff:
+	mkdir -p build/signoff
+	: > $(SIGNOFF_STEPS)
 	status=0; \
-	signoff run signoff/xtc_tile.toml --out build/signoff/xtc_tile -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/xtc_top.toml --out build/signoff/xtc_top -j $(SIGNOFF_THREADS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(call signoff_step,tile-layout,$(MAKE) tile) || status=1; \
+	( $(call signoff_step,tile-signoff,taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/xtc_tile.toml \
+	    --out build/signoff/xtc_tile -j 6 $(SIGNOFF_FLAGS) > build/signoff/xtc_tile.log 2>&1) ) & tile_run=$$!; \
+	$(call signoff_step,top-layout,$(MAKE) top PNR_CPUS=0-7) || status=1; \
+	wait $$tile_run || status=1; \
+	( $(call signoff_step,own-checks,$(MAKE) -k own-checks CHECK_THREADS=1 FLAT_CPUS=12-13 > build/signoff/own_checks.log 2>&1) ) \
+	  & checks_run=$$!; \
+	$(call signoff_step,top-signoff,taskset -c $(SIGNOFF_CPUS) signoff run signoff/xtc_top.toml \
+	    --out build/signoff/xtc_top -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/xtc_top.log 2>&1) || status=1; \
+	wait $$checks_run || status=1; \
+	tail -n 1 build/signoff/xtc_tile.log build/signoff/xtc_top.log; grep -E "(PASS|FAIL)" build/signoff/own_checks.log; \
+	cat $(SIGNOFF_STEPS); \
 	exit $$status
+
+own-checks: $(OWN_CHECKS)
 
 # DOCUMENT PICTURES
 # The README's pictures are scaled from the flow's own.

@@ -22,7 +22,7 @@ TILE = build/xtc_tile
 build/xtc_tile/%: export RESULTS_DIR = $(TILE)
 build/xtc_tile/%: export SDC_FILE = constraints/xtc_tile_func.sdc
 
-.PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract tile
+.PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-abstract tile
 .PHONY: tile-check-floorplan tile-check-slices tile-check-routed
 
 $(TILE)/setup.odb: $(TILE)/synth.v flow/xtc_tile/setup.tcl $(FLOW_LIB)
@@ -43,7 +43,12 @@ $(TILE)/grt.odb: $(TILE)/cts.odb flow/xtc_tile/grt.tcl
 $(TILE)/route.odb: $(TILE)/grt.odb flow/xtc_tile/route.tcl
 	$(call flow_stage,xtc_tile,route)
 
-$(TILE)/final.odb: $(TILE)/route.odb flow/xtc_tile/final.tcl
+# ECO
+# Repairs on the extracted routed tile, with a list of every cell added, resized or moved.
+$(TILE)/eco.odb: $(TILE)/route.odb flow/xtc_tile/eco.tcl flow/lib/eco.tcl
+	$(call flow_stage,xtc_tile,eco)
+
+$(TILE)/final.odb: $(TILE)/eco.odb flow/xtc_tile/final.tcl
 	$(call flow_stage,xtc_tile,final)
 
 $(TILE)/%.def: $(TILE)/%.odb ;
@@ -72,6 +77,7 @@ tile-place: $(TILE)/place.odb
 tile-cts: $(TILE)/cts.odb
 tile-grt: $(TILE)/grt.odb
 tile-route: $(TILE)/route.odb
+tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
 tile-abstract: $(TILE_VIEWS)

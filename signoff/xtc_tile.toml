@@ -1,4 +1,4 @@
-include = "signoff/xtc_tile.limits.toml"
+include = ["signoff/xtc_tile.limits.toml", "signoff/xtc_tile_faults.toml"]
 design = "designs/xtc_tile.json"
 
 [files]
@@ -74,12 +74,3 @@ load_ff = 8
 what = "unread_input"
 names = ["reg_wdata[14]"]
 reason = "no tile register has bit 14; the bus keeps the full 15-bit data field of a configuration word"
-
-# REGISTER PAIRING
-[[retimed]]
-registers = ["u_fir.fir_carry_s7*"]
-reason = "the RTL reading numbers the stored carry vector from bit 0 and the netlist from bit 2, so its bits pair with the wrong partners; the vector feeds only the stage 8 adder, whose result is proved at eq_data"
-
-[[retimed]]
-registers = ["u_fir.z_s8*"]
-reason = "the RTL reading gives the stage 8 output register no partner by name; it drives eq_data directly, and every output is proved equal"

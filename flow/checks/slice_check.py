@@ -15,7 +15,7 @@ SLICED = [
     r"^u_fir\.y_(prev_)?s5\[",
     r"^u_fir\.fir_(tx_)?prod_s6\[",
     r"^u_fir\.fir_(sum|carry)_s7\[",
-    r"^u_fir\.z_s8\[",
+    r"^eq_data\[",
     r"^u_lms\.coef_s14\[",
 ]
 

@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 
-load_corner_stage route 1
+load_corner_stage eco 1
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

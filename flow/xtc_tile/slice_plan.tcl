@@ -1,7 +1,9 @@
 # SLICE PLAN
 # Five columns run south to north: lanes 0 and 1, the coefficient column, lanes 2 and 3. Bit b of each register
 # below sits in slice b of its column, LSB to the south, inside the band of its stage. Module output ports reach
-# the netlist flattened with element 0 in the top bits, so their lane is counted down from the top.
+# the netlist flattened with element 0 in the top bits, so their lane is counted down from the top. Synthesis
+# numbers the stage 7 carry from bit 0 (the RTL's bit 2) and names the stage 8 register after eq_data, whose bit k
+# is bit k % 10 of lane k / 10.
 set slice_columns {lane0 lane1 coef lane2 lane3}
 
 set slice_registers {
@@ -10,8 +12,9 @@ set slice_registers {
   middle {^u_fir[./]y_s5\[(\d)\]\[(\d)\]\[(\d+)\]}                      {lane 2 bit 3}
   middle {^u_fir[./]y_prev_s5\[(\d+)\]}                                 {flat 1 words 16}
   north  {^u_fir[./]fir_(tx_)?prod_s6\[(\d)\]\[(\d+)\]\[(\d+)\]}        {lane 2 bit 4}
-  north  {^u_fir[./]fir_(sum|carry)_s7\[(\d)\]\[(\d+)\]}                {lane 2 bit 3}
-  north  {^u_fir[./]z_s8\[(\d)\]\[(\d+)\]}                              {lane 1 bit 2}
+  north  {^u_fir[./]fir_sum_s7\[(\d)\]\[(\d+)\]}                       {lane 1 bit 2}
+  north  {^u_fir[./]fir_carry_s7\[(\d)\]\[(\d+)\]}                     {lane 1 bit 2 offset 2}
+  north  {^eq_data\[(\d+)\]}                                           {index 1 width 10}
   north  {^u_lms[./]coef_s14\[(\d+)\]}                                  {flat 1 words 17 column coef}
 }
 
@@ -27,9 +30,16 @@ proc slice_of {name} {
       set word [expr {[dict get $fields words] - 1 - $flat / 8}]
       set lane [expr {$word % 4}]
       set bit [expr {$flat % 8}]
+    } elseif {[dict exists $fields index]} {
+      set index [lindex $groups [dict get $fields index]]
+      set lane [expr {$index / [dict get $fields width]}]
+      set bit [expr {$index % [dict get $fields width]}]
     } else {
       set lane [lindex $groups [dict get $fields lane]]
       set bit [lindex $groups [dict get $fields bit]]
+    }
+    if {[dict exists $fields offset]} {
+      incr bit [dict get $fields offset]
     }
     set column [expr {[dict exists $fields column] ? [dict get $fields column] : "lane$lane"}]
     return [list $band $column $bit]

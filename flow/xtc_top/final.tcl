@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 source flow/xtc_top/corners.tcl
 source flow/xtc_top/reports.tcl
 
-load_top_stage route
+load_top_stage eco
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -4,24 +4,29 @@ $(TOP)/%: export RESULTS_DIR = $(TOP)
 $(TOP)/%: export SDC_FILE = constraints/xtc_top_func.sdc
 
 # INPUTS FROM OTHER FLOWS
-# The netlist and the tile's databases and views are named by their absolute paths, so that they count for
-# timestamps but a stage of the top never starts synthesis or the tile's flow.
-TOP_NETLIST = $(abspath $(TOP)/synth.v)
-TILE_PLACED = $(abspath build/xtc_tile/place.odb)
-
-# TILE VIEWS
-# The top reads the views of the routed tile once its flow has written them, and until then the stand-in views
-# made here from the placed tile.
-TILE_DELIVERED = $(abspath build/xtc_tile/views)
-TILE_INTERIM = $(TOP)/tile_interim
-TOP_TILE_VIEWS ?= $(if $(wildcard $(TILE_DELIVERED)/xtc_tile.lef),$(TILE_DELIVERED),$(TILE_INTERIM))
+# The top is laid out against the routed tile: its views, its GDS and the top's netlist are prerequisites with
+# rules of their own, so that one make call builds the tile first, also under -j.
+TOP_NETLIST = build/xtc_top/synth.v
+TILE_DELIVERED = build/xtc_tile/views
+TOP_TILE_VIEWS = $(TILE_DELIVERED)
 $(TOP)/%: export ADDITIONAL_LEFS = $(TOP_TILE_VIEWS)/xtc_tile.lef
 $(TOP)/%: export ADDITIONAL_LIBS = $(TOP_TILE_VIEWS)/xtc_tile_ss.lib
 $(TOP)/%: export TILE_SLOW_LIB = $(TOP_TILE_VIEWS)/xtc_tile_ss.lib
 $(TOP)/%: export TILE_FAST_LIB = $(TOP_TILE_VIEWS)/xtc_tile_ff.lib
 $(TOP)/%: export TILE_TYPICAL_LIB = $(TOP_TILE_VIEWS)/xtc_tile_tt.lib
 
-.PHONY: top-tile-interim top-floorplan top-place top-cts top-global-route top-route top-final top-gds top-views top
+# STAND-IN TILE VIEWS
+# For early work on the top's floorplan and placement, before the tile is routed, views of the placed tile stand
+# in. They are made and used only in their own folder, which no sign-off configuration reads.
+TOP_EARLY = build/xtc_top_early
+TILE_PLACED = build/xtc_tile/place.odb
+TILE_INTERIM = $(TOP)/tile_interim
+
+.PHONY: top-early
+top-early: $(TILE_PLACED)
+	$(MAKE) top-place TOP=$(TOP_EARLY) TOP_TILE_VIEWS=$(TOP_EARLY)/tile_interim
+
+.PHONY: top-tile-interim top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-gds top-views top
 
 # The tile's SDC without its driving cells, which the timing view would otherwise count into every arc.
 $(TILE_INTERIM)/xtc_tile_func.sdc: constraints/xtc_tile_func.sdc
@@ -56,14 +61,19 @@ $(TOP)/global_route.odb: $(TOP)/cts.odb flow/xtc_top/global_route.tcl $(TOP_CORN
 $(TOP)/route.odb: $(TOP)/global_route.odb flow/xtc_top/route.tcl $(TOP_CORNERS)
 	$(call flow_stage,xtc_top,route)
 
-$(TOP)/final.odb: $(TOP)/route.odb flow/xtc_top/final.tcl $(TOP_CORNERS)
+# ECO
+# Repairs on the extracted routed top, with a list of every cell added, resized or moved.
+$(TOP)/eco.odb: $(TOP)/route.odb flow/xtc_top/eco.tcl flow/lib/eco.tcl $(TOP_CORNERS)
+	$(call flow_stage,xtc_top,eco)
+
+$(TOP)/final.odb: $(TOP)/eco.odb flow/xtc_top/final.tcl $(TOP_CORNERS)
 	$(call flow_stage,xtc_top,final)
 
 $(TOP)/final.def: $(TOP)/final.odb ;
 
 # GDS
 # The kit's cells and the tiles are merged in as instances of their own layouts.
-TILE_GDS = $(abspath build/xtc_tile/final.gds)
+TILE_GDS = build/xtc_tile/final.gds
 
 $(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(TOP_TILE_VIEWS)/xtc_tile.lef flow/xtc_top/top_gds.py
 	taskset -c $(PNR_CPUS) klayout -zz -r flow/xtc_top/top_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=xtc_top \
@@ -96,6 +106,7 @@ top-place: $(TOP)/place.odb $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
 top-global-route: $(TOP)/global_route.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds $(TOP)/final.png
 top-views: $(TOP_VIEWS)

@@ -1,0 +1,48 @@
+source flow/lib/common.tcl
+source flow/lib/bands.tcl
+source flow/lib/eco.tcl
+source flow/xtc_top/corners.tcl
+
+load_top_stage route
+set report [result_path eco.rpt]
+file delete $report
+
+# PARASITICS
+eco_read_parasitics eco
+eco_report $report "before repair"
+set before [eco_snapshot]
+
+# REPAIR
+# Hold is repaired to 10 ps here, against 5 ps in the earlier stages. The top is signed off with the tiles' fast
+# view, which read hold about 5 ps worse than the flow's own report of the same layout.
+set hold_margin 10
+global_route -start_incremental
+if {[eco_electrical_violations eco]} {
+  repair_design
+}
+repair_timing -setup -skip_cell_moves -skip_buffering
+repair_timing -hold -hold_margin $hold_margin
+set changes [eco_changes $before [eco_snapshot]]
+eco_write_changes [result_path eco_changes.tsv] $changes
+
+# ROUTE THE CHANGED NETS
+if {[llength $changes]} {
+  adopt_band_cells
+  eco_legalize $before
+  set changes [eco_changes $before [eco_snapshot]]
+  eco_write_changes [result_path eco_changes.tsv] $changes
+  puts "eco: [llength $changes] cells changed, [eco_unroute $changes] nets to route again"
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc [result_path eco_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  eco_read_parasitics eco
+  eco_report $report "after repair"
+} else {
+  global_route -end_incremental -allow_congestion
+  puts "eco: nothing to repair, the routed database is passed on unchanged"
+  set file [open $report a]
+  puts $file "\nnothing to repair: no cell added, resized or moved"
+  close $file
+}
+
+save_stage eco
