@@ -59,11 +59,10 @@ ci-signoff:
 
 # FULL SIGN-OFF
 # Both levels from RTL to GDS, the sign-off command at each, then the project's own checks. The tile's sign-off
-# runs beside the top's layout, and the own checks beside the top's sign-off, each pinned to cores of its own.
-# Every step runs, each step's time and exit code go to build/signoff/steps.txt, and the target fails at the end
-# if any step failed.
-SIGNOFF_THREADS ?= 8
-SIGNOFF_CPUS ?= 0-11
+# runs beside the top's layout and the own checks, on cores of its own. The top's sign-off runs alone, because a
+# run beside the flat timing check's sessions ran out of memory. Every step runs, each step's time and exit code
+# go to build/signoff/steps.txt, and the target fails at the end if any step failed.
+SIGNOFF_THREADS ?= 12
 SIGNOFF_TILE_CPUS ?= 8-14
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = build/signoff/steps.txt
@@ -83,12 +82,11 @@ signoff:
 	( $(call signoff_step,tile-signoff,taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/xtc_tile.toml \
 	    --out build/signoff/xtc_tile -j 6 $(SIGNOFF_FLAGS) > build/signoff/xtc_tile.log 2>&1) ) & tile_run=$$!; \
 	$(call signoff_step,top-layout,$(MAKE) top PNR_CPUS=0-7) || status=1; \
+	$(call signoff_step,own-checks,$(MAKE) -k own-checks CHECK_THREADS=2 FLAT_CPUS=0-1 > build/signoff/own_checks.log 2>&1) \
+	  || status=1; \
 	wait $$tile_run || status=1; \
-	( $(call signoff_step,own-checks,$(MAKE) -k own-checks CHECK_THREADS=1 FLAT_CPUS=12-13 > build/signoff/own_checks.log 2>&1) ) \
-	  & checks_run=$$!; \
-	$(call signoff_step,top-signoff,taskset -c $(SIGNOFF_CPUS) signoff run signoff/xtc_top.toml \
-	    --out build/signoff/xtc_top -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > build/signoff/xtc_top.log 2>&1) || status=1; \
-	wait $$checks_run || status=1; \
+	$(call signoff_step,top-signoff,signoff run signoff/xtc_top.toml --out build/signoff/xtc_top -j $(SIGNOFF_THREADS) \
+	    $(SIGNOFF_FLAGS) > build/signoff/xtc_top.log 2>&1) || status=1; \
 	tail -n 1 build/signoff/xtc_tile.log build/signoff/xtc_top.log; grep -E "(PASS|FAIL)" build/signoff/own_checks.log; \
 	cat $(SIGNOFF_STEPS); \
 	exit $$status

@@ -22,6 +22,10 @@ TILE = build/xtc_tile
 build/xtc_tile/%: export RESULTS_DIR = $(TILE)
 build/xtc_tile/%: export SDC_FILE = constraints/xtc_tile_func.sdc
 
+# The top's stages name the tile's views as prerequisites, so the tile's stages would inherit the top's macro files.
+build/xtc_tile/%: export ADDITIONAL_LEFS =
+build/xtc_tile/%: export ADDITIONAL_LIBS =
+
 .PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-abstract tile
 .PHONY: tile-check-floorplan tile-check-slices tile-check-routed
 
@@ -45,13 +49,24 @@ $(TILE)/route.odb: $(TILE)/grt.odb flow/xtc_tile/route.tcl
 
 # ECO
 # Repairs on the extracted routed tile, with a list of every cell added, resized or moved.
-$(TILE)/eco.odb: $(TILE)/route.odb flow/xtc_tile/eco.tcl flow/lib/eco.tcl
+$(TILE)/eco.odb: $(TILE)/route.odb $(TILE)/route_open.spef flow/xtc_tile/eco.tcl flow/lib/eco.tcl
 	$(call flow_stage,xtc_tile,eco)
 
 $(TILE)/final.odb: $(TILE)/eco.odb flow/xtc_tile/final.tcl
 	$(call flow_stage,xtc_tile,final)
 
 $(TILE)/%.def: $(TILE)/%.odb ;
+
+# OPEN EXTRACTION
+# Parasitics of a routed stage as sign-off extracts them, for the ECO stage and the timing views.
+# Usage: $(call open_extract,DEF,SPEF,MACRO_LEFS)
+define open_extract
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRACT_LEFS="$(3)" taskset -c $(PNR_CPUS) openroad -threads $(PNR_THREADS) \
+	  -no_splash -exit flow/lib/extract_open.tcl > $(2:.spef=_extract.log) 2>&1 || { tail -20 $(2:.spef=_extract.log); exit 1; }
+endef
+
+$(TILE)/%_open.spef: $(TILE)/%.def flow/lib/extract_open.tcl
+	$(call open_extract,$<,$@,)
 
 # GDS
 # The kit's own cell layouts are merged in as instances, with the platform's layer map.
@@ -64,8 +79,8 @@ $(TILE)/views/model.sdc: constraints/xtc_tile_func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TILE)/views/xtc_tile_%.lib: $(TILE)/final.odb $(TILE)/views/model.sdc flow/xtc_tile/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(TILE)/views/model.sdc $(PNR) flow/xtc_tile/views.tcl > $(TILE)/views/$*.log 2>&1 \
+$(TILE)/views/xtc_tile_%.lib: $(TILE)/final.odb $(TILE)/final_open.spef $(TILE)/views/model.sdc flow/xtc_tile/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(TILE)/views/model.sdc VIEW_SPEF=$(TILE)/final_open.spef $(PNR) flow/xtc_tile/views.tcl > $(TILE)/views/$*.log 2>&1 \
 	  || { tail -20 $(TILE)/views/$*.log; exit 1; }
 
 $(TILE)/views/xtc_tile.lef: $(TILE)/views/xtc_tile_ss.lib

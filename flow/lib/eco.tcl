@@ -1,12 +1,16 @@
 # ECO ON THE ROUTED DATABASE
-# Each corner reads the parasitics extracted from the routed wires. Repair then works on those, and only the nets
-# of cells that were added, resized or moved are routed again.
-proc eco_read_parasitics {stage} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef [result_path ${stage}_in.spef]
+# Repair reads, at each corner, the routed stage's parasitics as sign-off extracts them. Only the nets of cells
+# that were added, resized or moved are routed again, and those are then judged on the router's own extraction.
+proc eco_read_parasitics {spef} {
   foreach corner {slow fast} {
-    read_spef -corner $corner [result_path ${stage}_in.spef]
+    read_spef -corner $corner $spef
   }
+}
+
+proc eco_extract {stage} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef [result_path ${stage}_router.spef]
+  eco_read_parasitics [result_path ${stage}_router.spef]
 }
 
 # {instance {master x y orientation}} of every placed cell

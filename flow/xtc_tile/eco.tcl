@@ -7,7 +7,7 @@ set report [result_path eco.rpt]
 file delete $report
 
 # PARASITICS
-eco_read_parasitics eco
+eco_read_parasitics [result_path route_open.spef]
 eco_report $report "before repair"
 set before [eco_snapshot]
 
@@ -33,8 +33,8 @@ if {[llength $changes]} {
   global_route -end_incremental
   set_routing_layers -signal M2-M5 -clock M4-M5
   detailed_route -output_drc [result_path eco_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
-  eco_read_parasitics eco
-  eco_report $report "after repair"
+  eco_extract eco
+  eco_report $report "after repair, on the router's extraction"
 } else {
   global_route -end_incremental
   puts "eco: nothing to repair, the routed database is passed on unchanged"

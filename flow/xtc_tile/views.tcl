@@ -12,7 +12,12 @@ read_db [result_path final.odb]
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef [result_path final.spef]
+
+# PARASITICS
+# Sign-off extracts the tile with the open extractor and the platform's via resistances. The router's extraction
+# in final.spef reads about 9% more capacitance, and a view timed on it read paths between tiles up to 7 ps
+# pessimistic against flat timing. VIEW_SPEF names an extraction made as sign-off makes it.
+read_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : [result_path final.spef]}]
 write_timing_model -library_name xtc_tile_$corner -cell_name xtc_tile [result_path views/xtc_tile_$corner.lib]
 
 # ABSTRACT

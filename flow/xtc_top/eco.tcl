@@ -8,13 +8,13 @@ set report [result_path eco.rpt]
 file delete $report
 
 # PARASITICS
-eco_read_parasitics eco
+eco_read_parasitics [result_path route_open.spef]
 eco_report $report "before repair"
 set before [eco_snapshot]
 
 # REPAIR
-# Hold is repaired to 10 ps here, against 5 ps in the earlier stages. The top is signed off with the tiles' fast
-# view, which read hold about 5 ps worse than the flow's own report of the same layout.
+# Hold is repaired to 10 ps here, against 5 ps in the earlier stages. Flat timing read the top's worst hold paths
+# up to 2 ps worse than sign-off with the tiles' views, and those paths end within 4 ps of zero without this.
 set hold_margin 10
 global_route -start_incremental
 if {[eco_electrical_violations eco]} {
@@ -35,8 +35,8 @@ if {[llength $changes]} {
   global_route -end_incremental -allow_congestion
   set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route -output_drc [result_path eco_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  eco_read_parasitics eco
-  eco_report $report "after repair"
+  eco_extract eco
+  eco_report $report "after repair, on the router's extraction"
 } else {
   global_route -end_incremental -allow_congestion
   puts "eco: nothing to repair, the routed database is passed on unchanged"

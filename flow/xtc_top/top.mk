@@ -63,7 +63,10 @@ $(TOP)/route.odb: $(TOP)/global_route.odb flow/xtc_top/route.tcl $(TOP_CORNERS)
 
 # ECO
 # Repairs on the extracted routed top, with a list of every cell added, resized or moved.
-$(TOP)/eco.odb: $(TOP)/route.odb flow/xtc_top/eco.tcl flow/lib/eco.tcl $(TOP_CORNERS)
+$(TOP)/%_open.spef: $(TOP)/%.def $(TOP_TILE_VIEWS)/xtc_tile.lef flow/lib/extract_open.tcl
+	$(call open_extract,$<,$@,$(TOP_TILE_VIEWS)/xtc_tile.lef)
+
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/route_open.spef flow/xtc_top/eco.tcl flow/lib/eco.tcl $(TOP_CORNERS)
 	$(call flow_stage,xtc_top,eco)
 
 $(TOP)/final.odb: $(TOP)/eco.odb flow/xtc_top/final.tcl $(TOP_CORNERS)
@@ -93,8 +96,8 @@ $(TOP)/views/model.sdc: constraints/xtc_top_func.sdc
 $(TOP)/views/xtc_top_ss.lib: $(TOP_TILE_VIEWS)/xtc_tile_ss.lib
 $(TOP)/views/xtc_top_tt.lib: $(TOP_TILE_VIEWS)/xtc_tile_tt.lib
 $(TOP)/views/xtc_top_ff.lib: $(TOP_TILE_VIEWS)/xtc_tile_ff.lib
-$(TOP)/views/xtc_top_%.lib: $(TOP)/final.odb $(TOP)/views/model.sdc flow/xtc_top/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(TOP)/views/model.sdc $(PNR) flow/xtc_top/views.tcl > $(TOP)/views/$*.log 2>&1 \
+$(TOP)/views/xtc_top_%.lib: $(TOP)/final.odb $(TOP)/final_open.spef $(TOP)/views/model.sdc flow/xtc_top/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(TOP)/views/model.sdc VIEW_SPEF=$(TOP)/final_open.spef $(PNR) flow/xtc_top/views.tcl > $(TOP)/views/$*.log 2>&1 \
 	  || { tail -20 $(TOP)/views/$*.log; exit 1; }
 
 $(TOP)/views/xtc_top.lef: $(TOP)/views/xtc_top_ss.lib

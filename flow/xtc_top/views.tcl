@@ -15,7 +15,10 @@ read_db [result_path final.odb]
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-read_spef [result_path final.spef]
+
+# PARASITICS
+# As for the tile, VIEW_SPEF names an extraction made as sign-off makes it, in place of the router's.
+read_spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : [result_path final.spef]}]
 write_timing_model -library_name xtc_top_$corner -cell_name xtc_top [result_path views/xtc_top_$corner.lib]
 
 # ABSTRACT
