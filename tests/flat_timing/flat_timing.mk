@@ -19,9 +19,9 @@ FLAT_TILE_PLACED ?= build/xtc_tile/place.def
 FLAT_TOP_PLACED ?= build/xtc_top/place.def
 FLAT_ESTIMATE_STAGE ?= cts
 
-FLAT_SCRIPTS = tests/flat_timing/extract.tcl tests/flat_timing/flat_timing.tcl tests/flat_timing/summary.tcl
+FLAT_SCRIPTS = $(addprefix tests/flat_timing/,common.tcl extract.tcl view_timing.tcl flat_timing.tcl summary.tcl)
 
-.PHONY: flat-timing flat-timing-estimate
+.PHONY: flat-timing flat-timing-estimate timing-correlation
 
 # CLOCK GATES HELD OPEN
 # In shift mode scan_en holds every ICG open. The kit's falling arc from CLK to GCLK carries a condition that then
@@ -43,18 +43,24 @@ define flat_extract
 	  || echo "FLAT FAIL: extraction of $(1) stopped, see $(5)/$(1)_extract.log"; exit 1; }
 endef
 
-# Usage: $(call flat_scenes,DIR,TILE_DEF,TOP_DEF,PARASITICS)
-# The two corners of a mode run side by side on one thread each. Every scene runs, whatever another one gave, and
-# the summary turns them into the single result line.
-define flat_scenes
-	rm -rf $(addprefix $(1)/,func_ss func_ff shift_ss shift_ff)
-	@for mode in func shift; do \
+# Usage: $(call flat_sessions,DIR,OUT,TILE_DEF,TOP_DEF,PARASITICS,MODES)
+# Each scene is timed first with the tiles as macros, as sign-off times the top, and then flat with that session's
+# reference pins. The two corners of a mode run side by side on one thread each.
+define flat_sessions
+	rm -rf $(foreach mode,$(6),$(2)/$(mode)_ss $(2)/$(mode)_ff)
+	@for mode in $(6); do \
 	  for corner in ss ff; do \
-	    dir=$(1)/$${mode}_$${corner}; mkdir -p $$dir; \
+	    dir=$(2)/$${mode}_$${corner}; mkdir -p $$dir/views; \
 	    if [ $$corner = ss ]; then libs="$(FLAT_LIBS_ss)"; else libs="$(FLAT_LIBS_ff)"; fi; \
 	    if [ $$mode = func ]; then sdc=$(FLAT_SDC_func); else sdc=$(FLAT_SDC_shift); fi; \
-	    { FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$dir FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_PARASITICS=$(4) \
-	        FLAT_TILE_DEF=$(2) FLAT_TOP_DEF=$(3) FLAT_TILE_PLACED=$(FLAT_TILE_PLACED) FLAT_TOP_PLACED=$(FLAT_TOP_PLACED) \
+	    { FLAT_LEVEL=top FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$dir/views FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
+	        FLAT_TILE_LIB=$(dir $(FLAT_MACRO_LEF))xtc_tile_$$corner.lib FLAT_MACRO_LEF=$(FLAT_MACRO_LEF) \
+	        FLAT_NETLIST=$(1)/xtc_top.v FLAT_SPEF=$(1)/xtc_top.spef \
+	        taskset -c $(FLAT_CPUS) openroad -threads 1 -no_splash -exit tests/flat_timing/view_timing.tcl \
+	        > $$dir/views/session.log 2>&1; \
+	      FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$dir FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_PARASITICS=$(5) \
+	        FLAT_VIEW_RESULT=$$dir/views/result.tcl \
+	        FLAT_TILE_DEF=$(3) FLAT_TOP_DEF=$(4) FLAT_TILE_PLACED=$(FLAT_TILE_PLACED) FLAT_TOP_PLACED=$(FLAT_TOP_PLACED) \
 	        FLAT_TILE_NETLIST=$(1)/xtc_tile.v FLAT_TOP_NETLIST=$(1)/xtc_top.v \
 	        FLAT_TILE_SPEF=$(1)/xtc_tile.spef FLAT_TOP_SPEF=$(1)/xtc_top.spef \
 	        taskset -c $(FLAT_CPUS) sta -threads 1 -no_splash -exit tests/flat_timing/flat_timing.tcl \
@@ -62,6 +68,12 @@ define flat_scenes
 	  done; \
 	  wait; \
 	done
+endef
+
+# Usage: $(call flat_scenes,DIR,TILE_DEF,TOP_DEF,PARASITICS)
+# Every scene runs, whatever another one gave, and the summary turns them into the single result line.
+define flat_scenes
+	$(call flat_sessions,$(1),$(1),$(2),$(3),$(4),func shift)
 	grep -h "^flat " $(addsuffix /sta.log,$(addprefix $(1)/,func_ss func_ff shift_ss shift_ff)) || true
 	tclsh tests/flat_timing/summary.tcl $(1) $(4) $(FLAT_SCENES)
 endef
@@ -91,3 +103,26 @@ $(FLAT_DIR)/estimate/xtc_top.spef: $(wildcard $(abspath $(FLAT_TOP_ESTIMATE_DEF)
 flat-timing-estimate: $(FLAT_DIR)/estimate/xtc_tile.spef $(FLAT_DIR)/estimate/xtc_top.spef $(FLAT_SCRIPTS) $(FLAT_LIBS_ss) \
   $(FLAT_LIBS_ff)
 	$(call flat_scenes,$(FLAT_DIR)/estimate,$(FLAT_TILE_ESTIMATE_DEF),$(FLAT_TOP_ESTIMATE_DEF),estimate)
+
+# TIMING CORRELATION
+# The top with the tile's Liberty against flat timing, class by class, in func mode at SS and FF. The tile alone,
+# with its own SDC, stands against the flat figure of the paths inside the tiles. It reads the routed check's
+# extraction, and its sessions are its own, so that a flat check on other inputs leaves it untouched.
+CORR_DIR ?= $(FLAT_DIR)/correlation
+CORR_TILE_SDC ?= constraints/xtc_tile_func.sdc
+CORR_TOLERANCE ?= 5
+
+timing-correlation: $(FLAT_DIR)/routed/xtc_tile.spef $(FLAT_DIR)/routed/xtc_top.spef $(FLAT_SCRIPTS) \
+  tests/flat_timing/correlation.tcl $(FLAT_LIBS_ss) $(FLAT_LIBS_ff)
+	rm -rf $(CORR_DIR)/tile_ss $(CORR_DIR)/tile_ff
+	@for corner in ss ff; do \
+	  if [ $$corner = ss ]; then libs="$(FLAT_LIBS_ss)"; else libs="$(FLAT_LIBS_ff)"; fi; \
+	  mkdir -p $(CORR_DIR)/tile_$$corner; \
+	  FLAT_LEVEL=tile FLAT_MODE=func FLAT_CORNER=$$corner FLAT_OUT=$(CORR_DIR)/tile_$$corner FLAT_LIBS="$$libs" \
+	    FLAT_SDC=$(CORR_TILE_SDC) FLAT_NETLIST=$(FLAT_DIR)/routed/xtc_tile.v FLAT_SPEF=$(FLAT_DIR)/routed/xtc_tile.spef \
+	    taskset -c $(FLAT_CPUS) openroad -threads 1 -no_splash -exit tests/flat_timing/view_timing.tcl \
+	    > $(CORR_DIR)/tile_$$corner/session.log 2>&1 & \
+	done; \
+	wait
+	$(call flat_sessions,$(FLAT_DIR)/routed,$(CORR_DIR),$(FLAT_TILE_DEF),$(FLAT_TOP_DEF),extract,func)
+	tclsh tests/flat_timing/correlation.tcl $(CORR_DIR) $(CORR_TOLERANCE)

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] common.tcl]
+
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out_dir $::env(FLAT_OUT)
@@ -5,34 +7,12 @@ set label "flat $mode $corner"
 file mkdir $out_dir
 set result [dict create mode $mode corner $corner parasitics $::env(FLAT_PARASITICS) faults {}]
 
-proc save_result {} {
-  global result out_dir
-  set file [open [file join $out_dir result.tcl] w]
-  puts $file [list set result $result]
-  close $file
-}
-
-proc fail {text} {
-  global result label
-  puts "$label: $text"
-  dict lappend result faults $text
-  save_result
-  exit 1
-}
-
 # INPUTS
 # A netlist or SPEF older than its DEF, and a routed DEF older than the placement of its level, are left from an
 # earlier run and count as missing.
-foreach name {FLAT_LIBS FLAT_SDC FLAT_TILE_DEF FLAT_TOP_DEF FLAT_TILE_NETLIST FLAT_TOP_NETLIST FLAT_TILE_SPEF FLAT_TOP_SPEF} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-}
-foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_SDC)] {
-  if {![file readable $file]} {
-    fail "missing input $file"
-  }
-}
+require_env {FLAT_LIBS FLAT_SDC FLAT_VIEW_RESULT FLAT_TILE_DEF FLAT_TOP_DEF FLAT_TILE_NETLIST FLAT_TOP_NETLIST FLAT_TILE_SPEF
+  FLAT_TOP_SPEF}
+require_files [concat $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_VIEW_RESULT)]
 foreach level {TILE TOP} {
   set def $::env(FLAT_${level}_DEF)
   if {![file readable $def]} {
@@ -76,11 +56,52 @@ foreach tile $tiles {
   read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
 
+# SESSION WITH THE TILE'S LIBERTY
+# The same scene, timed with the tiles as macros as sign-off times it, gives the reference pins and the paths to
+# compare.
+set file [open $::env(FLAT_VIEW_RESULT)]
+set text [read $file]
+close $file
+if {[llength $text] != 3 || [lrange $text 0 1] ne {set result}} {
+  fail "can't read $::env(FLAT_VIEW_RESULT)"
+}
+set views [lindex $text 2]
+if {[llength [dict get $views faults]]} {
+  fail "the session with the tile's Liberty failed: [join [dict get $views faults] {; }]"
+}
+
 # CONSTRAINTS
-# The port budgets are placed by at_mean_arrival once the tree counts as built. Flat, the mean is taken over the
-# tiles' registers as well as the top's.
+# Port budgets count from the pin that at_mean_arrival picks. With the tiles as macros their registers are left
+# out of the mean, but flat they would count and move the pin, and every port path with it. So each call is
+# answered with the pin of the session with the tile's Liberty, in a copy of the SDC kept as constraints.sdc.
+proc reference {clock} {
+  global views
+  if {![dict exists $views reference $clock pin]} {
+    error "the session with the tile's Liberty has no reference pin for $clock"
+  }
+  set name [dict get $views reference $clock pin]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "reference pin $name not found"
+  }
+  return [list -clock $clock -reference_pin $pin]
+}
+
+set file [open $::env(FLAT_SDC)]
+set sdc [read $file]
+close $file
+regsub -all {\[at_mean_arrival\s+([^]\s]+)\]} $sdc {[reference \1]} sdc
+if {[string first at_mean_arrival $sdc] >= 0} {
+  fail "$::env(FLAT_SDC) calls at_mean_arrival in a form that the check can't follow"
+}
+set file [open [file join $out_dir constraints.sdc] w]
+puts -nonewline $file $sdc
+close $file
+
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+if {[catch {read_sdc [file join $out_dir constraints.sdc]} message]} {
+  fail "the SDC stopped: $message"
+}
 set_propagated_clock [all_clocks]
 
 # UNCLOCKED REGISTERS
@@ -94,120 +115,71 @@ if {$count > 0} {
   dict lappend result faults "$count register clock pins without a clock"
 }
 
-# ANNOTATION
-# The timer also lists drivers whose net has no load, such as the unused output of an adder cell, and those are
-# not counted.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set file [open [file join $out_dir annotation.rpt] w]
-puts $file $annotation
-close $file
+check_annotation
 
-proc loaded {name} {
-  set object [get_pins -quiet $name]
-  if {$object eq ""} {
-    set object [get_ports -quiet $name]
-  }
-  if {$object eq ""} {
-    return 1
-  }
-  set net [get_nets -quiet -of_objects $object]
-  return [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1}]
+# SLACK
+slack_by_clock
+sort_classes
+dict for {clock entry} [dict get $views reference] {
+  set pin [get_pins [dict get $entry pin]]
+  dict set result reference $clock [dict create pin [dict get $entry pin] \
+    early [figure [sta::pin_property $pin arrival_min_rise]] late [figure [sta::pin_property $pin arrival_max_rise]]]
 }
 
-set unannotated 0
-set partial 0
-set section ""
-foreach line [split $annotation \n] {
-  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
-    set section [expr {$partly eq "" ? "none" : "partial"}]
-  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
-    if {$section eq "none" && [loaded $driver]} {
-      incr unannotated
-    } elseif {$section eq "partial"} {
-      incr partial
+# SIGN-OFF'S PATHS
+# The worst path of each class with the tile's Liberty is timed again flat, from the same start, through the same
+# tile pins and to the same end, where these lie at the top.
+proc object {name} {
+  set object [get_ports -quiet $name]
+  if {$object eq ""} {
+    set object [get_pins -quiet $name]
+  }
+  if {[llength $object] != 1} {
+    fail "the path point $name is not in the flat netlist"
+  }
+  return $object
+}
+
+# Flat, a tile pin is a hierarchical pin, and two of them can share a top net with no cell between, which a search
+# through both in turn never matches. Each is replaced by the tile's own cell pins on the port's net inside: the
+# driver of an output, the loads of an input.
+proc inside_pins {name} {
+  set direction [get_property [object $name] direction]
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction} {
+      lappend pins $pin
     }
   }
-}
-if {$section eq ""} {
-  fail "no annotation count in the report, see [file join $out_dir annotation.rpt]"
-}
-dict set result unannotated $unannotated
-dict set result partial $partial
-puts "$label: $unannotated unannotated and $partial partly annotated drivers"
-
-# SLACK BY CLOCK
-proc worst_slack {side args} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
+  if {![llength $pins]} {
+    fail "no cell pin on the net of $name inside the tile"
   }
-  return $worst
+  return $pins
 }
 
-proc figure {slack} {
-  return [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
-}
-
-foreach clock {rx_clk fab_clk} {
+dict for {class checks} [dict get $views class] {
   foreach side {max min} check {setup hold} {
-    dict set result clock $clock $check [figure [worst_slack $side -path_group $clock]]
-  }
-}
-foreach side {max min} check {setup hold} {
-  dict set result worst $check [figure [worst_slack $side]]
-}
-
-# PATH CLASSES
-# Each endpoint's worst path is sorted by where it starts and ends. A filter on the start points would cost a
-# search of the whole design for each class. Where a class also has a better path to the same endpoint, only the
-# worse one is seen, so a class figure can read high but never low.
-proc level {pin} {
-  return [expr {[regexp {^(u_tile_g\d+_w\d+)/} [get_full_name $pin] -> tile] ? $tile : "top"}]
-}
-
-set classes {top_to_tile tile_to_top exchange inside_tiles top}
-foreach side {max min} check {setup hold} {
-  set worst [dict create]
-  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    set start [get_property $path startpoint]
-    set end [get_property $path endpoint]
-    set from [level $start]
-    set to [level $end]
-    if {$from eq "top"} {
-      set class [expr {$to eq "top" ? "top" : "top_to_tile"}]
-    } elseif {$to eq "top"} {
-      set class tile_to_top
-    } else {
-      set class [expr {$from eq $to ? "inside_tiles" : "exchange"}]
-    }
-    if {$class eq "inside_tiles"} {
-      if {![dict exists $result tile $to $check] || $slack < [dict get $result tile $to $check]} {
-        dict set result tile $to $check $slack
-      }
-    }
-    if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
-      dict set worst $class [list $slack $start $end]
-    }
-  }
-  foreach class $classes {
-    if {![dict exists $worst $class]} {
-      dict set result class $class $check none
+    if {![dict exists $checks ${check}_path]} {
       continue
     }
-    lassign [dict get $worst $class] slack start end
-    dict set result class $class $check [figure $slack]
-    dict set result class $class ${check}_path [list [get_full_name $start] [get_full_name $end]]
-    report_checks -path_delay $side -from $start -to $end \
-      -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $out_dir ${class}_$check.rpt]
-  }
-}
-dict for {tile checks} [dict get $result tile] {
-  dict for {check slack} $checks {
-    dict set result tile $tile $check [figure $slack]
+    lassign [dict get $checks ${check}_path] start end
+    set options {}
+    if {![regexp {^u_tile_g\d+_w\d+/} $start]} {
+      set object [object $start]
+      lappend options -from [expr {[get_ports -quiet $start] ne "" ? $object : [get_cells -of_objects $object]}]
+    }
+    foreach pin [dict get $checks ${check}_through] {
+      lappend options -through [inside_pins $pin]
+    }
+    if {![regexp {^u_tile_g\d+_w\d+/} $end]} {
+      lappend options -to [object $end]
+    }
+    set slack [worst_slack $side {*}$options]
+    dict set result pair $class $check [figure $slack]
+    if {$slack ne ""} {
+      report_checks -path_delay $side {*}$options -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+        > [file join $out_dir ${class}_${check}_views_path.rpt]
+    }
   }
 }
 
@@ -225,9 +197,6 @@ foreach clock {rx_clk fab_clk} {
 foreach class $classes {
   puts [format "%s: %-13s setup %7s ps, hold %7s ps" $label $class [dict get $result class $class setup] \
     [dict get $result class $class hold]]
-}
-if {$unannotated > 0 || $partial > 0} {
-  dict lappend result faults "$unannotated unannotated and $partial partly annotated drivers"
 }
 foreach check {setup hold} {
   set slack [dict get $result worst $check]
