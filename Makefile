@@ -67,7 +67,7 @@ SIGNOFF_TILE_CPUS ?= 8-14
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = build/signoff/steps.txt
 OWN_CHECKS = tile-check-routed top-check-routed top-check-feeds check-reset4 check-scan-tile check-scan-top \
-             check-vtmix-tile check-vtmix-top flat-timing
+             check-vtmix-tile check-vtmix-top flat-timing timing-correlation
 
 # Usage: $(call signoff_step,NAME,COMMAND)
 signoff_step = start=$$(date +%s); $(2); code=$$?; \
