@@ -25,7 +25,7 @@ HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -threads $(HANDOFF_THREAD
 handoff_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # LAYOUT FILES
-# The final stage writes the netlist and the SPEF beside its database.
+# The final stage writes the netlist beside its database.
 build/xtc_tile/final.v: build/xtc_tile/final.odb ;
 build/xtc_top/final.v: build/xtc_top/final.odb ;
 
