@@ -3,7 +3,217 @@ Maratea-XTC integration notes
 
 Maratea-XTC is one receive port of the line card's switch ASIC, which has 32
 such ports. It is delivered as a hardened block, ``xtc_top``, with 16
-hardened tiles inside it. These notes are for the chip integration team.
+hardened tiles (``xtc_tile``) inside it in four rows of four. The chip reads
+the block as its abstract (``xtc_top.lef``), its timing models at SS, TT and
+FF (``xtc_top_ss.lib``, ``xtc_top_tt.lib``, ``xtc_top_ff.lib``), its GDS
+and its routed netlist. These notes are for the chip integration team.
+
+Every figure below names the run or make target that produced it. The
+layouts behind them are those that gave SIGNOFF PASS in runs
+``tile_signoff_2`` and ``top_signoff_1``, built with the flow of commit
+8679053. The figures are to be taken again from the release run.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 226.368 x 544.590 um
+   * - Tiles
+     - 16 of 44.000 x 123.660 um, pitch 54.000 um across and 133.632 um up
+   * - Tile columns (x)
+     - column i from 10.368 + 54i to 54.368 + 54i um
+   * - Routing inside the block
+     - signals on M2 to M7, clocks on M4 to M7
+   * - Supply
+     - M8 and M9, with the M9 straps as the block's supply pins
+   * - Abstract
+     - M1 to M9 blocked over the whole outline
+
+The chip can route nothing over the block, so every signal must reach the
+block at its pins. Signal pins sit on M5 on the south and north edges and
+on M4 on the west and east edges. The table is made by ``make doc-tables``
+(``flow/reports/doc_tables.py``) from the routed DEF of ``top_signoff_1``.
+
+.. list-table:: Signal pins of the routed top (die 226.368 x 544.590 um)
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - Edge
+     - Layer
+     - Along the edge (um)
+   * - ``adc_sample``
+     - 384
+     - south
+     - M5
+     - 10.524 to 213.468
+   * - ``rx_clk``
+     - 1
+     - south
+     - M5
+     - 113.196
+   * - ``tx_symbol``
+     - 128
+     - south
+     - M5
+     - 18.780 to 216.204
+   * - ``cfg_in_data``
+     - 16
+     - north
+     - M5
+     - 93.372 to 109.596
+   * - ``cfg_in_ready``
+     - 1
+     - north
+     - M5
+     - 89.052
+   * - ``cfg_in_valid``
+     - 1
+     - north
+     - M5
+     - 87.996
+   * - ``cfg_out_data``
+     - 16
+     - north
+     - M5
+     - 110.652 to 126.876
+   * - ``cfg_out_ready``
+     - 1
+     - north
+     - M5
+     - 91.212
+   * - ``cfg_out_valid``
+     - 1
+     - north
+     - M5
+     - 90.156
+   * - ``dec_data``
+     - 48
+     - north
+     - M5
+     - 12.060 to 211.308
+   * - ``dec_valid``
+     - 4
+     - north
+     - M5
+     - 52.668 to 214.668
+   * - ``rx_rst_n``
+     - 1
+     - north
+     - M5
+     - 86.892
+   * - ``scan_en``
+     - 1
+     - north
+     - M5
+     - 92.316
+   * - ``scan_in``
+     - 6
+     - north
+     - M5
+     - 127.932 to 133.356
+   * - ``scan_out``
+     - 6
+     - north
+     - M5
+     - 134.412 to 139.836
+   * - ``fab_clk``
+     - 1
+     - west
+     - M4
+     - 271.836
+   * - ``fab_rst_n``
+     - 1
+     - west
+     - M4
+     - 272.796
+   * - ``pt_in_data``
+     - 288
+     - west
+     - M4
+     - 132.780 to 411.804
+   * - ``pt_out_data``
+     - 288
+     - east
+     - M4
+     - 132.780 to 411.804
+
+Each tile column takes on the south edge the ADC samples and transmit
+symbols of its wire in all four groups, 128 pins over the column's 44 um,
+so that a sample's input register stands below its tile. The decisions and
+``dec_valid`` bit of group g leave on the north edge above column g. The
+reset, configuration and scan pins lie on the north edge between the middle
+of column 1 and the middle of column 2. The pass-through uses the middle
+280 um of the west and east edges, with ``fab_clk`` and ``fab_rst_n``
+between the two halves of ``pt_in_data``.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, which run the full height of the
+die (y from 1.071 to 543.519 um). Each bump column has a bundle of six
+straps 1.8 um wide and 4 um apart, centred under the bumps. The grid steps
+down through M8 to M5 and to the tiles' own M5 supply pins.
+
+.. list-table:: Bumps
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Columns (x, um)
+     - Rows (y, um)
+     - M9 straps
+   * - VDD
+     - 55, 5 x 11
+     - 13.184 + 50i, i = 0 to 4
+     - 22.295 + 50j, j = 0 to 10
+     - 30
+   * - VSS
+     - 40, 4 x 10
+     - 38.184 + 50i, i = 0 to 3
+     - 47.295 + 50j, j = 0 to 9
+     - 24
+
+The pads are 16 um. The sign-off configuration feeds each bump at 12 points
+on M9: on the four inner straps of its bundle (x offsets of -6, -2, 2 and
+6 um), each at the bump's y and 6 um above and below it. That gives 660
+feed points on VDD and 480 on VSS. The two outer straps of a bundle are fed
+through M8.
+
+.. list-table:: Static drop (``top_signoff_1``)
+   :header-rows: 1
+
+   * - Net
+     - Drop
+     - Worst place
+     - Limit at the top
+   * - VDD
+     - 1.41% (9.9 mV)
+     - ``u_tile_g1_w2``, at its pins' mid-height
+     - 2.0%
+   * - VSS
+     - 1.56% (10.9 mV)
+     - ``u_tile_g0_w3``, at its pins' mid-height
+     - 2.0%
+
+The drop figures assume the following:
+
+* Every feed point is an ideal source at the supply. The package, the bumps
+  and the chip's grid above M9 are not in the figures, and their drop must
+  be budgeted at chip level.
+* The power is that of the sign-off workload in functional mode at the
+  typical corner, 257.7 mW in all (``top_signoff_1``). Each tile counts at
+  its own sign-off run's power (14.4 mW).
+* A tile is modelled by its supply pins only, with its whole current on
+  its M5 pins at their mid-height. The tile's own drop (0.54% in
+  ``tile_signoff_2``) is not included. The static budget of 3% a rail is
+  shared as 1.0% inside the tile and 2.0% at the top.
+* The drop is static. Dynamic drop and electromigration were not judged.
 
 Clocks
 ------
@@ -12,60 +222,338 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Period
+     - Period, functional
+     - Period, shift
      - Entry
-     - Use
+     - Uncertainty, setup and hold
+     - Drives
    * - ``rx_clk``
-     - 0.889 ns
-     - middle of the south edge
+     - 889 ps
+     - 10 ns
+     - south edge, M5, x = 113.196 um
+     - 27 ps, 8 ps
      - everything but the pass-through
    * - ``fab_clk``
      - 1.0 ns
-     - mid-height of the west edge
-     - the pass-through's two stages only
+     - 10 ns
+     - west edge, M4, y = 271.836 um
+     - 30 ps, 8 ps
+     - the pass-through's two stages and its reset flop
 
 The two clocks are asynchronous and no path crosses between them, so the
-block needs no clock groups. In scan shift both clocks run at 10 ns and
-``scan_en`` is held high.
+block needs no clock groups. Each clock pin is timed with a ``BUFx8``
+driver and no source latency, so the delays below count from the edge at
+the pin.
 
-Port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pin. The block's clock insertion delay is
-therefore not taken from the neighbours' budgets, but the chip's clock must
-reach ``rx_clk`` with the latency that the block's Liberty gives, so that the
-ADC front end and the PCS see the mean arrival they were budgeted against.
+The figures come from ``make clock-report``, which reads the routed top of
+``top_signoff_1`` with the flow's SPEF and the tile's views, one corner a
+session, with propagated clocks and the tree counted as built. Latency is
+taken midway between the early and late arrival, as the port budgets take
+it. The registers are the top's own rising-edge registers, without the
+tiles and the clock gates. Port registers are those that capture an input
+or drive an output.
+
+.. list-table:: Insertion delay and skew (ps), ``make clock-report``
+   :header-rows: 1
+
+   * - Figure
+     - ``rx_clk`` SS
+     - ``rx_clk`` FF
+     - ``fab_clk`` SS
+     - ``fab_clk`` FF
+   * - Registers
+     - 1,454
+     - 1,454
+     - 577
+     - 577
+   * - Latency at the registers, min / mean / max
+     - 388.2 / 415.4 / 452.5
+     - 238.1 / 263.7 / 297.0
+     - 204.3 / 208.9 / 213.2
+     - 124.7 / 129.8 / 133.6
+   * - Skew over all registers
+     - 64.4
+     - 58.9
+     - 8.8
+     - 9.0
+   * - Port registers
+     - 614
+     - 614
+     - 577
+     - 577
+   * - Skew over the port registers
+     - 55.3
+     - 51.9
+     - 8.8
+     - 9.0
+   * - Worst port register from the mean
+     - 37.2
+     - 33.3
+     - 4.6
+     - 5.2
+   * - Latency at the 16 tile clock pins
+     - 285.4 to 294.1
+     - 188.0 to 193.7
+     -
+     -
+   * - Reference pin of the port budgets
+     - 415.4
+     - 263.6
+     - 208.9
+     - 129.8
+
+The worst port register is ``u_decision_band.dec_data[38]`` for
+``rx_clk`` at both corners. Sign-off holds every port register within 5% of
+the period from the mean (44.5 ps for ``rx_clk``, 50 ps for ``fab_clk``).
+Sign-off extracts the wires again for itself and puts the mean of
+``rx_clk`` 10.4 ps later at SS (425.8 ps) and 8.8 ps later at FF
+(272.5 ps), with the worst port register 36.7 and 34.3 ps from it
+(``top_signoff_1``). For ``fab_clk`` its means are 210.3 and 132.0 ps.
+
+The reference pin is the register that the constraints choose as nearest
+the mean. The choice is made at every reading of the constraints, over the
+corners of that session, so it can differ from session to session. In the
+clock report it lies within 0.1 ps of the mean.
+
+.. list-table:: Reference pins chosen in the clock report
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``rx_clk``
+     - ``u_group_g1.err_sign[31]$_DFF_P_/CLK``
+     - ``u_group_g3.err_sign[14]$_DFF_P_/CLK``
+   * - ``fab_clk``
+     - ``u_passthrough.west_stage[122]$_DFF_P_/CLK``
+     - ``u_passthrough.data_out[31]$_SDFF_PP0_/CLK``
+
+The tiles' clock pins lead the mean of the top's registers by 121.3 to
+130.0 ps at SS and 69.9 to 75.7 ps at FF. Behind each pin the tile's own
+tree adds the insertion delay that the tile's Liberty carries.
+
+Port budgets count from the mean register arrival, not from the clock pin
+(see Port budgets). The chip's registers at each interface should therefore
+be clocked at the block's mean register arrival, as given above for each
+corner. The block's Liberty carries its insertion delay as clock-tree arcs
+of ``rx_clk`` and ``fab_clk``.
 
 Resets
 ------
 
-Both resets are synchronous and active low, and each is registered inside
-the block before it fans out. ``rx_rst_n`` must be held low for at least 16
-``rx_clk`` cycles and ``fab_rst_n`` for at least 4 ``fab_clk`` cycles. Either
-can be applied alone. The configuration port holds ``cfg_in_ready`` low while
-the decoder is in reset, so the management engine can start sending as soon
-as it sees ready high.
+.. list-table::
+   :header-rows: 1
 
-Pins and neighbours
--------------------
+   * - Reset
+     - Clock
+     - Kind
+     - Minimum length
+     - Registered in the block
+   * - ``rx_rst_n``
+     - ``rx_clk``
+     - synchronous, active low
+     - 16 ``rx_clk`` cycles
+     - two retiming flops at the top, then one flop in each tile
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - synchronous, active low
+     - 4 ``fab_clk`` cycles
+     - one flop at the top
 
-* The ADC front end abuts the south edge and drives ``adc_sample`` with 320
-  ps of input delay. The transmit symbols also enter from the south.
-* Decisions, configuration, the receive reset and scan leave and enter on
-  the north edge, towards the PCS and the management engine.
-* The switch core's transmit bus enters on the west edge and leaves on the
-  east edge, in the middle 280 um of those edges, with 500 ps of budget on
-  each side. Its latency is exactly two ``fab_clk`` cycles.
+The 16 cycles of ``rx_rst_n`` cover the retiming, the tiles' restart
+counters and the longest valid pipeline. Both resets are timed as data
+inputs of their clock (see Port budgets), on both edges, so each must come
+from a register or synchronizer of its own clock domain. The clock must run
+throughout the reset, because the resets act only at clock edges.
 
-Power
------
+Either reset can be applied alone, and neither disturbs the other domain.
+While ``rx_rst_n`` is low, from the third edge after it is first sampled
+low until two cycles after it rises, ``cfg_in_ready``, ``cfg_out_valid``
+and ``dec_valid`` are low. After ``rx_rst_n`` rises, ``cfg_in_ready`` rises
+within three cycles, and a header offered in the first cycle after reset is
+accepted. After ``fab_rst_n`` rises, the word presented in the first cycle
+with ``fab_rst_n`` high leaves ``pt_out_data`` exactly two cycles later,
+and zeros leave before it.
 
-The block's grid has straps on M8 and M9, which the chip's bumps feed. The
-static IR-drop budget of 3% per rail is shared as 1.0% inside the tile and
-2.0% at the top.
+Port budgets
+------------
 
-Configuration
--------------
+.. list-table:: Functional mode (``constraints/xtc_top_func.sdc``)
+   :header-rows: 1
 
-Bring-up after ``rx_rst_n``:
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay max / min (ps)
+     - Output delay max / min (ps)
+   * - ADC samples
+     - ``adc_sample``
+     - ``rx_clk``
+     - 320 / 0
+     -
+   * - Transmit symbols
+     - ``tx_symbol``
+     - ``rx_clk``
+     - 400 / 0
+     -
+   * - Decisions
+     - ``dec_data``, ``dec_valid``
+     - ``rx_clk``
+     -
+     - 400 / 0
+   * - Configuration
+     - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready`` in,
+       ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid`` out
+     - ``rx_clk``
+     - 400 / 0
+     - 400 / 0
+   * - Receive reset
+     - ``rx_rst_n``
+     - ``rx_clk``
+     - 400 / 0
+     -
+   * - Pass-through and its reset
+     - ``pt_in_data``, ``fab_rst_n`` in, ``pt_out_data`` out
+     - ``fab_clk``
+     - 500 / 0
+     - 500 / 0
+   * - Scan, chains 0 to 4
+     - ``scan_en``, ``scan_in[4:0]`` in, ``scan_out[4:0]`` out
+     - ``rx_clk``
+     - 400 / 0
+     - 400 / 0
+   * - Scan, chain 5
+     - ``scan_in[5]`` in, ``scan_out[5]`` out
+     - ``fab_clk``
+     - 400 / 0
+     - 400 / 0
+
+In shift mode (``constraints/xtc_top_shift.sdc``) every port has 2,000 ps
+of input or output delay at most and 0 at least, both clocks run at 10 ns,
+and ``scan_en`` is held high. Functional mode holds ``scan_en`` low.
+
+Every budget counts from the clock's reference pin, the register nearest
+the mean register arrival (see Clocks). An input must arrive at its pin no
+later than the reference edge plus its maximum delay, and must not change
+before the reference edge. An output does not change before the
+reference edge, and is valid at its pin by the next reference edge less its
+maximum delay. For ``adc_sample`` at SS this means data at the pins by
+735.4 ps after the ``rx_clk`` edge enters the block (415.4 + 320 ps, clock
+report). Both corners are timed with 5% on-chip variation on cells and
+wires, early and late, and with the uncertainties under Clocks.
+
+.. list-table:: Drivers and loads assumed at the pins
+   :header-rows: 1
+
+   * - Ports
+     - Driver
+     - Load
+   * - ``rx_clk``, ``fab_clk``
+     - ``BUFx8_ASAP7_75t_L``
+     - 8 fF
+   * - every other input
+     - ``BUFx4_ASAP7_75t_L``
+     - 8 fF
+   * - every output
+     -
+     - 8 fF
+
+Scan
+----
+
+Every flop of the block is a scan flop, and the block has six chains. The
+tiles' chains are joined into the group chains. Each chain was shifted end
+to end in a gate-level simulation of the routed layouts of
+``top_signoff_1`` by ``make check-scan-top``::
+
+  SCAN PASS: 6 chains, 57775 flops, every pattern arrived after exactly its chain length
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Shift order, from ``scan_in`` to ``scan_out``
+     - Inverts end to end
+     - Shift at 100 MHz
+   * - 0 to 3
+     - ``scan_in[g]``, ``scan_out[g]``
+     - ``rx_clk``
+     - 14,127 each (4 tiles of 3,484, and 191 top flops)
+     - ``u_tile_g<g>_w0`` to ``w3`` in turn, then group g's flops from
+       east to west along its band, with its ``TARGET`` register
+     - yes
+     - 141.27 us
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``rx_clk``
+     - 690
+     - the other ``rx_clk`` flops, east along the north half of the die,
+       then west along the south half
+     - no
+     - 6.90 us
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``fab_clk``
+     - 577
+     - down the west band (pass-through stage 1), then up the east band
+       (stage 2 and the reset flop)
+     - yes
+     - 5.77 us
+
+The scan flops (``SDFH``) have only an inverted output, so the pattern
+inverts at every flop, and the last column gives the net result. The six
+chains shift together, so a full load or unload takes 14,127 cycles,
+141.27 us at 100 MHz. ``scan_en`` is also the test enable of every clock
+gate, so shift opens all of them. A capture cycle has ``scan_en`` low and is
+timed by functional mode.
+
+Views and timing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Timed with
+     - Result
+   * - ``xtc_tile`` alone
+     - its own cells and wires, SS, TT and FF
+     - SIGNOFF PASS, setup +18.9 ps at SS, hold +7.1 ps at FF
+       (``tile_signoff_2``)
+   * - ``xtc_top``
+     - the tile's LEF and Liberty at SS, TT and FF, made from the routed
+       tile (``make tile-abstract``)
+     - SIGNOFF PASS, setup +43.5 ps at SS, hold +3.3 ps at FF
+       (``top_signoff_1``)
+   * - Both levels flat
+     - the tiles' own cells and wires inside the top, functional and
+       shift mode at SS and FF (``make flat-timing``)
+     - setup +5.0 ps at SS, hold +6.7 ps at FF, on the layouts of
+       ``top_signoff_1``
+   * - The chip
+     - ``xtc_top.lef`` and ``xtc_top_ss.lib``, ``xtc_top_tt.lib``,
+       ``xtc_top_ff.lib`` (``make top-views``), made from the routed top
+       and the functional SDC without its driving cells
+     -
+
+The top is signed off with the tile's Liberty in place of the tile. Flat
+timing across the hierarchy is the project's own check, not part of
+sign-off. It reads the same routed layouts and extracts both levels again,
+so it sees the paths inside the tiles and the tiles' real clock trees.
+
+Correlation of the tile's views with flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of this comparison will be taken from the timing closure run
+record.
+
+Bring-up
+--------
+
+After ``rx_rst_n``:
 
 #. Write each tile's ``SKEW`` and ``PHASE`` from the link training result,
    then ``MU``, and ``ADAPT`` with the wanted tap classes and ``LEAK``.
@@ -73,5 +561,40 @@ Bring-up after ``rx_rst_n``:
 #. Set ``GROUP_CTRL.enable`` of each group. Decisions become valid 15 cycles
    after ``grp_en`` rises.
 
-Coefficients can be read at any time; a read of an adapting integrator
-returns its value at a defined edge, as the interface document states.
+Coefficients can be read at any time. A read of an adapting integrator
+returns its value at a defined edge. The register map and the request
+timing are in *Maratea-XTC interface*.
+
+Known limits
+------------
+
+None of these fails a check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Figure
+     - Source
+   * - Far-end coupling is cancelled only at lags 0 and 1 after alignment
+       (two cross taps). Coupling that enters near the receiver lands at
+       ``SKEW_j - SKEW_i`` and is left uncancelled outside that window.
+     - mean error 11.69 and 11.87 (in units of ``s_k``) with coupling of
+       0.25 at lags 4 and -9, against 8.71 without coupling
+     - *Maratea-XTC specification*, MIMO FIR row, and *Maratea-XTC
+       reference model*, Results (``python3 -m pytest -s tests/model``)
+   * - Two control mutants, 101 and 107, show at no port
+     - 30 of 30 caught (5 proved equivalent), 18 of 20 in control logic
+     - ``top_signoff_1``, and *Maratea-XTC verification*, Mutants that no
+       port shows
+   * - DRC of the top ran on a sample of windows, as the sign-off command
+       draws them for a die of this size
+     - 253 of 1,265 windows
+     - ``top_signoff_1``
+   * - Hold margin at the top under 5 ps, from
+       ``u_group_g3.err_sign[31]`` to ``u_tile_g3_w3/err_sign[7]``
+     - +3.3 ps at FF
+     - ``top_signoff_1``
+   * - Flat setup margin across the hierarchy at 5 ps
+     - +5.0 ps at SS
+     - ``make flat-timing`` on the layouts of ``top_signoff_1``

@@ -138,13 +138,22 @@ ends of every row and every 25 um along it.
 Slice plan
 ----------
 
-Every interpolator, FIR and coefficient register is placed bit by bit. The
-five columns above hold, from west to east, lane 0, lane 1, the
+Every interpolator, FIR and coefficient register is placed bit by bit, so
+that the logic of one bit lies beside its flops. The core is cut into five
+slice columns of 8.532 um (158 sites), from west to east lane 0, lane 1, the
 coefficients, lane 2 and lane 3. Bit b of each register sits in slice b of
-its lane's column, with the LSB to the south, inside the band of its stage.
-The flops of a slice are spread evenly over its rows, so that the logic of
-the same bit can sit between them. They are placed after the floorplan and
-fixed, and kept from repair.
+its column, with the LSB to the south, inside the band of its stage. Within
+a slice the flops are taken in name order and spread evenly over its rows,
+so that the logic of the same bit can sit between them. The flops are placed
+after the floorplan, fixed, and kept from repair.
+
+Most registers carry their lane and bit as indices of their name
+(``fir_prod_s6[lane][q][bit]``). ``y_s4``, ``y_west_s4``, ``y_prev_s5``
+and ``coef_s14`` reach the netlist flattened, with element 0 in the top
+bits, so a flat index f of a register of W 8-bit words is bit f mod 8 of
+word W - 1 - floor(f / 8), and the word's lane is its number mod 4. The 17
+coefficients of ``coef_s14`` all stand in the coefficient column, bit b of
+each in slice b.
 
 A slice is as many rows tall as its flops need at its band's slice density.
 In the south and middle bands that is the utilization, 58%. In the north
@@ -152,36 +161,159 @@ band the FIR's multipliers and adder trees lie between its slices. Packed
 at 58%, the slices filled only rows 24.03 to 47.25 um, the FIR logic spilled
 over into the LMS, and the tile could not be routed (``tile_route_1``). The
 north slices are therefore spread over the height that the FIR and the
-coefficient flops need at 58%, which is 194 rows, and their slice density is
-0.219.
+coefficient flops need at 58%, which is 194 rows, and their slice density
+is 0.219. The LMS sits above the FIR stack. 408 nets cross the line between
+the two, against 1,960 across the top of the packed stack.
 
-.. list-table:: Slice stacks (``tile_final_1`` floorplan)
+Slices by unit
+~~~~~~~~~~~~~~
+
+The tables are made by ``make doc-tables`` (``flow/reports/doc_tables.py``)
+from the plan in ``flow/xtc_tile/slice_plan.tcl`` and the sites that the
+floorplan of ``tile_final_1`` wrote (``build/xtc_tile/slice_sites.tsv``).
+One row stands for every lane column, and consecutive bits that hold the
+same flops share a row. "Rows a bit" is the height of one slice, with the
+rows that its flops take in brackets. The middle band's slices hold
+registers of both the interpolator and the FIR.
+
+.. list-table:: Slice columns, west to east
+   :header-rows: 1
+
+   * - Column
+     - Flops at x (um)
+     - Flops
+   * - ``lane0``
+     - 0.918 to 7.290
+     - 392
+   * - ``lane1``
+     - 9.450 to 15.822
+     - 392
+   * - ``coef``
+     - 19.062 to 23.328
+     - 136
+   * - ``lane2``
+     - 26.514 to 32.886
+     - 392
+   * - ``lane3``
+     - 34.992 to 41.418
+     - 392
+
+.. list-table:: Interpolator (``u_front``), columns lane0, lane1, lane2, lane3
    :header-rows: 1
 
    * - Band
-     - Registers
-     - Flops a column
+     - Bits
+     - Flops a bit
+     - Rows a bit
      - y (um)
-   * - South
-     - ``interp_outer_s3``, ``interp_inner_s3``
-     - 42
-     - 1.08 to 6.75
-   * - Middle
-     - ``y_s4``, ``y_west_s4``, ``y_s5``, ``y_prev_s5``
-     - 80
+   * - south
+     - 0 to 8
+     - ``interp_inner_s3`` 2, ``interp_outer_s3`` 2
+     - 2 (2 with flops)
+     - 1.08 to 5.94
+   * - south
+     - 9 to 11
+     - ``interp_inner_s3`` 2
+     - 1 (1 with flops)
+     - 5.94 to 6.75
+   * - middle
+     - 0 to 7
+     - ``y_s4`` 1, ``y_west_s4`` 1 (and 8 of other units)
+     - 3 (3 with flops)
      - 15.39 to 21.87
-   * - North, lanes
-     - ``fir_prod_s6``, ``fir_tx_prod_s6``, ``fir_sum_s7``,
-       ``fir_carry_s7``, ``z_s8``
-     - 270
-     - 24.03 to 78.57
-   * - North, coefficients
-     - ``coef_s14``
-     - 136
-     - 24.03 to 51.03
 
-The LMS sits above the FIR stack. 408 nets cross the line between the two,
-against 1,960 across the top of the packed stack.
+.. list-table:: FIR (``u_fir``), columns lane0, lane1, lane2, lane3
+   :header-rows: 1
+
+   * - Band
+     - Bits
+     - Flops a bit
+     - Rows a bit
+     - y (um)
+   * - middle
+     - 0 to 7
+     - ``y_prev_s5`` 4, ``y_s5`` 4 (and 2 of other units)
+     - 3 (3 with flops)
+     - 15.39 to 21.87
+   * - north
+     - 0 to 1
+     - ``fir_prod_s6`` 9, ``fir_sum_s7`` 1, ``fir_tx_prod_s6`` 8, ``z_s8`` 1
+     - 14 (10 with flops)
+     - 24.03 to 31.59
+   * - north
+     - 2 to 9
+     - ``fir_carry_s7`` 1, ``fir_prod_s6`` 9, ``fir_sum_s7`` 1, ``fir_tx_prod_s6`` 8, ``z_s8`` 1
+     - 15 (10 with flops)
+     - 31.59 to 63.99
+   * - north
+     - 10 to 15
+     - ``fir_carry_s7`` 1, ``fir_prod_s6`` 9, ``fir_sum_s7`` 1
+     - 8 (6 with flops)
+     - 63.99 to 76.95
+   * - north
+     - 16 to 18
+     - ``fir_carry_s7`` 1, ``fir_sum_s7`` 1
+     - 2 (2 with flops)
+     - 76.95 to 78.57
+
+.. list-table:: Coefficients (``u_lms``), columns coef
+   :header-rows: 1
+
+   * - Band
+     - Bits
+     - Flops a bit
+     - Rows a bit
+     - y (um)
+   * - north
+     - 0 to 7
+     - ``coef_s14`` 17
+     - 13 (9 with flops)
+     - 24.03 to 52.11
+
+Placing the slices
+~~~~~~~~~~~~~~~~~~
+
+``flow/xtc_tile/slice_plan.tcl`` holds the column order
+(``slice_columns``), the register patterns with the band and the name
+fields that give lane and bit (``slice_registers``), and the procedures
+``slice_of`` and ``plan_slices``. The floorplan stage
+(``flow/xtc_tile/floorplan.tcl``, ``make tile-floorplan``) sources it. After
+the pins, taps and supply grid are in, the stage sizes the north slices
+from the FIR's rows and calls ``plan_slices`` with the band boxes and the
+slice densities. Make lists the plan as an input of the floorplan, so a
+change of the plan reruns the tile from there.
+
+``plan_slices`` stacks the slices of each column upward from the bottom of
+its band and stops with an error if they overflow the band. A flop that
+would overlap a tap or a flop already placed moves east to the next free
+site. Each flop is set FIRM, which DEF writes as FIXED, and do-not-touch,
+because repair would otherwise size a fixed flop up in place and overlap its
+neighbour. Every site is written to ``slice_sites.tsv`` (instance, band,
+column, bit, x and y), and the floorplan log gives the totals::
+
+  slices: north FIR 194 rows, slice density 0.219
+  slices: 1704 flops fixed at their sites
+
+A new register family is added to ``slice_registers`` and also to the
+list of sliced families in ``flow/checks/slice_check.py``. The check keeps
+its own list, so that a pattern missing from the plan shows as a flop left
+out.
+
+Slice check
+~~~~~~~~~~~
+
+``flow/checks/slice_check.py`` reads a DEF and the sites file. It fails on
+a planned flop that is missing, not FIXED, off its planned site, or outside
+its band or column, on bits out of order from the south, and on any flop
+of a sliced family that the plan leaves out. CI runs it on the placed tile
+(``make tile-check-slices``, part of ``make ci``), and ``make signoff`` runs
+it again on the routed DEF (``make tile-check-routed``). On the routed tile
+of ``tile_final_1`` every one of the 1,704 slice flops is FIXED at its
+planned site and none is off::
+
+  $ python3 flow/checks/slice_check.py --def build/xtc_tile/final.def --sites build/xtc_tile/slice_sites.tsv
+  slice check: 1704 flops in 164 slices of 13 band columns, build/xtc_tile/final.def
+  PASS 0 faults
 
 Scan
 ----
