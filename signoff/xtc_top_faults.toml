@@ -1,1 +1,45 @@
 # FAULTS
+# The layout faults damage a copy of the routed top's DEF. The checks' make targets named here have no file
+# prerequisites, so none of them reaches back into the layout flow.
+
+# FLOORPLAN
+[[fault]]
+name = "top_pin_wrong_edge"
+build = "python3 tests/faults/damage_def.py pin-edge build/xtc_top/final.def --pin 'pt_out_data[0]' --edge west"
+command = "make top-check-routed"
+says = "pin pt_out_data[0] on the west edge"
+needs = ["build/xtc_top/final.def"]
+
+# SCAN SHIFT
+# The chains still trace, so only the flush simulation can see the flop that no longer shifts.
+[[fault]]
+name = "top_scan_enable_off"
+build = "python3 tests/faults/damage_def.py scan-enable build/xtc_top/final.def --port rx_rst_n"
+command = "make check-scan-top"
+says = "SCAN FAIL: 1 of 6 chains did not shift their pattern through"
+needs = ["build/xtc_top/final.def", "build/xtc_tile/final.def"]
+
+# FOUR-STATE RESET
+[[fault]]
+name = "group_ctrl0_no_reset"
+patch = "tests/faults/group_ctrl0_no_reset.patch"
+command = "make check-reset4"
+says = "dec_valid is 0001 after rx edge 34"
+
+# VT MIX
+[[fault]]
+name = "top_slvt_over_limit"
+build = "python3 tests/faults/damage_def.py slvt build/xtc_top/final.def --share 0.30"
+command = "make check-vtmix-top"
+says = "VTMIX FAIL: SLVT 30.0%"
+needs = ["build/xtc_top/final.def"]
+
+# FLAT TIMING
+# The copy holds no place.def, so the stale-layout test is turned off by name instead of skipping a missing file.
+[[fault]]
+name = "flat_rx_clk_cut"
+patch = "tests/faults/rx_clk_period_cut.patch"
+command = "make flat-timing FLAT_TILE_PLACED= FLAT_TOP_PLACED="
+says = "FLAT FAIL: setup slack"
+needs = ["build/xtc_tile/final.def", "build/xtc_top/final.def"]
+release = true
