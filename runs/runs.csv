@@ -19,3 +19,7 @@ top_route_1,xtc_top,final,20.6,0.0,9.1,0,0,3263
 tile_signoff_2,xtc_tile,signoff,18.9,0.0,7.1,,0,3248
 top_ir_1,xtc_top,final,50.0,0.0,8.3,0,0,3303
 top_signoff_1,xtc_top,signoff,43.5,0.0,3.3,0,0,3303
+tile_eco_1,xtc_tile,eco,23.2,0.0,6.1,,0,3228
+top_eco_1,xtc_top,eco,20.3,0.0,10.5,0,0,3265
+tile_signoff_3,xtc_tile,signoff,24.4,0.0,7.6,,0,3228
+top_signoff_2,xtc_top,signoff,21.7,0.0,10.5,0,0,3265

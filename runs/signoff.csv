@@ -3,31 +3,31 @@ xtc_tile,bench_cycles,2018
 xtc_tile,bench_pt_latency_cycles,2
 xtc_tile,bench_rx_bits_per_cycle,48
 xtc_tile,bench_rx_latency_cycles,11
-xtc_tile,cell_area_um2,3248.29
+xtc_tile,cell_area_um2,3227.91
 xtc_tile,core_area_um2,5209.43
 xtc_tile,die_area_um2,5441.04
 xtc_tile,excepted_endpoints,0
 xtc_tile,exceptions,2
-xtc_tile,hold_slack_ns,0.007071
+xtc_tile,hold_slack_ns,0.007622
 xtc_tile,period_ns,0.889
-xtc_tile,power_mw,14.3642
-xtc_tile,setup_slack_ns,0.018913
+xtc_tile,power_mw,14.2248
+xtc_tile,setup_slack_ns,0.024448
 xtc_tile,synth_cells,22611
 xtc_tile,timed_endpoints,14186
-xtc_tile,wire_length_um,139666
+xtc_tile,wire_length_um,139518
 xtc_top,bench_cycles,2018
 xtc_top,bench_pt_latency_cycles,2
 xtc_top,bench_rx_bits_per_cycle,48
 xtc_top,bench_rx_latency_cycles,11
-xtc_top,cell_area_um2,3303.03
+xtc_top,cell_area_um2,3264.64
 xtc_top,core_area_um2,122203
 xtc_top,die_area_um2,123278
 xtc_top,excepted_endpoints,0
 xtc_top,exceptions,2
-xtc_top,hold_slack_ns,0.003343
+xtc_top,hold_slack_ns,0.0105
 xtc_top,period_ns,0.889
-xtc_top,power_mw,257.657
-xtc_top,setup_slack_ns,0.043492
-xtc_top,synth_cells,13654
+xtc_top,power_mw,255.217
+xtc_top,setup_slack_ns,0.02167
+xtc_top,synth_cells,13657
 xtc_top,timed_endpoints,14790
-xtc_top,wire_length_um,666895
+xtc_top,wire_length_um,655513

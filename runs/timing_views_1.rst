@@ -1,15 +1,16 @@
 Timing views 1
 ==============
 
-Draft. The top's sign-off times the 16 tiles by the tile's Liberty, and
+The top's sign-off times the 16 tiles by the tile's Liberty, and
 the flat timing check times them by their own cells and wires. On the
 layouts signed off as ``top_signoff_1`` (top run ``top_ir_1``, tile
 ``tile_final_1``) the two disagreed: sign-off read +43.5 ps of setup at SS
 and the flat check +5.0 ps, the latter on the input path from
 ``cfg_in_data[7]`` to ``u_cfg_decoder.req_wdata[7]``. This run finds the
 causes, mends them, and adds ``make timing-correlation``, which compares
-the two class by class. The figures after the fix on the final layouts
-will come from a later run.
+the two class by class. The figures on the layouts that the flow now
+makes, with the views written from sign-off's extraction, are in the last
+section.
 
 Reproducing sign-off
 --------------------
@@ -247,12 +248,60 @@ passed on the same layouts in 9 minutes, at 6.0 GB a session::
 It still fails with the ``rx_clk`` period cut to 700 ps (setup -156.2 ps at
 SS), with a missing top DEF, and with a stale tile layout.
 
+On the layouts of run r2
+------------------------
+
+The layout flow now writes both levels' views from ``final_open.spef``,
+the open extraction that equals sign-off's, and the ECO stage repairs on
+the same parasitics (*ECO 1*). On the layouts of ``r2``
+(*Sign-off from an empty build 1*, commit ``d6e8e7c``), ``make signoff``
+ran the correlation among its own checks::
+
+  CORRELATION PASS: every class within 5 ps or pessimistic with the tile's Liberty
+
+.. list-table:: Worst slack by class in func mode, ``r2`` (ps, Liberty / flat)
+   :header-rows: 1
+
+   * - Class
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``top_to_tile``
+     - 126.4 / 125.7
+     - 51.4 / 52.4
+     - 247.1 / 246.9
+     - 14.4 / 14.7
+   * - ``tile_to_top``
+     - 21.7 / 24.2
+     - 135.4 / 134.7
+     - 368.7 / 368.4
+     - 69.1 / 69.0
+   * - ``exchange``
+     - 394.2 / 398.9
+     - 109.3 / 107.9
+     - 598.5 / 599.6
+     - 50.4 / 49.2
+   * - ``inside_tiles``
+     - 32.0 / 31.9
+     - 26.9 / 26.9
+     - 394.6 / 394.6
+     - 7.6 / 7.6
+   * - ``top``
+     - 35.2 / 35.2
+     - 26.9 / 26.9
+     - 224.4 / 224.4
+     - 10.5 / 10.5
+
+Every class agrees within 2.5 ps but ``exchange`` setup at SS, where the
+views are 4.7 ps pessimistic. The views are optimistic by at most 1.4 ps
+(``exchange`` hold at SS). The top's sign-off read the same +21.7 ps of
+setup and +10.5 ps of hold as the ``tile_to_top`` and ``top`` rows.
+
 Not checked
 -----------
 
 * Shift mode and the TT corner were not correlated.
-* The top's own views (``flow/xtc_top/views.tcl``) got the same
-  ``VIEW_SPEF`` but were neither written again nor compared.
-* The views from sign-off's extraction were written into ``build/corr/``
-  only. The signed-off views in ``build/xtc_tile/views/`` are unchanged.
-* No layout was changed, and sign-off was not run again.
+* The top's own views are written from ``final_open.spef`` too, but were
+  not compared with flat timing.
+* The remaining gap of ``exchange`` setup was not broken down path by path.
