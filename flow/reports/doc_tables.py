@@ -63,7 +63,10 @@ def read_sites(path):
     return sites
 
 
+# The stage 8 register of the FIR takes the name of the eq_data port that it drives.
 def register_of(instance):
+    if instance.startswith("eq_data["):
+        return "u_fir", "eq_data"
     match = re.match(r"(u_\w+)[./](\w+?)\[", instance)
     if not match:
         raise TableError(f"{instance}: not a register of a unit")
