@@ -9,9 +9,13 @@ FF (``xtc_top_ss.lib``, ``xtc_top_tt.lib``, ``xtc_top_ff.lib``), its GDS
 and its routed netlist. These notes are for the chip integration team.
 
 Every figure below names the run or make target that produced it. The
-layouts behind them are those that gave SIGNOFF PASS in runs
-``tile_signoff_2`` and ``top_signoff_1``, built with the flow of commit
-8679053. The figures are to be taken again from the release run.
+layouts are those of run ``r2``, which ``make signoff`` built from an empty
+build folder at commit ``d6e8e7c`` (*Sign-off from an empty build 1*). On
+them the sign-off command gave SIGNOFF PASS for the tile in
+``tile_signoff_3``. In ``top_signoff_2`` every check of the top passed but
+``record``, which held the new figures against those recorded for the
+earlier layouts. The release sign-off runs were made on the same build
+(*Maratea-XTC sign-off record*).
 
 Outline and pins
 ----------------
@@ -37,7 +41,8 @@ Outline and pins
 The chip can route nothing over the block, so every signal must reach the
 block at its pins. Signal pins sit on M5 on the south and north edges and
 on M4 on the west and east edges. The table is made by ``make doc-tables``
-(``flow/reports/doc_tables.py``) from the routed DEF of ``top_signoff_1``.
+(``flow/reports/doc_tables.py``) from the routed DEF of run ``r2``
+(commit ``d6e8e7c``).
 
 .. list-table:: Signal pins of the routed top (die 226.368 x 544.590 um)
    :header-rows: 1
@@ -185,7 +190,7 @@ on M9: on the four inner straps of its bundle (x offsets of -6, -2, 2 and
 feed points on VDD and 480 on VSS. The two outer straps of a bundle are fed
 through M8.
 
-.. list-table:: Static drop (``top_signoff_1``)
+.. list-table:: Static drop (``top_signoff_2``)
    :header-rows: 1
 
    * - Net
@@ -193,11 +198,11 @@ through M8.
      - Worst place
      - Limit at the top
    * - VDD
-     - 1.41% (9.9 mV)
+     - 1.39% (9.8 mV)
      - ``u_tile_g1_w2``, at its pins' mid-height
      - 2.0%
    * - VSS
-     - 1.56% (10.9 mV)
+     - 1.54% (10.7 mV)
      - ``u_tile_g0_w3``, at its pins' mid-height
      - 2.0%
 
@@ -207,11 +212,11 @@ The drop figures assume the following:
   and the chip's grid above M9 are not in the figures, and their drop must
   be budgeted at chip level.
 * The power is that of the sign-off workload in functional mode at the
-  typical corner, 257.7 mW in all (``top_signoff_1``). Each tile counts at
-  its own sign-off run's power (14.4 mW).
+  typical corner, 255.2 mW in all (``top_signoff_2``). Each tile counts at
+  its own sign-off run's power (14.22 mW in ``tile_signoff_3``).
 * A tile is modelled by its supply pins only, with its whole current on
-  its M5 pins at their mid-height. The tile's own drop (0.54% in
-  ``tile_signoff_2``) is not included. The static budget of 3% a rail is
+  its M5 pins at their mid-height. The tile's own drop (0.55% in
+  ``tile_signoff_3``) is not included. The static budget of 3% a rail is
   shared as 1.0% inside the tile and 2.0% at the top.
 * The drop is static. Dynamic drop and electromigration were not judged.
 
@@ -246,14 +251,14 @@ driver and no source latency, so the delays below count from the edge at
 the pin.
 
 The figures come from ``make clock-report``, which reads the routed top of
-``top_signoff_1`` with the flow's SPEF and the tile's views, one corner a
-session, with propagated clocks and the tree counted as built. Latency is
-taken midway between the early and late arrival, as the port budgets take
-it. The registers are the top's own rising-edge registers, without the
-tiles and the clock gates. Port registers are those that capture an input
-or drive an output.
+run ``r2`` with its open extraction (``final_open.spef``, equal to
+sign-off's) and the tile's views, one corner a session, with propagated
+clocks and the tree counted as built. Latency is taken midway between the
+early and late arrival, as the port budgets take it. The registers are the
+top's own rising-edge registers, without the tiles and the clock gates.
+Port registers are those that capture an input or drive an output.
 
-.. list-table:: Insertion delay and skew (ps), ``make clock-report``
+.. list-table:: Insertion delay and skew (ps), ``make clock-report`` on run ``r2``
    :header-rows: 1
 
    * - Figure
@@ -267,69 +272,70 @@ or drive an output.
      - 577
      - 577
    * - Latency at the registers, min / mean / max
-     - 388.2 / 415.4 / 452.5
-     - 238.1 / 263.7 / 297.0
-     - 204.3 / 208.9 / 213.2
-     - 124.7 / 129.8 / 133.6
+     - 418.5 / 434.3 / 467.2
+     - 264.6 / 272.6 / 307.4
+     - 202.7 / 209.0 / 213.8
+     - 120.1 / 129.9 / 136.5
    * - Skew over all registers
-     - 64.4
-     - 58.9
-     - 8.8
-     - 9.0
+     - 48.7
+     - 42.8
+     - 11.2
+     - 16.4
    * - Port registers
      - 614
      - 614
      - 577
      - 577
    * - Skew over the port registers
-     - 55.3
-     - 51.9
-     - 8.8
-     - 9.0
+     - 47.9
+     - 42.6
+     - 11.2
+     - 16.4
    * - Worst port register from the mean
-     - 37.2
-     - 33.3
-     - 4.6
-     - 5.2
+     - 32.8
+     - 34.7
+     - 6.3
+     - 9.9
    * - Latency at the 16 tile clock pins
-     - 285.4 to 294.1
-     - 188.0 to 193.7
+     - 296.3 to 306.0
+     - 193.8 to 201.6
      -
      -
    * - Reference pin of the port budgets
-     - 415.4
-     - 263.6
-     - 208.9
-     - 129.8
+     - 434.3
+     - 272.6
+     - 209.0
+     - 129.9
 
-The worst port register is ``u_decision_band.dec_data[38]`` for
+The worst port register is ``u_decision_band.dec_data[11]`` for
 ``rx_clk`` at both corners. Sign-off holds every port register within 5% of
-the period from the mean (44.5 ps for ``rx_clk``, 50 ps for ``fab_clk``).
-Sign-off extracts the wires again for itself and puts the mean of
-``rx_clk`` 10.4 ps later at SS (425.8 ps) and 8.8 ps later at FF
-(272.5 ps), with the worst port register 36.7 and 34.3 ps from it
-(``top_signoff_1``). For ``fab_clk`` its means are 210.3 and 132.0 ps.
+the period from the mean (44.5 ps for ``rx_clk``, 50 ps for ``fab_clk``),
+and ``top_signoff_2`` read the worst at 34.7 ps. Sign-off's mean clock
+arrivals in that run equal the means above to within 0.01 ps, because both
+read the same parasitics. At TT sign-off puts the means
+at 330.7 ps for ``rx_clk`` and 158.0 ps for ``fab_clk``.
 
 The reference pin is the register that the constraints choose as nearest
 the mean. The choice is made at every reading of the constraints, over the
 corners of that session, so it can differ from session to session. In the
-clock report it lies within 0.1 ps of the mean.
+clock report it lies within 0.01 ps of the mean. The flat timing check
+chose the same four pins on these layouts.
 
-.. list-table:: Reference pins chosen in the clock report
+.. list-table:: Reference pins chosen in the clock report, run ``r2``
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - ``rx_clk``
-     - ``u_group_g1.err_sign[31]$_DFF_P_/CLK``
-     - ``u_group_g3.err_sign[14]$_DFF_P_/CLK``
+     - ``u_group_g2.sub_sum[2][1][11]$_DFF_P_/CLK``
+     - ``u_group_g0.sub_sum[2][2][0]$_DFF_P_/CLK``
    * - ``fab_clk``
-     - ``u_passthrough.west_stage[122]$_DFF_P_/CLK``
-     - ``u_passthrough.data_out[31]$_SDFF_PP0_/CLK``
+     - ``u_passthrough.data_out[261]$_SDFF_PP0_/CLK``
+     - ``u_passthrough.west_stage[79]$_DFF_P_/CLK``
 
-The tiles' clock pins lead the mean of the top's registers by 121.3 to
-130.0 ps at SS and 69.9 to 75.7 ps at FF. Behind each pin the tile's own
+The tiles' clock pins lead the mean of the top's registers by 128.3 to
+138.1 ps at SS and 70.9 to 78.8 ps at FF. Behind each pin the tile's own
 tree adds the insertion delay that the tile's Liberty carries.
 
 Port budgets count from the mean register arrival, not from the clock pin
@@ -438,7 +444,7 @@ later than the reference edge plus its maximum delay, and must not change
 before the reference edge. An output does not change before the
 reference edge, and is valid at its pin by the next reference edge less its
 maximum delay. For ``adc_sample`` at SS this means data at the pins by
-735.4 ps after the ``rx_clk`` edge enters the block (415.4 + 320 ps, clock
+754.3 ps after the ``rx_clk`` edge enters the block (434.3 + 320 ps, clock
 report). Both corners are timed with 5% on-chip variation on cells and
 wires, early and late, and with the uncertainties under Clocks.
 
@@ -463,8 +469,8 @@ Scan
 
 Every flop of the block is a scan flop, and the block has six chains. The
 tiles' chains are joined into the group chains. Each chain was shifted end
-to end in a gate-level simulation of the routed layouts of
-``top_signoff_1`` by ``make check-scan-top``::
+to end in a gate-level simulation of the routed layouts of run ``r2`` by
+``make check-scan-top``, one of the own checks of ``make signoff``::
 
   SCAN PASS: 6 chains, 57775 flops, every pattern arrived after exactly its chain length
 
@@ -521,22 +527,22 @@ Views and timing
      - Result
    * - ``xtc_tile`` alone
      - its own cells and wires, SS, TT and FF
-     - SIGNOFF PASS, setup +18.9 ps at SS, hold +7.1 ps at FF
-       (``tile_signoff_2``)
+     - SIGNOFF PASS, setup +24.4 ps at SS, hold +7.6 ps at FF
+       (``tile_signoff_3``)
    * - ``xtc_top``
      - the tile's LEF and Liberty at SS, TT and FF, made from the routed
-       tile (``make tile-abstract``)
-     - SIGNOFF PASS, setup +43.5 ps at SS, hold +3.3 ps at FF
-       (``top_signoff_1``)
+       tile and its open extraction (``make tile-abstract``)
+     - every check passed but ``record``, setup +21.7 ps at SS, hold
+       +10.5 ps at FF (``top_signoff_2``)
    * - Both levels flat
      - the tiles' own cells and wires inside the top, functional and
        shift mode at SS and FF (``make flat-timing``)
-     - setup +5.0 ps at SS, hold +6.7 ps at FF, on the layouts of
-       ``top_signoff_1``
+     - setup +24.2 ps at SS, hold +7.6 ps at FF, on the layouts of
+       run ``r2``
    * - The chip
      - ``xtc_top.lef`` and ``xtc_top_ss.lib``, ``xtc_top_tt.lib``,
-       ``xtc_top_ff.lib`` (``make top-views``), made from the routed top
-       and the functional SDC without its driving cells
+       ``xtc_top_ff.lib`` (``make top-views``), made from the routed top,
+       its open extraction and the functional SDC without its driving cells
      -
 
 The top is signed off with the tile's Liberty in place of the tile. Flat
@@ -544,11 +550,69 @@ timing across the hierarchy is the project's own check, not part of
 sign-off. It reads the same routed layouts and extracts both levels again,
 so it sees the paths inside the tiles and the tiles' real clock trees.
 
+The top's worst setup path at SS runs from a tile's output into the group
+sum (``u_tile_g3_w3/eq_data[11]`` to ``u_group_g3.sub_sum[1][0][10]``), and
+its worst hold at FF ends at a scan input of the configuration decoder.
+The top's layout flow ends with an ECO stage that repairs hold to 10 ps on
+the open extraction, against 5 ps in the earlier stages. Before that stage
+the worst hold at FF was 3.0 ps, on the first stage of the pass-through
+(``pt_in_data`` to ``u_passthrough.west_stage``). Its inputs have a
+minimum input delay of 0, and the port buffer and the hold check meet at
+the die edge (*ECO 1*, Top).
+
 Correlation of the tile's views with flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of this comparison will be taken from the timing closure run
-record.
+``make timing-correlation`` times the top twice on the same layouts, once
+with the tile's Liberty as sign-off does and once flat, and compares the
+worst slack of each class of path. It fails on a class that can't be
+measured and on a view more than 5 ps optimistic. It ran among the own
+checks of ``make signoff`` on the layouts of run ``r2`` and passed::
+
+  CORRELATION PASS: every class within 5 ps or pessimistic with the tile's Liberty
+
+.. list-table:: Worst slack by class in functional mode, run ``r2`` (ps, Liberty / flat)
+   :header-rows: 1
+
+   * - Class
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``top_to_tile``
+     - 126.4 / 125.7
+     - 51.4 / 52.4
+     - 247.1 / 246.9
+     - 14.4 / 14.7
+   * - ``tile_to_top``
+     - 21.7 / 24.2
+     - 135.4 / 134.7
+     - 368.7 / 368.4
+     - 69.1 / 69.0
+   * - ``exchange``
+     - 394.2 / 398.9
+     - 109.3 / 107.9
+     - 598.5 / 599.6
+     - 50.4 / 49.2
+   * - ``inside_tiles``
+     - 32.0 / 31.9
+     - 26.9 / 26.9
+     - 394.6 / 394.6
+     - 7.6 / 7.6
+   * - ``top``
+     - 35.2 / 35.2
+     - 26.9 / 26.9
+     - 224.4 / 224.4
+     - 10.5 / 10.5
+
+A class is named by where its paths start and end: a top register or port,
+or a register inside a tile. ``exchange`` runs from one tile to another,
+and for ``inside_tiles`` the first figure is the tile alone with its own
+constraints. Every class agrees within 2.5 ps but ``exchange`` setup at SS,
+where the views are 4.7 ps pessimistic. The views are optimistic by at most
+1.4 ps (``exchange`` hold at SS). The record of this comparison is *Timing
+views 1*, On the layouts of run r2. Shift mode, the TT corner and the top's
+own views were not compared with flat timing.
 
 Bring-up
 --------
@@ -568,7 +632,7 @@ timing are in *Maratea-XTC interface*.
 Known limits
 ------------
 
-None of these fails a check.
+None of these fails a check. No timing margin at sign-off is under 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -579,22 +643,27 @@ None of these fails a check.
    * - Far-end coupling is cancelled only at lags 0 and 1 after alignment
        (two cross taps). Coupling that enters near the receiver lands at
        ``SKEW_j - SKEW_i`` and is left uncancelled outside that window.
-     - mean error 11.69 and 11.87 (in units of ``s_k``) with coupling of
-       0.25 at lags 4 and -9, against 8.71 without coupling
+     - mean error 9.55 (in units of ``s_k``) with far-end coupling at lags
+       0 and 1, and 11.69 and 11.87 with coupling of 0.25 at lags 4 and
+       -9, against 8.71 without coupling
      - *Maratea-XTC specification*, MIMO FIR row, and *Maratea-XTC
        reference model*, Results (``python3 -m pytest -s tests/model``)
-   * - Two control mutants, 101 and 107, show at no port
-     - 30 of 30 caught (5 proved equivalent), 18 of 20 in control logic
-     - ``top_signoff_1``, and *Maratea-XTC verification*, Mutants that no
-       port shows
-   * - DRC of the top ran on a sample of windows, as the sign-off command
-       draws them for a die of this size
-     - 253 of 1,265 windows
-     - ``top_signoff_1``
-   * - Hold margin at the top under 5 ps, from
-       ``u_group_g3.err_sign[31]`` to ``u_tile_g3_w3/err_sign[7]``
-     - +3.3 ps at FF
-     - ``top_signoff_1``
-   * - Flat setup margin across the hierarchy at 5 ps
-     - +5.0 ps at SS
-     - ``make flat-timing`` on the layouts of ``top_signoff_1``
+   * - Two control mutants of the top, 101 and 107, and mutant 5 of the
+       tile show at no port
+     - top 30 of 30 caught (5 proved equivalent) and 18 of 20 in control
+       logic, tile 29 of 30 and 20 of 20
+     - ``top_signoff_2``, ``tile_signoff_3``, and *Maratea-XTC
+       verification*, Mutants that no port shows
+   * - DRC ran on a sample of windows, as the sign-off command draws them
+       for a die of this size
+     - 253 of 1,265 windows at the top, 36 of 65 in the tile
+     - ``top_signoff_2``, ``tile_signoff_3``
+   * - The smallest margin of the block is hold inside the tiles, on the
+       scan input of ``u_fir.y_s5[1][2][1]``
+     - +7.6 ps at FF
+     - ``tile_signoff_3``, and ``make flat-timing`` on the layouts of run
+       ``r2``
+   * - The tile's views read ``exchange`` setup pessimistic against flat
+       timing
+     - 4.7 ps at SS
+     - ``make timing-correlation`` on the layouts of run ``r2``

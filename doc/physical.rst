@@ -155,22 +155,32 @@ word W - 1 - floor(f / 8), and the word's lane is its number mod 4. The 17
 coefficients of ``coef_s14`` all stand in the coefficient column, bit b of
 each in slice b.
 
+Synthesis renames two FIR registers as the sign-off reading of the RTL
+names them (*Register pairing 1*). The stage 7 carry, declared from bit 2
+in the RTL, is numbered from 0 (``fir_carry_s7[lane][0]`` to ``[16]``).
+The plan adds 2 to its bit, so carry bit k stays in slice k + 2 beside the
+sum bit it is added to. The stage 8 register takes the name of the
+``eq_data`` bit it drives, and ``eq_data[k]`` is bit k mod 10 of lane
+floor(k / 10).
+
 A slice is as many rows tall as its flops need at its band's slice density.
 In the south and middle bands that is the utilization, 58%. In the north
 band the FIR's multipliers and adder trees lie between its slices. Packed
 at 58%, the slices filled only rows 24.03 to 47.25 um, the FIR logic spilled
 over into the LMS, and the tile could not be routed (``tile_route_1``). The
 north slices are therefore spread over the height that the FIR and the
-coefficient flops need at 58%, which is 194 rows, and their slice density
-is 0.219. The LMS sits above the FIR stack. 408 nets cross the line between
-the two, against 1,960 across the top of the packed stack.
+coefficient flops need at 58%, which is 192 rows in run ``r2``, and their
+slice density is 0.221. The LMS sits above the FIR stack. When the plan was
+changed, 408 nets crossed the line between the two, against 1,960 across
+the top of the packed stack (``tile_route_1``).
 
 Slices by unit
 ~~~~~~~~~~~~~~
 
 The tables are made by ``make doc-tables`` (``flow/reports/doc_tables.py``)
 from the plan in ``flow/xtc_tile/slice_plan.tcl`` and the sites that the
-floorplan of ``tile_final_1`` wrote (``build/xtc_tile/slice_sites.tsv``).
+floorplan of run ``r2`` (commit ``d6e8e7c``) wrote
+(``build/xtc_tile/slice_sites.tsv``).
 One row stands for every lane column, and consecutive bits that hold the
 same flops share a row. "Rows a bit" is the height of one slice, with the
 rows that its flops take in brackets. The middle band's slices hold
@@ -237,12 +247,12 @@ registers of both the interpolator and the FIR.
      - 15.39 to 21.87
    * - north
      - 0 to 1
-     - ``fir_prod_s6`` 9, ``fir_sum_s7`` 1, ``fir_tx_prod_s6`` 8, ``z_s8`` 1
+     - ``eq_data`` 1, ``fir_prod_s6`` 9, ``fir_sum_s7`` 1, ``fir_tx_prod_s6`` 8
      - 14 (10 with flops)
      - 24.03 to 31.59
    * - north
      - 2 to 9
-     - ``fir_carry_s7`` 1, ``fir_prod_s6`` 9, ``fir_sum_s7`` 1, ``fir_tx_prod_s6`` 8, ``z_s8`` 1
+     - ``eq_data`` 1, ``fir_carry_s7`` 1, ``fir_prod_s6`` 9, ``fir_sum_s7`` 1, ``fir_tx_prod_s6`` 8
      - 15 (10 with flops)
      - 31.59 to 63.99
    * - north
@@ -289,9 +299,10 @@ would overlap a tap or a flop already placed moves east to the next free
 site. Each flop is set FIRM, which DEF writes as FIXED, and do-not-touch,
 because repair would otherwise size a fixed flop up in place and overlap its
 neighbour. Every site is written to ``slice_sites.tsv`` (instance, band,
-column, bit, x and y), and the floorplan log gives the totals::
+column, bit, x and y), and the floorplan log gives the totals, here of run
+``r2``::
 
-  slices: north FIR 194 rows, slice density 0.219
+  slices: north FIR 192 rows, slice density 0.221
   slices: 1704 flops fixed at their sites
 
 A new register family is added to ``slice_registers`` and also to the
@@ -308,8 +319,8 @@ its band or column, on bits out of order from the south, and on any flop
 of a sliced family that the plan leaves out. CI runs it on the placed tile
 (``make tile-check-slices``, part of ``make ci``), and ``make signoff`` runs
 it again on the routed DEF (``make tile-check-routed``). On the routed tile
-of ``tile_final_1`` every one of the 1,704 slice flops is FIXED at its
-planned site and none is off::
+of run ``r2`` every one of the 1,704 slice flops is FIXED at its planned
+site and none is off::
 
   $ python3 flow/checks/slice_check.py --def build/xtc_tile/final.def --sites build/xtc_tile/slice_sites.tsv
   slice check: 1704 flops in 164 slices of 13 band columns, build/xtc_tile/final.def
