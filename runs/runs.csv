@@ -23,3 +23,5 @@ tile_eco_1,xtc_tile,eco,23.2,0.0,6.1,,0,3228
 top_eco_1,xtc_top,eco,20.3,0.0,10.5,0,0,3265
 tile_signoff_3,xtc_tile,signoff,24.4,0.0,7.6,,0,3228
 top_signoff_2,xtc_top,signoff,21.7,0.0,10.5,0,0,3265
+tile_release_1,xtc_tile,signoff,24.4,0.0,7.6,,0,3228
+top_release_1,xtc_top,signoff,21.7,0.0,10.5,0,0,3265

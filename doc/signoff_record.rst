@@ -1,0 +1,198 @@
+Maratea-XTC sign-off record
+===========================
+
+Release 1.0 of Maratea-XTC is signed off at both levels. The layouts were
+made by ``make signoff`` from an empty build folder on a fresh clone of
+commit ``d6e8e7c`` (run ``r2``, *Sign-off from an empty build 1*). The
+release runs were then made on that same build, from a fresh clone of
+commit ``7dff4b2``, which changes no input of the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - ``tile_release_1``
+     - ``signoff run signoff/xtc_tile.toml --release -j 14``
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+     - 530 s
+   * - ``top_release_1``
+     - ``signoff run signoff/xtc_top.toml --release -j 14``
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
+     - 2,409 s
+
+The sign-off command refuses ``--record`` together with ``--release``
+("CI and releases compare figures with the record; write it in a run of
+your own"). ``runs/signoff.csv`` was therefore written by ``--record`` runs
+of the slack, power, placement, routing and size checks on the same build
+just before the release runs, and the release runs' ``record`` check held
+every figure to it.
+
+While the top's release run was going, ``make doc-images`` in the release
+clone started the layout flow again in the same build, because make goes by
+dates and the fresh clone's sources were newer than the build. The flow
+wrote the tile's and the top's layout files anew. They were byte for byte
+those of ``r2``: the SHA-256 of every layout file that the tile's release
+run and the top's ``r2`` run list as their inputs matched afterwards.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Main figure
+   * - lock, design, size, structure
+     - PASS
+     - locked limits unchanged, 22,611 synthesized cells
+   * - bench, coverage, gatesim
+     - PASS
+     - 48 bits a cycle, 11 cycles receive latency, 2 cycles pass-through
+   * - mutants
+     - PASS
+     - 29 of 30 caught (96.7%), survivor 5 shows at no port
+   * - equiv, rtl
+     - PASS
+     - every output proved, every register paired, 575 of 10,648 compare
+       points rest on random runs
+   * - crossings, constrained, exceptions, sdc, clocks, corners
+     - PASS
+     - 2 exceptions, each with its reason
+   * - placement, grid, routing, drc, lvs, parasitics
+     - PASS
+     - 0 router and DRC violations, every net annotated
+   * - slack, electrical
+     - PASS
+     - setup +24.4 ps at SS, hold +7.6 ps at FF
+   * - power, ir
+     - PASS
+     - 14.22 mW, drop 0.48% (VDD) and 0.55% (VSS)
+   * - goals
+     - PASS
+     - die 5,441 um2 (at most 5,442)
+   * - faults
+     - PASS
+     - 4 of 4 planted faults caught
+   * - record
+     - PASS
+     - 18 of 18 figures within 2% of the record
+   * - frozen, rebuilt, antenna, macros, levels
+     - N/A
+     - nothing to judge
+
+::
+
+  PASS  slack        30 of 30 items passed, 58 s
+  PASS  ir           2 of 2 items passed, 491 s
+  PASS  faults       4 of 4 items passed, 33 s
+  SIGNOFF PASS xtc_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Main figure
+   * - lock, design, size, structure
+     - PASS
+     - locked limits unchanged, 13,657 synthesized cells of the top's own,
+       one constant output listed with its reason
+   * - bench, coverage, gatesim
+     - PASS
+     - the tiles simulated as their RTL, the same bench figures as the tile
+   * - mutants
+     - PASS
+     - 30 of 30 caught, 18 of 20 in control logic (survivors 101 and 107
+       show at no port)
+   * - equiv, rtl
+     - PASS
+     - compared with ``scan_en`` at 0, scan outputs left out
+   * - crossings, constrained, exceptions, sdc, clocks, corners
+     - PASS
+     - port register skew 34.7 ps (at most 44.5), clock slew 24.6 ps at TT
+   * - placement, grid, macros, routing, drc, lvs, parasitics
+     - PASS
+     - 0 router and DRC violations, DRC on 253 of 1,265 windows
+   * - slack, electrical
+     - PASS
+     - setup +21.7 ps at SS, hold +10.5 ps at FF, tiles timed by their views
+   * - power, ir
+     - PASS
+     - 255.2 mW, drop 1.39% (VDD) and 1.54% (VSS) from the 1,140 bump feed
+       points
+   * - levels
+     - PASS
+     - the tile's release run passed on the same GDS and RTL,
+       375,393 cells over both levels
+   * - goals
+     - PASS
+     - die 123,278 um2 (at most 123,280)
+   * - faults
+     - PASS
+     - 5 of 5 planted faults caught, flat timing's among them
+   * - record
+     - PASS
+     - 18 of 18 figures within 2% of the record
+   * - frozen, rebuilt, antenna
+     - N/A
+     - nothing to judge
+
+::
+
+  PASS  slack        36 of 36 items passed, 247 s
+        note: timed by the project's Liberty views as given, not flat: xtc_tile
+  PASS  drc          3 of 3 items passed, 1152 s
+        note: the deck ran on 253 of the die's 1265 windows; --seed draws others
+  PASS  faults       5 of 5 items passed, 1248 s
+  SIGNOFF PASS xtc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Own checks
+----------
+
+The project's own checks ran in ``r2`` on the same layouts, and each one is
+also a planted fault of the release runs (*Planted faults*, in
+``tests/faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Slice check, routed tile
+     - 1,704 flops in 164 slices, all fixed at their sites
+   * - Tile and top floorplan checks, routed
+     - pins on their edges and layers, one scan chain in the tile and six
+       at the top, metal up to M5 and M7
+   * - Bump feed points
+     - every feed point on an M9 strap of its net
+   * - Scan shift
+     - 1 chain of 3,484 flops in the tile, 6 chains of 57,775 flops at the
+       top, every pattern after exactly its chain length
+   * - Four-state reset
+     - every control output known after reset
+   * - Vt mix
+     - SLVT 16.4% of the tile's cells, 17.0% of the top's (limit 25%)
+   * - Flat timing
+     - setup +24.2 ps at SS, hold +7.6 ps at FF, func and shift
+   * - Timing views against flat timing
+     - every class within 5 ps or pessimistic (worst 4.7 ps pessimistic)
+
+Not checked
+-----------
+
+* DRC at the top ran on 253 of the die's 1,265 windows, as the sign-off
+  command draws them for a die of this size. Other draws were not run.
+* The sign-off command does not time the top flat. The project's flat
+  timing check does, in func and shift mode at SS and FF, but not at TT.
+* ASAP7 has no LVS deck here. The sign-off command traced the GDS's metal
+  and vias to the cells' pins and did not look inside the tiles at the top.
+* The kit has no antenna rules, so no antenna check ran.
+* Power comes from a run without cell delays, so glitch power is left out.
+  The IR drop is static, and no dynamic drop or electromigration check ran.
