@@ -184,6 +184,24 @@ also a planted fault of the release runs (*Planted faults*, in
    * - Timing views against flat timing
      - every class within 5 ps or pessimistic (worst 4.7 ps pessimistic)
 
+Hand-off package
+----------------
+
+``make handoff-as-built HANDOFF_RUN_xtc_tile=tile_release_1
+HANDOFF_RUN_xtc_top=top_release_1`` packaged both levels from the release
+build on a clean clone of commit ``cbc8619`` in 3 minutes. Every check of
+the package passed::
+
+  gds check xtc_top: PASS (xtc_top 226.368 x 544.59 um, 293 cells, none empty, 16 xtc_tile merged)
+  port check xtc_top: PASS (19 ports, 1193 bits, clocks fab_clk rx_clk, the LEF and 3 Liberty views)
+  view smoke xtc_top ff: PASS (1 instances, 1193 pins, 2 listed as unclocked)
+  view smoke xtc_tile ff: PASS (16 instances, 310 pins, 2 listed as unclocked)
+  resolved sdc xtc_top func: PASS (setup WNS 21.6700, setup TNS 0.0000, hold WNS 26.8916, propagated fab_clk/1000.000000 rx_clk/889.000000)
+  manifest: xtc_top is packaged from sign-off run top_release_1 (PASS)
+
+The resolved SDC, read with the package's netlist and SPEF, gives the
+top's setup slack at SS that sign-off gave (+21.7 ps).
+
 Not checked
 -----------
 
