@@ -286,8 +286,12 @@ kit's via spacing rules.
      - 1.56% (10.9 mV)
      - ``u_tile_g0_w3``, at its pins' mid-height
 
-On that layout sign-off gives setup +43.5 ps at SS and hold +3.3 ps at FF,
-and the router left no violation.
+On that layout sign-off gave setup +43.5 ps at SS and hold +3.3 ps at FF,
+and the router left no violation. The release layout (run ``r2``, commit
+``d6e8e7c``) reads setup +21.7 ps and hold +10.5 ps in ``top_release_1``,
+with the tiles' views now timed on sign-off's extraction and the ECO
+stage's hold repair (*Timing views 1*, *ECO 1*), and drops 1.39% on VDD and
+1.54% on VSS.
 
 Clocks
 ------
