@@ -92,7 +92,11 @@ Known weaknesses, none of which fails a check:
   the sign-off record says). `make handoff-as-built` packages a build
   without that.
 * The top's own timing views were not compared with flat timing, and the
-  views' correlation covers func mode at SS and FF only.
+  views' correlation covers func mode at SS and FF only. The views cover
+  func mode, so shift timing at the chip needs the netlist, SPEF and shift
+  SDC of the package.
+* The top's abstract marks `rx_clk` and `fab_clk` as signal pins, not
+  clock pins; the hand-off port check notes it without failing.
 
 ## Building and testing
 
