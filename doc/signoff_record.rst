@@ -206,7 +206,9 @@ Not checked
 -----------
 
 * DRC at the top ran on 253 of the die's 1,265 windows, as the sign-off
-  command draws them for a die of this size. Other draws were not run.
+  command draws them for a die of this size. A second draw on the same
+  layout (``--only drc --seed 2``, 1,053 s) passed on another 253 windows.
+  The rest of the die was not checked, and the two draws may overlap.
 * The sign-off command does not time the top flat. The project's flat
   timing check does, in func and shift mode at SS and FF, but not at TT.
 * ASAP7 has no LVS deck here. The sign-off command traced the GDS's metal
