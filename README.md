@@ -81,8 +81,9 @@ What was closed for the release:
 Known weaknesses, none of which fails a check:
 
 * DRC at the top ran on 253 of the die's 1,265 windows, as the sign-off
-  command samples a die of this size, and a second draw (`--seed 2`)
-  passed on another 253. The rest of the die was not checked.
+  command samples a die of this size, and a second draw of 253 windows
+  (`--seed 2`) passed too. The two draws may overlap, and the rest of the
+  die was not checked.
 * Two mutants of control logic survive at the top and one at the tile
   because no port can show them (*Maratea-XTC verification*).
 * The cross taps cover far-end coupling at lags 0 and 1 only, as the
