@@ -55,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--package", help="the level's package folder")
+    parser.add_argument("--release", help="the release name that the manifest gives")
     parser.add_argument("--run", default="")
     parser.add_argument("--report", required=True, help="the level's sign-off report")
     parser.add_argument("--inputs", nargs="*", default=[], help="sign-off reports whose inputs the package must match")
@@ -65,8 +66,8 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--check-run", action="store_true", help="only check the run name and the report")
     args = parser.parse_args()
-    if not args.check_run and not (args.package and args.out):
-        parser.error("--package and --out are needed to write a manifest")
+    if not args.check_run and not (args.package and args.out and args.release):
+        parser.error("--package, --release and --out are needed to write a manifest")
 
     run, report = signoff_run(args.level, args.run, args.report, args.runs)
     if args.check_run:
@@ -80,6 +81,7 @@ def main():
         with open(path) as handle:
             for name, digest in json.load(handle).get("inputs", {}).items():
                 read.setdefault(name, []).append((path, digest))
+    own = report.get("inputs", {})
 
     files = []
     for name, kind, corner, mode, source in args.file:
@@ -88,6 +90,9 @@ def main():
             fail(f"missing package file {path}")
         entry = {"file": name, "bytes": os.path.getsize(path), "sha256": sha256(path), "kind": kind,
                  "corner": corner if corner != "-" else "", "mode": mode if mode != "-" else "", "source": source}
+        # A report of another layout folder would pass the digest check below on files it never read.
+        if kind == "layout" and source not in own:
+            fail(f"{source} is not among the files that {args.report} read, so that run did not sign off this layout")
         if source in read:
             source_digest = sha256(source)
             for report_path, digest in read[source]:
@@ -111,6 +116,7 @@ def main():
 
     manifest = {
         "level": args.level,
+        "release": args.release,
         "commit": commit,
         "tree": "dirty" if changed or untracked else "clean",
         "changed_files": changed,
@@ -125,8 +131,8 @@ def main():
     with open(args.out, "w") as handle:
         json.dump(manifest, handle, indent=2)
         handle.write("\n")
-    print(f"manifest: {args.out} lists {len(files)} files of {args.level}, commit {commit[:12]} ({manifest['tree']}), "
-          f"sign-off run {run}")
+    print(f"manifest: {args.out} lists {len(files)} files of {args.level} release {args.release}, "
+          f"commit {commit[:12]} ({manifest['tree']}), sign-off run {run}")
 
 
 if __name__ == "__main__":

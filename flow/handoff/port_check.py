@@ -128,9 +128,13 @@ def main():
         direction = (signals[bit]["direction"] or "none").lower()
         if direction != bits[bit]:
             fail(f"LEF: {bit} is {direction}, the RTL has {bits[bit]}")
+    # Chip integration builds its clock tree from the pins that the LEF gives USE CLOCK.
     for clock in sorted(clocks & set(signals)):
-        if signals[clock]["use"] not in ("SIGNAL", "CLOCK"):
-            fail(f"LEF: clock {clock} has USE {signals[clock]['use']}")
+        if signals[clock]["use"] != "CLOCK":
+            fail(f"LEF: clock {clock} has USE {signals[clock]['use']}, not USE CLOCK")
+    for name in sorted(set(signals) - clocks):
+        if signals[name]["use"] == "CLOCK":
+            fail(f"LEF: {name} has USE CLOCK but is no clock of {args.design}")
     if sorted(supplies.values()) != ["GROUND", "POWER"]:
         fail(f"LEF: supply pins {supplies}, expected one power and one ground pin")
 
@@ -195,15 +199,12 @@ def main():
         print(f"{label}: FAIL {text}")
     if failures:
         sys.exit(1)
-    notes = [clock for clock in sorted(clocks) if signals[clock]["use"] != "CLOCK"]
-    lines = [f"{label}: PASS ({len(ports)} ports, {len(bits)} bits, clocks {' '.join(sorted(clocks))}, "
-             f"the LEF and {len(args.lib)} Liberty views)"]
-    if notes:
-        lines.append(f"{label}: note: the LEF gives {' '.join(notes)} USE SIGNAL, not USE CLOCK")
-    print("\n".join(lines))
+    line = (f"{label}: PASS ({len(ports)} ports, {len(bits)} bits, clocks {' '.join(sorted(clocks))} with USE CLOCK, "
+            f"the LEF and {len(args.lib)} Liberty views)")
+    print(line)
     if args.stamp:
         with open(args.stamp, "w") as handle:
-            handle.write("\n".join(lines) + "\n")
+            handle.write(line + "\n")
 
 
 if __name__ == "__main__":

@@ -62,6 +62,10 @@ def main():
     parser.add_argument("--kit-ss", nargs="+", required=True)
     parser.add_argument("--kit-ff", nargs="+", required=True)
     parser.add_argument("--kit-lefs", nargs="+", required=True)
+    parser.add_argument("--tile-source", required=True, help="the tile's layout folder")
+    parser.add_argument("--tile-design", required=True)
+    parser.add_argument("--tile-report", required=True, help="the tile's sign-off report")
+    parser.add_argument("--top-design", required=True)
     parser.add_argument("--timer-env", nargs="+", required=True, help="NAME=VALUE settings of the tile's readback")
     args = parser.parse_args()
 
@@ -99,21 +103,28 @@ def main():
     expect("view of another corner", r"differs from the kit's",
            ["python3", scripts["liberty_conditions.py"], "--view", os.path.join(tile, "xtc_tile_ff.lib"),
             "--out", path("conditions.lib"), "--corner", "SS", "--kit", *args.kit_ss])
-    headless = "\n".join(read(os.path.join("build", "xtc_tile", "views", "xtc_tile_ss.lib")).splitlines()[30:])
+    headless = "\n".join(read(os.path.join(args.tile_source, "views", "xtc_tile_ss.lib")).splitlines()[30:])
     expect("view without a header", r"no library header",
            ["python3", scripts["liberty_conditions.py"], "--view", write("headless.lib", headless),
             "--out", path("conditions.lib"), "--corner", "SS", "--kit", *args.kit_ss])
 
     # SIGN-OFF RUN
     import json
-    with open(os.path.join("build", "signoff", "xtc_tile", "report.json")) as handle:
+    with open(args.tile_report) as handle:
         report = json.load(handle)
-    report["inputs"]["build/xtc_tile/final.gds"] = "0" * 64
+    tile_gds = os.path.join(args.tile_source, "final.gds")
+    report["inputs"][tile_gds] = "0" * 64
     write("report.json", json.dumps(report))
     expect("sign-off report that read another GDS", r"is not the file that",
            ["python3", scripts["manifest.py"], "--level", "xtc_tile", "--package", tile, "--run", "tile_signoff_2",
             "--report", path("report.json"), "--runs", "runs/runs.csv", "--out", path("manifest.json"),
-            "--file", "xtc_tile.gds", "layout", "-", "-", "build/xtc_tile/final.gds"])
+            "--release", "selftest", "--file", "xtc_tile.gds", "layout", "-", "-", tile_gds])
+    del report["inputs"][tile_gds]
+    write("report.json", json.dumps(report))
+    expect("sign-off report of another layout folder", r"is not among the files that",
+           ["python3", scripts["manifest.py"], "--level", "xtc_tile", "--package", tile, "--run", "tile_signoff_2",
+            "--report", path("report.json"), "--runs", "runs/runs.csv", "--out", path("manifest.json"),
+            "--release", "selftest", "--file", "xtc_tile.gds", "layout", "-", "-", tile_gds])
     report["verdict"] = "FAIL"
     write("report.json", json.dumps(report))
     expect("sign-off report without PASS", r"gives the verdict FAIL",
@@ -142,13 +153,35 @@ def main():
     start = lib.index('pin("fab_clk")')
     no_clock = lib[:start] + replace(lib[start:], "clock : true;", "")
     common = ["python3", scripts["port_check.py"], "--level", "xtc_top",
-              "--ports", os.path.join(args.scratch, "xtc_top", "rtl_ports.json"), "--design", "designs/xtc_top.json"]
+              "--ports", os.path.join(args.scratch, "xtc_top", "rtl_ports.json"), "--design", args.top_design]
     expect("LEF clock pin turned to output", r"LEF: fab_clk is output",
            common + ["--lef", write("xtc_top.lef", lef), "--lib", os.path.join(top, "xtc_top_ss.lib")])
     expect("Liberty bus order reversed", r"bus adc_sample has width, from, to \(384, 0, 383\)",
            common + ["--lef", os.path.join(top, "xtc_top.lef"), "--lib", write("bus_order.lib", reversed_bus)])
     expect("Liberty clock flag dropped", r"clock pins \['rx_clk'\]",
            common + ["--lef", os.path.join(top, "xtc_top.lef"), "--lib", write("no_clock.lib", no_clock)])
+    signal_clock = replace(read(os.path.join(top, "xtc_top.lef")), "  PIN fab_clk\n    DIRECTION INPUT ;\n    USE CLOCK ;",
+                           "  PIN fab_clk\n    DIRECTION INPUT ;\n    USE SIGNAL ;")
+    expect("LEF clock pin with USE SIGNAL", r"LEF: clock fab_clk has USE SIGNAL, not USE CLOCK",
+           common + ["--lef", write("signal_clock.lef", signal_clock), "--lib", os.path.join(top, "xtc_top_ss.lib")])
+
+    # ABSTRACT CLOCK PINS
+    with open(args.tile_design) as handle:
+        design = json.load(handle)
+    design["clocks"].append({"port": "ref_clk"})
+    expect("design clock missing from the LEF", r"has no pin ref_clk",
+           ["python3", scripts["lef_clock_pins.py"], "--lef", os.path.join(args.tile_source, "views", "xtc_tile.lef"),
+            "--design", write("design.json", json.dumps(design)), "--macro", "xtc_tile", "--out", path("clock_pins.lef")])
+
+    # SHIFT VIEW SESSIONS
+    session = read(os.path.join(args.scratch, "xtc_tile", "views", "shift_ss.log"))
+    view = os.path.join(args.scratch, "xtc_tile", "views", "xtc_tile_shift_ss.lib")
+    shutil.copy(view, path("shift_ss.lib"))
+    session = replace(session, f"handoff view {view} done", f"[WARNING STA-0366] port 'scan_enable' not found.\n"
+                      f"handoff view {path('shift_ss.lib')} done")
+    expect("shift view session with a warning", r"session: \[WARNING STA-0366\]",
+           ["python3", scripts["view_log.py"], "--label", "shift view", "--log", write("shift_ss.log", session),
+            "--view", path("shift_ss.lib")])
 
     # VIEW SMOKE TESTS
     tile_lib = read(os.path.join(tile, "xtc_tile_ss.lib"))
