@@ -4,12 +4,14 @@ THREADS ?= 4
 
 all: synth-tile synth-top
 
-include $(wildcard tools/*.mk)
+# The release 1.1 tools include reads the ECO rules, so eco/eco.mk includes it.
+include $(filter-out tools/eco_release.mk,$(wildcard tools/*.mk))
 -include flow/flow.mk
 -include flow/checks/checks_top.mk
 -include tests/flat_timing/flat_timing.mk
 -include flow/handoff/handoff.mk
 -include flow/reports/reports.mk
+-include eco/eco.mk
 
 # EARLY SIGN-OFF
 # The layout flow may point these at its placed DEF.
@@ -31,6 +33,14 @@ design-tile:
 design-top:
 	signoff run signoff/xtc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/top_design -j $(THREADS)
 
+# RELEASE 1.1 FUNCTION
+# The 1.1 tile's bench on the patched sources, which eco-source makes and which fails where a patch does not apply.
+DESIGN_1_1_THREADS ?= 3
+
+.PHONY: design-tile-1.1
+design-tile-1.1: eco-source
+	signoff run signoff/xtc_tile_1_1.toml --only lock,design,bench --out build/signoff/tile_1_1_design -j $(DESIGN_1_1_THREADS)
+
 # MODEL TESTS
 .PHONY: model-test model-long
 model-test:
@@ -40,28 +50,30 @@ model-long:
 	cd tests/model && python3 -m pytest -q -s -m long
 
 # CONTINUOUS INTEGRATION
-# The tile's flow runs to global placement; its placed netlist is proved against the RTL, its placed DEF is
+# The release 1.1 patches must apply to the 1.0 sources. The tile's flow runs to global placement; its placed netlist is proved against the RTL, its placed DEF is
 # held to the floorplan and slice plans, and the early sign-off of both levels reads it and the top's netlist.
 # The top is synthesized without the routed tile's view, which CI never builds.
 .PHONY: ci ci-steps ci-layout ci-signoff
 ci:
 	$(MAKE) ci-steps TOP_SYNTH_TILE_LIB=
 
-ci-steps: model-test check-reset4 ci-layout ci-signoff
+ci-steps: eco-source model-test check-reset4 ci-layout ci-signoff
 
 ci-layout: tile-place tile-check-floorplan tile-check-slices equiv-tile-placed equiv-top
 
-# The two levels' mutant runs are the longest part, so they run side by side.
+# The two levels' mutant runs are the longest part, so they run side by side, and the 1.1 tile's bench beside them.
 ci-signoff:
-	$(MAKE) -j 2 design-tile design-top THREADS=6
+	$(MAKE) -j 3 design-tile design-top design-tile-1.1 THREADS=6
 	$(MAKE) early-tile EARLY_TILE=build/xtc_tile/place.def
 	$(MAKE) early-top
 
 # FULL SIGN-OFF
-# Both levels from RTL to GDS, the sign-off command at each, then the project's own checks. The tile's sign-off
-# runs beside the top's layout and the own checks, on cores of its own. The top's sign-off runs alone, because a
-# run beside the flat timing check's sessions ran out of memory. Every step runs, each step's time and exit code
-# go to build/signoff/steps.txt, and the target fails at the end if any step failed.
+# Release 1.1 is signed off: both levels of 1.0 are built from RTL to GDS, the ECO is applied to the routed tile,
+# and the sign-off command runs on both levels of 1.1, with the project's own checks on the 1.1 layouts. The
+# tile's sign-off runs beside the own checks, on cores of its own. The top's sign-off runs alone, because a run
+# beside the flat timing check's sessions ran out of memory. Every step runs, each step's time and exit code go
+# to build/signoff/steps.txt, and the target fails at the end if any step failed. signoff-1.0 signs off release
+# 1.0 the same way.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_TILE_CPUS ?= 8-14
 SIGNOFF_FLAGS ?=
@@ -73,23 +85,41 @@ OWN_CHECKS = tile-check-routed top-check-routed top-check-feeds check-reset4 che
 signoff_step = start=$$(date +%s); $(2); code=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s exit $$code" >> $(SIGNOFF_STEPS); [ $$code -eq 0 ]
 
-.PHONY: signoff own-checks
-signoff:
+# Usage: $(call signoff_levels,TILE_CONFIG,TOP_CONFIG,TILE_LAYOUT,TOP_LAYOUT,OWN_CHECKS)
+define signoff_levels
 	mkdir -p build/signoff
 	: > $(SIGNOFF_STEPS)
 	status=0; \
-	$(call signoff_step,tile-layout,$(MAKE) tile) || status=1; \
-	( $(call signoff_step,tile-signoff,taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/xtc_tile.toml \
-	    --out build/signoff/xtc_tile -j 6 $(SIGNOFF_FLAGS) > build/signoff/xtc_tile.log 2>&1) ) & tile_run=$$!; \
-	$(call signoff_step,top-layout,$(MAKE) top PNR_CPUS=0-7) || status=1; \
-	$(call signoff_step,own-checks,$(MAKE) -k own-checks CHECK_THREADS=2 FLAT_CPUS=0-1 > build/signoff/own_checks.log 2>&1) \
+	$(call signoff_step,tile-layout,$(MAKE) $(3)) || status=1; \
+	( $(call signoff_step,tile-signoff,taskset -c $(SIGNOFF_TILE_CPUS) signoff run signoff/$(1).toml \
+	    --out build/signoff/$(1) -j 6 $(SIGNOFF_FLAGS) > build/signoff/$(1).log 2>&1) ) & tile_run=$$!; \
+	$(call signoff_step,top-layout,$(MAKE) $(4) PNR_CPUS=0-7) || status=1; \
+	$(call signoff_step,own-checks,$(MAKE) -k $(5) CHECK_THREADS=2 FLAT_CPUS=0-1 > build/signoff/$(5).log 2>&1) \
 	  || status=1; \
 	wait $$tile_run || status=1; \
-	$(call signoff_step,top-signoff,signoff run signoff/xtc_top.toml --out build/signoff/xtc_top -j $(SIGNOFF_THREADS) \
-	    $(SIGNOFF_FLAGS) > build/signoff/xtc_top.log 2>&1) || status=1; \
-	tail -n 1 build/signoff/xtc_tile.log build/signoff/xtc_top.log; grep -E "(PASS|FAIL)" build/signoff/own_checks.log; \
+	$(call signoff_step,top-signoff,signoff run signoff/$(2).toml --out build/signoff/$(2) -j $(SIGNOFF_THREADS) \
+	    $(SIGNOFF_FLAGS) > build/signoff/$(2).log 2>&1) || status=1; \
+	tail -n 1 build/signoff/$(1).log build/signoff/$(2).log; grep -E "(PASS|FAIL)" build/signoff/$(5).log; \
 	cat $(SIGNOFF_STEPS); \
 	exit $$status
+endef
+
+.PHONY: signoff signoff-1.0 own-checks layout-1.1-tile layout-1.1-top
+
+# The 1.1 tile needs the routed 1.0 tile and the patched RTL's netlist, and the 1.1 top the 1.0 top.
+layout-1.1-tile:
+	$(MAKE) tile
+	$(MAKE) tile-1.1 synth-tile-1.1
+
+layout-1.1-top:
+	$(MAKE) top
+	$(MAKE) top-1.1
+
+signoff:
+	$(call signoff_levels,xtc_tile_1_1,xtc_top_1_1,layout-1.1-tile,layout-1.1-top,own-checks-1.1)
+
+signoff-1.0:
+	$(call signoff_levels,xtc_tile,xtc_top,tile,top,own-checks)
 
 own-checks: $(OWN_CHECKS)
 

@@ -1,0 +1,52 @@
+source flow/lib/common.tcl
+
+# SCRATCH SESSION
+# The router also moves wires of untouched nets, clock nets included, to make way for new ones. Here every net
+# but the changed ones becomes special, its wires special wires, which the router neither routes nor moves. The
+# session is read from the DEF, because a database read from the .odb would keep the nets' old wire records.
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
+read_def [result_path eco_placed.def]
+set block [ord::get_db_block]
+
+set file [open [result_path eco_nets.txt]]
+set changed [split [string trim [read $file]] \n]
+close $file
+
+# HELD WIRES
+set held 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $changed} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      lassign [$shape getViaXY] x y
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "eco 1.1: $held nets held, [llength $changed] nets to route"
+
+# ROUTE
+read_timing_libraries
+set_routing_layers -signal M2-M5 -clock M4-M5
+global_route
+detailed_route -output_drc [result_path eco_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1 -no_timing
+write_def [result_path eco_routed_scratch.def]
