@@ -11,6 +11,7 @@ include $(filter-out tools/eco_release.mk,$(wildcard tools/*.mk))
 -include tests/flat_timing/flat_timing.mk
 -include flow/handoff/handoff.mk
 -include flow/reports/reports.mk
+-include tests/top_views/top_views.mk
 -include eco/eco.mk
 
 # EARLY SIGN-OFF
@@ -79,7 +80,7 @@ SIGNOFF_TILE_CPUS ?= 8-14
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = build/signoff/steps.txt
 OWN_CHECKS = tile-check-routed top-check-routed top-check-feeds check-reset4 check-scan-tile check-scan-top \
-             check-vtmix-tile check-vtmix-top flat-timing timing-correlation
+             check-vtmix-tile check-vtmix-top flat-timing timing-correlation top-view-correlation
 
 # Usage: $(call signoff_step,NAME,COMMAND)
 signoff_step = start=$$(date +%s); $(2); code=$$?; \

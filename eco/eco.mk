@@ -153,7 +153,8 @@ FLAT_1_1 = FLAT_DIR=$(RELEASE_1_1_FLAT) FLAT_TILE_DEF=$(TILE_1_1)/final.def FLAT
   FLAT_MACRO_LEF=$(TILE_1_1_DELIVERED)/xtc_tile.lef
 
 OWN_CHECKS_1_1 = tile-check-routed-1.1 top-check-routed-1.1 top-check-feeds-1.1 check-reset4-1.1 check-scan-tile-1.1 \
-  check-scan-top-1.1 check-vtmix-tile-1.1 check-vtmix-top-1.1 equiv-tile-1.1 flat-timing-1.1 timing-correlation-1.1
+  check-scan-top-1.1 check-vtmix-tile-1.1 check-vtmix-top-1.1 equiv-tile-1.1 flat-timing-1.1 timing-correlation-1.1 \
+  top-view-correlation-1.1
 
 .PHONY: own-checks-1.1 $(OWN_CHECKS_1_1)
 
@@ -192,6 +193,9 @@ flat-timing-1.1:
 
 timing-correlation-1.1:
 	$(MAKE) timing-correlation $(FLAT_1_1)
+
+top-view-correlation-1.1:
+	$(MAKE) top-view-correlation TOP_VIEWS_TOP=$(TOP_1_1) TOP_VIEWS_TILE=$(TILE_1_1) TOP_VIEWS_DIR=$(RELEASE_1_1)/top_views
 
 # TOUCHED PATHS
 # The slack through every changed net, before the ECO and after it, for the ECO note.
