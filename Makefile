@@ -5,6 +5,7 @@ THREADS ?= 4
 all: synth-tile synth-top
 
 # The release 1.1 tools include reads the ECO rules, so eco/eco.mk includes it.
+include flow/stamp.mk
 include $(filter-out tools/eco_release.mk,$(wildcard tools/*.mk))
 -include flow/flow.mk
 -include flow/checks/checks_top.mk
@@ -50,6 +51,11 @@ model-test:
 model-long:
 	cd tests/model && python3 -m pytest -q -s -m long
 
+# The model tests of release 1.1 run in the patched copy.
+.PHONY: model-test-1.1
+model-test-1.1: eco-source
+	cd build/release_1_1/src/tests/model && python3 -m pytest -q
+
 # CONTINUOUS INTEGRATION
 # The release 1.1 patches must apply to the 1.0 sources. The tile's flow runs to global placement; its placed netlist is proved against the RTL, its placed DEF is
 # held to the floorplan and slice plans, and the early sign-off of both levels reads it and the top's netlist.
@@ -58,7 +64,7 @@ model-long:
 ci:
 	$(MAKE) ci-steps TOP_SYNTH_TILE_LIB=
 
-ci-steps: eco-source model-test check-reset4 ci-layout ci-signoff
+ci-steps: eco-source model-test model-test-1.1 check-reset4 ci-layout ci-signoff
 
 ci-layout: tile-place tile-check-floorplan tile-check-slices equiv-tile-placed equiv-top
 

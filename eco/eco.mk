@@ -11,8 +11,9 @@ ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -name '*.pyc' -not -p
 
 eco-source: $(ECO_SOURCE)/applied.txt
 
-# Every patch must apply without fuzz or offset, so that a patch written against other sources fails here.
-$(ECO_SOURCE)/applied.txt: $(ECO_COPIED_FILES) $(ECO_PATCHES) eco/eco.mk
+# Every patch must apply without fuzz or offset, so that a patch written against other sources fails here. The
+# stamp lies beside the copy, which the recipe removes.
+$(ECO_SOURCE)/applied.txt: $(call content_stamp,$(RELEASE_1_1)/source,$(ECO_COPIED_FILES) $(ECO_PATCHES),ECO_COPIED)
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r --parents $(ECO_COPIED) $(ECO_SOURCE)
@@ -41,20 +42,25 @@ $(TILE_1_1)/%: export ADDITIONAL_LIBS =
 
 # Cells and connections on the 1.0 database, then the changed nets routed alone with every other wire held, and
 # their wiring put back into the edited database.
-$(TILE_1_1)/eco_placed.def: $(TILE)/final.odb $(TILE)/final_open.spef flow/xtc_tile/eco_1_1.tcl flow/lib/eco.tcl $(FLOW_LIB)
+# Usage: $(call eco_stamp,STAGE,FILES)
+eco_stamp = $(call content_stamp,$(TILE_1_1)/$(1),flow/lib/common.tcl constraints/xtc_tile_func.sdc $(2),$(LAYOUT_VARIABLES))
+
+$(TILE_1_1)/eco_placed.def: $(TILE)/final.odb $(TILE)/final_open.spef \
+    $(call eco_stamp,eco_placed,flow/xtc_tile/eco_1_1.tcl flow/lib/eco.tcl)
 	mkdir -p $(@D)
 	ECO_START_DB=$(TILE)/final.odb ECO_START_SPEF=$(TILE)/final_open.spef $(PNR) flow/xtc_tile/eco_1_1.tcl \
 	  > $(TILE_1_1)/eco.log 2>&1 || { tail -40 $(TILE_1_1)/eco.log; exit 1; }
 	$(call pnr_log_check,$(TILE_1_1)/eco.log)
 
-$(TILE_1_1)/eco_routed_scratch.def: $(TILE_1_1)/eco_placed.def flow/xtc_tile/eco_1_1_route.tcl
+$(TILE_1_1)/eco_routed_scratch.def: $(TILE_1_1)/eco_placed.def $(call eco_stamp,eco_route,flow/xtc_tile/eco_1_1_route.tcl)
 	$(PNR) flow/xtc_tile/eco_1_1_route.tcl > $(TILE_1_1)/eco_route.log 2>&1 || { tail -40 $(TILE_1_1)/eco_route.log; exit 1; }
 
-$(TILE_1_1)/eco_routed.def: $(TILE_1_1)/eco_placed.def $(TILE_1_1)/eco_routed_scratch.def flow/lib/def_splice.py
+$(TILE_1_1)/eco_routed.def: $(TILE_1_1)/eco_placed.def $(TILE_1_1)/eco_routed_scratch.def \
+    $(call content_stamp,$(TILE_1_1)/eco_splice,flow/lib/def_splice.py,)
 	python3 flow/lib/def_splice.py --base $(TILE_1_1)/eco_placed.def --routed $(TILE_1_1)/eco_routed_scratch.def \
 	  --nets $(TILE_1_1)/eco_nets.txt --out $@
 
-$(TILE_1_1)/final.odb: $(TILE_1_1)/eco_routed.def flow/xtc_tile/eco_1_1_final.tcl $(FLOW_LIB)
+$(TILE_1_1)/final.odb: $(TILE_1_1)/eco_routed.def $(call eco_stamp,final,flow/xtc_tile/eco_1_1_final.tcl flow/lib/eco.tcl)
 	$(PNR) flow/xtc_tile/eco_1_1_final.tcl > $(TILE_1_1)/final.log 2>&1 || { tail -40 $(TILE_1_1)/final.log; exit 1; }
 	$(call pnr_log_check,$(TILE_1_1)/final.log)
 $(TILE_1_1)/final.def $(TILE_1_1)/final.v: $(TILE_1_1)/final.odb ;
@@ -63,18 +69,20 @@ tile-1.1-eco: $(TILE_1_1)/final.odb
 
 # 1.1 TILE VIEWS AND GDS
 # The same rules as the 1.0 tile's, on the ECO's database.
-$(TILE_1_1)/final_open.spef: $(TILE_1_1)/final.def flow/lib/extract_open.tcl
+$(TILE_1_1)/final_open.spef: $(TILE_1_1)/final.def \
+    $(call content_stamp,$(TILE_1_1)/final_open_extract,flow/lib/extract_open.tcl,$(EXTRACT_VARIABLES))
 	$(call open_extract,$<,$@,)
 
-$(TILE_1_1)/final.gds: $(TILE_1_1)/final.def flow/lib/def_to_gds.py
+$(TILE_1_1)/final.gds: $(TILE_1_1)/final.def $(call content_stamp,$(TILE_1_1)/final_gds,flow/lib/def_to_gds.py,$(GDS_VARIABLES))
 	taskset -c $(PNR_CPUS) klayout -zz -r flow/lib/def_to_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=xtc_tile \
 	  > $(TILE_1_1)/final_gds.log 2>&1 || { tail -20 $(TILE_1_1)/final_gds.log; exit 1; }
 
-$(TILE_1_1)/views/model.sdc: constraints/xtc_tile_func.sdc
+$(TILE_1_1)/views/model.sdc: $(call content_stamp,$(TILE_1_1)/views/model_sdc,constraints/xtc_tile_func.sdc,)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/xtc_tile_func.sdc > $@
 
-$(TILE_1_1)/views/xtc_tile_%.lib: $(TILE_1_1)/final.odb $(TILE_1_1)/final_open.spef $(TILE_1_1)/views/model.sdc flow/xtc_tile/views.tcl
+$(TILE_1_1)/views/xtc_tile_%.lib: $(TILE_1_1)/final.odb $(TILE_1_1)/final_open.spef $(TILE_1_1)/views/model.sdc \
+    $(call content_stamp,$(TILE_1_1)/views/%,flow/xtc_tile/views.tcl flow/lib/common.tcl,$(LAYOUT_VARIABLES))
 	VIEW_CORNER=$* VIEW_SDC=$(TILE_1_1)/views/model.sdc VIEW_SPEF=$(TILE_1_1)/final_open.spef $(PNR) flow/xtc_tile/views.tcl \
 	  > $(TILE_1_1)/views/$*.log 2>&1 || { tail -20 $(TILE_1_1)/views/$*.log; exit 1; }
 
@@ -109,31 +117,36 @@ $(TOP_1_1)/final.odb $(TOP_1_1)/final.def $(TOP_1_1)/final.v $(TOP_1_1)/synth.v 
 	mkdir -p $(@D)
 	cp $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/synth.v $(@D)/
 
-$(TOP_1_1)/final_open.spef: $(TOP_1_1)/final.def $(TILE_1_1_DELIVERED)/xtc_tile.lef flow/lib/extract_open.tcl
+$(TOP_1_1)/final_open.spef: $(TOP_1_1)/final.def $(TILE_1_1_DELIVERED)/xtc_tile.lef \
+    $(call content_stamp,$(TOP_1_1)/final_open_extract,flow/lib/extract_open.tcl,$(EXTRACT_VARIABLES))
 	$(call open_extract,$<,$@,$(TILE_1_1_DELIVERED)/xtc_tile.lef)
 
 $(TOP_1_1)/final.rpt: $(TOP_1_1)/final.odb $(TOP_1_1)/final_open.spef $(TILE_1_1_DELIVERED)/xtc_tile_ss.lib \
-  $(TILE_1_1_DELIVERED)/xtc_tile_ff.lib flow/xtc_top/timing_1_1.tcl flow/xtc_top/corners.tcl flow/xtc_top/reports.tcl
+    $(TILE_1_1_DELIVERED)/xtc_tile_ff.lib $(call content_stamp,$(TOP_1_1)/timing,flow/xtc_top/timing_1_1.tcl \
+      flow/xtc_top/corners.tcl flow/xtc_top/reports.tcl flow/lib/common.tcl constraints/xtc_top_func.sdc,$(TOP_LAYOUT_VARIABLES))
 	$(PNR) flow/xtc_top/timing_1_1.tcl > $(TOP_1_1)/timing.log 2>&1 || { tail -40 $(TOP_1_1)/timing.log; exit 1; }
 	$(call pnr_log_check,$(TOP_1_1)/timing.log)
 
-$(TOP_1_1)/final.gds: $(TOP_1_1)/final.def $(TILE_1_1)/final.gds $(TILE_1_1_DELIVERED)/xtc_tile.lef flow/xtc_top/top_gds.py
+$(TOP_1_1)/final.gds: $(TOP_1_1)/final.def $(TILE_1_1)/final.gds $(TILE_1_1_DELIVERED)/xtc_tile.lef \
+    $(call content_stamp,$(TOP_1_1)/final_gds,flow/xtc_top/top_gds.py,$(GDS_VARIABLES))
 	taskset -c $(PNR_CPUS) klayout -zz -r flow/xtc_top/top_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=xtc_top \
 	  -rd macro=xtc_tile -rd macro_lef=$(TILE_1_1_DELIVERED)/xtc_tile.lef -rd macro_gds=$(TILE_1_1)/final.gds \
 	  > $(TOP_1_1)/final_gds.log 2>&1 || { tail -20 $(TOP_1_1)/final_gds.log; exit 1; }
 
-$(TOP_1_1)/final.png: $(TOP_1_1)/final.def flow/lib/picture.tcl flow/lib/picture_view.tcl
+$(TOP_1_1)/final.png: $(TOP_1_1)/final.def \
+    $(call content_stamp,$(TOP_1_1)/final_picture,flow/lib/picture.tcl flow/lib/picture_view.tcl,$(TOP_PICTURE_VARIABLES))
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -threads $(PNR_THREADS) \
 	  -no_splash -exit flow/lib/picture.tcl > $(TOP_1_1)/final_picture.log 2>&1 || { tail -20 $(TOP_1_1)/final_picture.log; exit 1; }
 
-$(TOP_1_1)/views/model.sdc: constraints/xtc_top_func.sdc
+$(TOP_1_1)/views/model.sdc: $(call content_stamp,$(TOP_1_1)/views/model_sdc,constraints/xtc_top_func.sdc,)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/xtc_top_func.sdc > $@
 
 $(TOP_1_1)/views/xtc_top_ss.lib: $(TILE_1_1_DELIVERED)/xtc_tile_ss.lib
 $(TOP_1_1)/views/xtc_top_tt.lib: $(TILE_1_1_DELIVERED)/xtc_tile_tt.lib
 $(TOP_1_1)/views/xtc_top_ff.lib: $(TILE_1_1_DELIVERED)/xtc_tile_ff.lib
-$(TOP_1_1)/views/xtc_top_%.lib: $(TOP_1_1)/final.odb $(TOP_1_1)/final_open.spef $(TOP_1_1)/views/model.sdc flow/xtc_top/views.tcl
+$(TOP_1_1)/views/xtc_top_%.lib: $(TOP_1_1)/final.odb $(TOP_1_1)/final_open.spef $(TOP_1_1)/views/model.sdc \
+    $(call content_stamp,$(TOP_1_1)/views/%,flow/xtc_top/views.tcl flow/lib/common.tcl,$(TOP_LAYOUT_VARIABLES))
 	VIEW_CORNER=$* VIEW_SDC=$(TOP_1_1)/views/model.sdc VIEW_SPEF=$(TOP_1_1)/final_open.spef $(PNR) flow/xtc_top/views.tcl \
 	  > $(TOP_1_1)/views/$*.log 2>&1 || { tail -20 $(TOP_1_1)/views/$*.log; exit 1; }
 
@@ -199,7 +212,8 @@ top-view-correlation-1.1:
 
 # TOUCHED PATHS
 # The slack through every changed net, before the ECO and after it, for the ECO note.
-$(TILE_1_1)/eco_paths_%.tsv: $(TILE_1_1)/final.odb $(TILE_1_1)/final_open.spef $(TILE)/final_open.spef flow/xtc_tile/eco_1_1_paths.tcl
+$(TILE_1_1)/eco_paths_%.tsv: $(TILE_1_1)/final.odb $(TILE_1_1)/final_open.spef $(TILE)/final_open.spef \
+    $(call content_stamp,$(TILE_1_1)/eco_paths_%,flow/xtc_tile/eco_1_1_paths.tcl flow/lib/common.tcl flow/lib/eco.tcl,$(LAYOUT_VARIABLES))
 	PATHS_DB=$(if $(filter before,$*),$(TILE),$(TILE_1_1))/final.odb \
 	PATHS_SPEF=$(if $(filter before,$*),$(TILE),$(TILE_1_1))/final_open.spef PATHS_NETS=$(TILE_1_1)/eco_nets.txt \
 	PATHS_OUT=$@ $(PNR) flow/xtc_tile/eco_1_1_paths.tcl > $(TILE_1_1)/eco_paths_$*.log 2>&1 \

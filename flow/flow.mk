@@ -17,6 +17,12 @@ define flow_stage
 	$(call pnr_log_check,build/$(1)/$(2).log)
 endef
 
+# STAGE INPUTS
+# A stage's committed scripts and the values that the flow gives it are held in its content stamp (flow/stamp.mk).
+# The database of the stage before it is a prerequisite by date.
+LAYOUT_VARIABLES = PNR_COMMAND PNR_HOOKS PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES \
+                   RESULTS_DIR SDC_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS
+
 # TILE
 TILE = build/xtc_tile
 build/xtc_tile/%: export RESULTS_DIR = $(TILE)
@@ -29,30 +35,35 @@ build/xtc_tile/%: export ADDITIONAL_LIBS =
 .PHONY: tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-abstract tile
 .PHONY: tile-check-floorplan tile-check-slices tile-check-routed
 
-$(TILE)/setup.odb: $(TILE)/synth.v flow/xtc_tile/setup.tcl $(FLOW_LIB)
+# Usage: $(call tile_stamp,STAGE,FILES)
+tile_stamp = $(call content_stamp,$(TILE)/$(1),flow/xtc_tile/$(1).tcl flow/lib/common.tcl constraints/xtc_tile_func.sdc $(2),\
+  $(LAYOUT_VARIABLES))
+
+$(TILE)/setup.odb: $(TILE)/synth.v $(call tile_stamp,setup)
 	$(call flow_stage,xtc_tile,setup)
 
-$(TILE)/floorplan.odb: $(TILE)/setup.odb flow/xtc_tile/floorplan.tcl flow/xtc_tile/slice_plan.tcl
+$(TILE)/floorplan.odb: $(TILE)/setup.odb \
+    $(call tile_stamp,floorplan,flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/bands.tcl flow/xtc_tile/slice_plan.tcl)
 	$(call flow_stage,xtc_tile,floorplan)
 
-$(TILE)/place.odb: $(TILE)/floorplan.odb flow/xtc_tile/place.tcl
+$(TILE)/place.odb: $(TILE)/floorplan.odb $(call tile_stamp,place,flow/lib/scan.tcl flow/lib/bands.tcl $(PNR_HOOKS))
 	$(call flow_stage,xtc_tile,place)
 
-$(TILE)/cts.odb: $(TILE)/place.odb flow/xtc_tile/cts.tcl
+$(TILE)/cts.odb: $(TILE)/place.odb $(call tile_stamp,cts,flow/lib/bands.tcl $(PNR_HOOKS))
 	$(call flow_stage,xtc_tile,cts)
 
-$(TILE)/grt.odb: $(TILE)/cts.odb flow/xtc_tile/grt.tcl
+$(TILE)/grt.odb: $(TILE)/cts.odb $(call tile_stamp,grt,flow/lib/bands.tcl)
 	$(call flow_stage,xtc_tile,grt)
 
-$(TILE)/route.odb: $(TILE)/grt.odb flow/xtc_tile/route.tcl
+$(TILE)/route.odb: $(TILE)/grt.odb $(call tile_stamp,route)
 	$(call flow_stage,xtc_tile,route)
 
 # ECO
 # Repairs on the extracted routed tile, with a list of every cell added, resized or moved.
-$(TILE)/eco.odb: $(TILE)/route.odb $(TILE)/route_open.spef flow/xtc_tile/eco.tcl flow/lib/eco.tcl
+$(TILE)/eco.odb: $(TILE)/route.odb $(TILE)/route_open.spef $(call tile_stamp,eco,flow/lib/bands.tcl flow/lib/eco.tcl)
 	$(call flow_stage,xtc_tile,eco)
 
-$(TILE)/final.odb: $(TILE)/eco.odb flow/xtc_tile/final.tcl
+$(TILE)/final.odb: $(TILE)/eco.odb $(call tile_stamp,final)
 	$(call flow_stage,xtc_tile,final)
 
 $(TILE)/%.def: $(TILE)/%.odb ;
@@ -65,21 +76,26 @@ define open_extract
 	  -no_splash -exit flow/lib/extract_open.tcl > $(2:.spef=_extract.log) 2>&1 || { tail -20 $(2:.spef=_extract.log); exit 1; }
 endef
 
-$(TILE)/%_open.spef: $(TILE)/%.def flow/lib/extract_open.tcl
+EXTRACT_VARIABLES = PNR_THREADS PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES
+
+$(TILE)/%_open.spef: $(TILE)/%.def $(call content_stamp,$(TILE)/%_open_extract,flow/lib/extract_open.tcl,$(EXTRACT_VARIABLES))
 	$(call open_extract,$<,$@,)
 
 # GDS
 # The kit's own cell layouts are merged in as instances, with the platform's layer map.
-$(TILE)/final.gds: $(TILE)/final.def flow/lib/def_to_gds.py
+GDS_VARIABLES = PLATFORM_DIR TECH_LEF SC_LEF SC_GDS
+
+$(TILE)/final.gds: $(TILE)/final.def $(call content_stamp,$(TILE)/final_gds,flow/lib/def_to_gds.py,$(GDS_VARIABLES))
 	taskset -c $(PNR_CPUS) klayout -zz -r flow/lib/def_to_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=xtc_tile \
 	  > $(TILE)/final_gds.log 2>&1 || { tail -20 $(TILE)/final_gds.log; exit 1; }
 
 # VIEWS
-$(TILE)/views/model.sdc: constraints/xtc_tile_func.sdc
+$(TILE)/views/model.sdc: $(call content_stamp,$(TILE)/views/model_sdc,constraints/xtc_tile_func.sdc,)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' constraints/xtc_tile_func.sdc > $@
 
-$(TILE)/views/xtc_tile_%.lib: $(TILE)/final.odb $(TILE)/final_open.spef $(TILE)/views/model.sdc flow/xtc_tile/views.tcl
+$(TILE)/views/xtc_tile_%.lib: $(TILE)/final.odb $(TILE)/final_open.spef $(TILE)/views/model.sdc \
+    $(call content_stamp,$(TILE)/views/%,flow/xtc_tile/views.tcl flow/lib/common.tcl,$(LAYOUT_VARIABLES))
 	VIEW_CORNER=$* VIEW_SDC=$(TILE)/views/model.sdc VIEW_SPEF=$(TILE)/final_open.spef $(PNR) flow/xtc_tile/views.tcl > $(TILE)/views/$*.log 2>&1 \
 	  || { tail -20 $(TILE)/views/$*.log; exit 1; }
 
@@ -118,7 +134,9 @@ tile-check-routed: $(TILE)/final.def
 
 # PICTURES
 # OpenROAD's viewer draws a stage from its DEF.
-build/%.png: build/%.def flow/lib/picture.tcl flow/lib/picture_view.tcl
+PICTURE_VARIABLES = PICTURE_NETS TECH_LEF SC_LEF ADDITIONAL_LEFS
+
+build/%.png: build/%.def $(call content_stamp,build/%_picture,flow/lib/picture.tcl flow/lib/picture_view.tcl,$(PICTURE_VARIABLES))
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -no_splash -exit flow/lib/picture.tcl > $(@:.png=_picture.log) 2>&1 \
 	  || { tail -20 $(@:.png=_picture.log); exit 1; }
 
