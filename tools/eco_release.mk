@@ -7,11 +7,15 @@ TILE_1_1_FILES = $(call design_files,xtc_tile_1_1)
 
 synth-tile-1.1: build/xtc_tile_1_1/synth.v
 
-build/xtc_tile_1_1/synth.v: $(SYNTH_DIR)/xtc_tile_1_1/synth.v tools/register_names.py
+build/xtc_tile_1_1/synth.v: $(SYNTH_DIR)/xtc_tile_1_1/synth.v \
+    $(call content_stamp,build/xtc_tile_1_1/synth,tools/register_names.py,REGISTER_RENAMES)
 	mkdir -p $(@D)
-	python3 tools/register_names.py $< $@ --shift u_fir.fir_carry_s7 -2 --port u_fir.z_s8 eq_data 10
+	python3 tools/register_names.py $< $@ $(REGISTER_RENAMES)
 
-$(SYNTH_DIR)/xtc_tile_1_1/synth.v: designs/xtc_tile_1_1.json $(ECO_SOURCE)/applied.txt constraints/xtc_tile_func.sdc tools/synth.tcl
+# The patched copy is a prerequisite by date; it is made anew only when the sources or patches change.
+$(SYNTH_DIR)/xtc_tile_1_1/synth.v: $(ECO_SOURCE)/applied.txt \
+    $(call content_stamp,$(SYNTH_DIR)/xtc_tile_1_1/synth,designs/xtc_tile_1_1.json constraints/xtc_tile_func.sdc tools/synth.tcl,\
+      TILE_UNITS)
 	mkdir -p $(@D)
 	SYNTH_TOP=xtc_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/xtc_tile_func.sdc \
 	SYNTH_RESETS=rx_rst_n SYNTH_UNITS="$(TILE_UNITS)" SYNTH_BOXES= SYNTH_BOX_LIBS= SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \

@@ -2,7 +2,8 @@
 # Runs are pinned to eight cores with a thread count to match, so results repeat from run to run.
 PNR_THREADS ?= 8
 PNR_CPUS ?= 0-7
-PNR = taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR_COMMAND = laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR = taskset -c $(PNR_CPUS) $(PNR_COMMAND)
 
 # Router options beyond OpenROAD's commands, sourced by the layout scripts
 export PNR_HOOKS = tools/pnr_hooks.tcl

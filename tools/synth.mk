@@ -13,11 +13,16 @@ synth-tile: build/xtc_tile/synth.v
 
 # The stage 7 carry vector is declared from bit 2 and the stage 8 register drives eq_data straight. Both are
 # renamed as the sign-off RTL reading names them, so that its register check pairs them.
-build/xtc_tile/synth.v: $(SYNTH_DIR)/xtc_tile/synth.v tools/register_names.py
-	mkdir -p $(@D)
-	python3 tools/register_names.py $< $@ --shift u_fir.fir_carry_s7 -2 --port u_fir.z_s8 eq_data 10
+REGISTER_RENAMES = --shift u_fir.fir_carry_s7 -2 --port u_fir.z_s8 eq_data 10
 
-$(SYNTH_DIR)/xtc_tile/synth.v: designs/xtc_tile.json $(TILE_FILES) constraints/xtc_tile_func.sdc tools/synth.tcl
+build/xtc_tile/synth.v: $(SYNTH_DIR)/xtc_tile/synth.v $(call content_stamp,build/xtc_tile/synth,tools/register_names.py,REGISTER_RENAMES)
+	mkdir -p $(@D)
+	python3 tools/register_names.py $< $@ $(REGISTER_RENAMES)
+
+# The netlist is the same at any thread count, so THREADS is left out of the stamp.
+$(SYNTH_DIR)/xtc_tile/synth.v: \
+    $(call content_stamp,$(SYNTH_DIR)/xtc_tile/synth,designs/xtc_tile.json $(TILE_FILES) constraints/xtc_tile_func.sdc tools/synth.tcl,\
+      TILE_UNITS)
 	mkdir -p $(@D)
 	SYNTH_TOP=xtc_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/xtc_tile_func.sdc \
 	SYNTH_RESETS=rx_rst_n SYNTH_UNITS="$(TILE_UNITS)" SYNTH_BOXES= SYNTH_BOX_LIBS= SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \
@@ -44,7 +49,9 @@ build/xtc_top/synth.v: $(SYNTH_DIR)/xtc_top/synth.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(SYNTH_DIR)/xtc_top/synth.v: designs/xtc_top.json $(TOP_FILES) constraints/xtc_top_func.sdc tools/synth.tcl $(TOP_SYNTH_TILE_LIB)
+$(SYNTH_DIR)/xtc_top/synth.v: $(TOP_SYNTH_TILE_LIB) \
+    $(call content_stamp,$(SYNTH_DIR)/xtc_top/synth,designs/xtc_top.json $(TOP_FILES) constraints/xtc_top_func.sdc tools/synth.tcl,\
+      TOP_SYNTH_TILE_LIB)
 	mkdir -p $(@D)
 	SYNTH_TOP=xtc_top SYNTH_OUT=$(@D) SYNTH_SDC=constraints/xtc_top_func.sdc \
 	SYNTH_RESETS="rx_rst_n fab_rst_n" SYNTH_UNITS= SYNTH_BOXES=xtc_tile SYNTH_BOX_LIBS="$(TOP_SYNTH_TILE_LIB)" SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \
