@@ -29,7 +29,16 @@ block with a compare of the request data against the addressed register:
    assign align_change = req_addr[0] ? (req_wdata[3:0] != phase) : (req_wdata[3:0] != skew);
    assign align_write = req_valid & req_write & (req_addr[4:1] == 4'd0) & align_change;
 
-The test changes (model, testbench, cases) are patches beside it. ``make
+The test changes are patches beside it. ``eco/1.1/model.patch`` gives the
+reference model the new rule and adds a model test of it, and
+``eco/1.1/bench.patch`` gives the testbench's cycle-level reference the
+rule, turns the present-value writes that the ``config`` run and the case
+replay relied on into changing writes, and adds the ``refresh`` run: two
+rounds of present-value writes of every tile's ``SKEW`` and ``PHASE``, by
+broadcast and tile by tile, in mid-traffic with no gap in ``dec_valid``,
+then changing writes to one tile and broadcasts that change only some
+tiles, each restart checked at the documented edges (*Maratea-XTC
+verification*). The generated cases need no change. ``make
 eco-source`` copies the sources to ``build/release_1_1/src`` and applies
 every patch there, and fails on any patch that needs fuzz or an offset. The
 1.1 design files (``designs/xtc_tile_1_1.json``, ``designs/xtc_top_1_1.json``)

@@ -286,12 +286,12 @@ ignored on a write.
      - ``SKEW``
      - 3:0
      - 0
-     - integer skew in UI; a write restarts the tile
+     - integer skew in UI; a write that changes it restarts the tile
    * - 1
      - ``PHASE``
      - 3:0
      - 0
-     - interpolator phase; a write restarts the tile
+     - interpolator phase; a write that changes it restarts the tile
    * - 2
      - ``MU``
      - 2:0
@@ -357,8 +357,11 @@ For a word accepted at rising edge ``t``:
    * - read
      - register sampled at edge ``t + 3`` (the value after edge ``t + 2``);
        reply valid after edge ``t + 5``
-   * - ``SKEW`` or ``PHASE`` write
-     - the tile's valid pipeline restarts from the write
+   * - ``SKEW`` or ``PHASE`` write that changes the value
+     - the tile's valid pipeline restarts at edge ``t + 3``, the edge that
+       writes the register
+   * - ``SKEW`` or ``PHASE`` write of the present value
+     - the register is written at edge ``t + 3`` and nothing restarts
    * - ``GROUP_CTRL`` change
      - the tiles' registered ``grp_en`` and the group logic's copy change
        at edge ``t + 2``; the group's valid bits clear and its datapath
@@ -385,7 +388,8 @@ Requests that meet
    * - back-to-back write packets to different tiles or registers
      - each is accepted in one cycle a word and lands in order
    * - broadcast write (target 31)
-     - every tile is written at the same edge
+     - every tile is written at the same edge; a ``SKEW`` or ``PHASE``
+       broadcast restarts only the tiles whose value changes
    * - read while a read is outstanding
      - cannot occur: ``cfg_in_ready`` is low until the reply is taken
    * - ``cfg_out_ready`` held low
@@ -401,9 +405,12 @@ Requests that meet
      - one reply of zero
    * - write to targets 17 to 30 or an unused address
      - dropped
-   * - ``SKEW`` written with its present value
-     - the tile still restarts
+   * - ``SKEW`` or ``PHASE`` written with its present value
+     - the tile does not restart, and its decisions and LMS run on
    * - ``fab_rst_n`` while receive traffic runs
      - the receive path is not disturbed
    * - ``rx_rst_n`` while pass-through traffic runs
      - the pass-through is not disturbed
+
+The row for a write of the present value is new in release 1.1. Release
+1.0 restarted the tile on every write to ``SKEW`` or ``PHASE``.

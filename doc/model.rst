@@ -27,8 +27,18 @@ has a first valid z word ``W0_g`` and updates stop after word ``W_END``. The
 leak counter value after the edge that samples stream word 0 is an input.
 Words before ``W0_g`` only fill the pipeline.
 
-The model does not cover restarts inside a record (``SKEW``, ``PHASE`` or
-group enable writes), resets, configuration timing, read-reply timing or the
+The register model tells which tiles each write restarts. ``Port.write``
+returns them, and ``Port.configure`` collects them in ``Port.restarts``, one
+list for each write. A ``SKEW`` or ``PHASE`` write restarts a tile only
+where it changes the tile's stored value, so a write of the present value
+restarts nothing. Release 1.0 restarted the tile on every such write. A
+``GROUP_CTRL`` change restarts the group's four tiles, and no other
+register restarts a tile. The model test ``tests/model/test_restart.py``
+checks this for single-tile and broadcast writes, present values with the
+unused bits set, one-bit changes and the group enable.
+
+A record does not cover restarts inside it (``SKEW``, ``PHASE`` or group
+enable writes), resets, configuration timing, read-reply timing or the
 pass-through. The testbench checks those against the documents directly.
 
 The update of z word ``w`` is applied in word order and is first used by z

@@ -349,9 +349,9 @@ group's valid at stage 9 is the AND of its four tiles' ``eq_valid``, so
 words that a restarted tile has touched are never marked valid.
 
 A restart takes effect at one edge ``R``: an edge at which the tile's own
-reset flop is low, an edge at which the tile's registered ``grp_en`` is low, or the
-edge that writes ``SKEW`` or ``PHASE``. At ``R`` the counter clears and
-the valid bits of stages 3 to 8 clear. Error words already past stage 8
+reset flop is low, an edge at which the tile's registered ``grp_en`` is low,
+or an edge at which a write changes the value of ``SKEW`` or ``PHASE``. At
+``R`` the counter clears and the valid bits of stages 3 to 8 clear. Error words already past stage 8
 were made before the restart and keep their updates; only the tile's reset
 clears the ``err_sign`` and update registers. The counter then counts each edge up to
 seven, and the stage 3 valid is loaded with "counter is seven" at each
@@ -360,9 +360,16 @@ is therefore the word sampled by stage 1 at edge ``R + 5``, whose seven
 history words (words ``R`` to ``R + 6``) all entered after ``R``. Its
 decision leaves at ``dec_data`` after edge ``R + 15``.
 
-A write to ``SKEW`` or ``PHASE`` restarts that tile. A change of a group's
-enable restarts the group's four tiles. ``dec_valid`` of the group then
-stays low and the LMS holds until the pipelines have refilled.
+A write to ``SKEW`` or ``PHASE`` restarts that tile only where the value
+stored into the register's four bits differs from the value that it held
+before the write edge. The unused bits of the data word play no part. A
+write of the present value, such as a refresh from a shadow copy of the
+registers, leaves the valid pipeline, the LMS and the decisions running. A
+broadcast write restarts exactly the tiles whose value it changes. A change
+of a group's enable restarts the group's four tiles. ``dec_valid`` of the
+group then stays low and the LMS holds until the pipelines have refilled.
+This rule is new in release 1.1. Release 1.0 restarted the tile on every
+write to ``SKEW`` or ``PHASE``.
 
 Resets
 ~~~~~~

@@ -31,6 +31,9 @@ The checks made at every edge are:
   after edge ``t + 2``;
 * the refill rule after an announced restart: ``dec_valid`` low from edge
   ``R + 2`` to ``R + 14`` and high after ``R + 15``;
+* ``dec_valid`` held high in every cycle for a group that is announced as
+  steady, because its tiles see only writes of the present ``SKEW`` and
+  ``PHASE``;
 * ``dec_data`` of a group whose datapath clocks have stopped (below);
 * ``pt_out_data`` against the word of the previous ``fab_clk`` edge, or
   zero while the registered reset is low.
@@ -88,8 +91,9 @@ all use ``rx_clk`` at 0.889 ns and ``fab_clk`` at 1.0 ns.
      - 644
      - 0.2
    * - ``config``
-     - ``SKEW`` and ``PHASE`` writes mid-traffic, to one tile at a time in
-       every tile and by broadcast, with the refill rule after each.
+     - ``SKEW`` and ``PHASE`` writes that change the value mid-traffic, to
+       one tile at a time in every tile and by broadcast, with the refill
+       rule after each.
        Integrator writes against a running update, back-to-back and
        broadcast packets, ``MU`` above its range, reads and writes that no
        register answers, stray data words and aborted headers.
@@ -113,8 +117,14 @@ all use ``rx_clk`` at 0.889 ns and ``fab_clk`` at 1.0 ns.
        is driven over both rails and read back (see Integrator rails).
      - 1,820
      - 0.6
+   * - ``refresh``
+     - ``SKEW`` and ``PHASE`` rewritten with their present values
+       mid-traffic, then changed in one tile, in some tiles by broadcast
+       and by one bit (see Present-value writes).
+     - 600
+     - 0.2
 
-The nine runs take about 7 s together in Verilator, against the
+The ten runs take about 7 s together in Verilator, against the
 sign-off's limit of 40 s.
 
 Case replay
@@ -126,12 +136,50 @@ model*). The testbench follows the replay rules of *Testbench cases*,
 Replay. It releases the reset so that the leak counter holds ``C0`` after
 edge ``S0``, sends the setup words and times each ``GROUP_CTRL`` write so
 that the group's first valid word is ``W0_g``. Where two groups' writes
-would need the same cycle, one group is enabled earlier and its wire 0
-has ``SKEW`` rewritten at ``S0 + W0_g - 8``, which restarts that tile
-later. Every valid decision is compared with ``dec.hex`` and every
+would need the same cycle, one group is enabled earlier and its wire 0 is
+restarted later by a ``SKEW`` write at ``S0 + W0_g - 8``. A write of the
+present value would not restart it, so that wire's ``SKEW`` is first set
+to another value after the setup, and the timed write restores the case's
+value. Every valid decision is compared with ``dec.hex`` and every
 integrator at the end with ``integ.hex``. The testbench's own model is
 compared with both files as well, so a fault in the model shows as a
 ``reference`` mismatch and is not mistaken for one in the design.
+
+Present-value writes
+--------------------
+
+From release 1.1 a ``SKEW`` or ``PHASE`` write restarts a tile only where
+it changes the stored value (*Maratea-XTC specification*, Valid, reset
+and restarts). The testbench's model restarts a tile at an edge where bits
+3:0 of the written value differ from the register's value before that
+edge. The ``refresh`` run checks the rule at the ports, in random traffic with every
+group enabled and refilled:
+
+* every tile's ``SKEW`` and ``PHASE`` are rewritten with their present
+  values, by broadcast and then one tile at a time with the unused bits of
+  the data word set. Every group is announced as steady, and two
+  integrator reads check that the LMS runs on;
+* ``SKEW`` of tile 6 is changed to the value of its ``PHASE`` and then
+  rewritten with that value during its refill. Group 1 must follow the
+  refill rule of the first write alone;
+* ``PHASE`` of tiles 8 to 14 is changed to the value of their ``SKEW``,
+  one tile at a time. A ``PHASE`` broadcast of the same value then changes
+  no tile of group 2, which stays steady, and only tile 15 of group 3,
+  which restarts. A ``SKEW`` broadcast then changes every tile but tile 6;
+* the present-value rewrites are repeated with every bit of both registers
+  at its other level;
+* last, one bit of ``SKEW`` and then of ``PHASE`` is changed in one tile of
+  each group, bit ``g`` in group ``g``.
+
+A restart of a steady group fails the ``no restart`` check and
+``dec_valid``. A changed write that does not restart fails the refill
+rule. The values were chosen so that a write compared with the wrong
+register also fails, and so does a compare that misses one bit in the
+tiles that get the one-bit changes. With the 1.0 RTL, which restarts on
+every write, the run fails with ``dec_valid``, ``no restart``, ``refill``,
+``dec_data`` and integrator read mismatches. An RTL that never restarts on
+a ``SKEW`` or ``PHASE`` write fails the ``config``, ``extremes`` and
+``refresh`` runs.
 
 Stopped clocks
 --------------
@@ -252,3 +300,26 @@ Mutants that no port shows
 
 All three were applied to a copy of the RTL, and all nine runs still
 passed.
+
+Release 1.1 draws
+~~~~~~~~~~~~~~~~~
+
+The draws above were made on the 1.0 RTL. On the 1.1 RTL the tile's draw
+caught 29 of 30 mutants (two proved equivalent, one set aside) and 20 of
+20 in control logic, and the top's caught 30 of 30 (five proved
+equivalent) and 18 of 20. The survivors are again tile mutant 5 and top mutants 101 and 107. The
+tile's draw put three mutants into the new compare of ``xtc_tile_regs.sv``
+(10, the change term stuck at 0, and 96 and 99, the ``SKEW`` compare
+stuck at 1), and the ``refresh`` run catches all three. We also applied
+every single-bit fault of that compare by hand (each operand bit stuck at
+0, stuck at 1 or inverted, the register select and each compare output
+stuck or inverted, 60 in all). The ``refresh`` run fails on each of them,
+and 30 of them pass the three other runs that write ``SKEW`` or ``PHASE``
+in traffic (``config``, ``extremes`` and ``model``).
+
+A second tile draw (``--seed 2``) caught 30 of 30 and 19 of 20. Its
+survivor, control mutant 107 (``xtc_tile_regs.sv`` line 91, ``!req_write``
+stuck at 1), makes a tile load ``reg_rdata`` on every write as if it were
+a read. That word reaches the top's read return one edge before the word
+of the earliest read that can follow the write, and a reply takes only
+its own read's word, so no port shows it.
