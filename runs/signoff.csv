@@ -15,6 +15,21 @@ xtc_tile,setup_slack_ns,0.024448
 xtc_tile,synth_cells,22611
 xtc_tile,timed_endpoints,14186
 xtc_tile,wire_length_um,139518
+xtc_tile_1_1,bench_cycles,2018
+xtc_tile_1_1,bench_pt_latency_cycles,2
+xtc_tile_1_1,bench_rx_bits_per_cycle,48
+xtc_tile_1_1,bench_rx_latency_cycles,11
+xtc_tile_1_1,cell_area_um2,3229.46
+xtc_tile_1_1,core_area_um2,5209.43
+xtc_tile_1_1,die_area_um2,5441.04
+xtc_tile_1_1,excepted_endpoints,0
+xtc_tile_1_1,exceptions,2
+xtc_tile_1_1,hold_slack_ns,0.007605
+xtc_tile_1_1,period_ns,0.889
+xtc_tile_1_1,power_mw,14.2397
+xtc_tile_1_1,setup_slack_ns,0.024507
+xtc_tile_1_1,synth_cells,22669
+xtc_tile_1_1,wire_length_um,139949
 xtc_top,bench_cycles,2018
 xtc_top,bench_pt_latency_cycles,2
 xtc_top,bench_rx_bits_per_cycle,48
