@@ -611,8 +611,41 @@ and for ``inside_tiles`` the first figure is the tile alone with its own
 constraints. Every class agrees within 2.5 ps but ``exchange`` setup at SS,
 where the views are 4.7 ps pessimistic. The views are optimistic by at most
 1.4 ps (``exchange`` hold at SS). The record of this comparison is *Timing
-views 1*, On the layouts of run r2. Shift mode, the TT corner and the top's
-own views were not compared with flat timing.
+views 1*, on the layouts of run r2. Shift mode and the TT corner were not
+compared with flat timing.
+
+Top views against the top's own timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-view-correlation`` times the top's ports in func mode once
+through the top's own cells and wires and once through ``xtc_top_ss.lib``
+and ``xtc_top_ff.lib`` in a one-cell wrapper, with the same SDC, and
+compares them port by port. On the release 1.0 layout 35 of its 36 rows
+agree within 5 ps and one is pessimistic: the view reads the setup
+requirement of ``cfg_in_valid`` at SS 15.5 ps larger than the top does
+(*Top views 1*). No port has a path straight to an output. The views'
+clock-to-output arcs carry no derate, so they match the top only where the
+chip applies the SDC's 5% cell derate to the block's instance as well.
+Without it ``cfg_in_ready`` reads 554.6 ps against the top's 582.1 ps.
+
+Shift mode
+~~~~~~~~~~
+
+From release 1.1 the package also holds views in shift mode at SS and FF
+(``xtc_top_shift_ss.lib``, ``xtc_top_shift_ff.lib``), written from the
+routed top with the shift SDC, one corner a session. Their scan arcs equal
+the func views' to 0.01 ps, because the kit's scan flops check ``D`` and
+``SI`` whatever ``SE`` holds. ``scan_en`` has no arc in either mode, since
+both SDCs hold it by case analysis, so the switch between shift and
+capture at the chip needs an SDC that leaves it free (``flow/handoff``).
+
+Clock pins
+~~~~~~~~~~
+
+The package's abstract gives ``rx_clk`` and ``fab_clk`` ``USE CLOCK``, and
+the hand-off port check fails on a design clock that is not a clock pin.
+The layout flow's own abstracts, which the top's layout reads, still mark
+them as signal pins, so that the 1.0 layouts rebuild exactly.
 
 Bring-up
 --------
@@ -624,6 +657,12 @@ After ``rx_rst_n``:
 #. Write each group's ``TARGET``.
 #. Set ``GROUP_CTRL.enable`` of each group. Decisions become valid 15 cycles
    after ``grp_en`` rises.
+
+From release 1.1 a write of the present value to ``SKEW`` or ``PHASE``
+restarts nothing, so the management engine can refresh every register from
+its shadow copy in traffic. Only a write that changes the value restarts
+the tile, and its group's decisions then pause for the refill
+(*Maratea-XTC interface*, "Request timing").
 
 Coefficients can be read at any time. A read of an adapting integrator
 returns its value at a defined edge. The register map and the request
