@@ -98,8 +98,8 @@ tile-1.1: $(TILE_1_1)/final.gds $(TILE_1_1_VIEWS) $(TILE_1_1)/final.png
 include tools/eco_release.mk
 
 # 1.1 TOP
-# The top's layout is not touched. Its routed database and netlist are taken as they are, and it is extracted,
-# timed, merged and given views again against the 1.1 tile.
+# The top's layout is not touched. Its routed database and netlist are written out again unchanged, and it is
+# extracted, timed, merged and given views again against the 1.1 tile.
 TOP_1_1 = build/xtc_top_1_1
 TILE_1_1_DELIVERED = $(TILE_1_1)/views
 
@@ -113,9 +113,15 @@ $(TOP_1_1)/%: export TILE_TYPICAL_LIB = $(TILE_1_1_DELIVERED)/xtc_tile_tt.lib
 
 .PHONY: top-1.1
 
-$(TOP_1_1)/final.odb $(TOP_1_1)/final.def $(TOP_1_1)/final.v $(TOP_1_1)/synth.v &: $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/synth.v
+$(TOP_1_1)/final.odb $(TOP_1_1)/final.def $(TOP_1_1)/final.v &: $(TOP)/final.odb \
+    $(call content_stamp,$(TOP_1_1)/final,flow/xtc_top/release_1_1.tcl,$(TOP_LAYOUT_VARIABLES))
 	mkdir -p $(@D)
-	cp $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/synth.v $(@D)/
+	TOP_1_0_DB=$(TOP)/final.odb $(PNR) flow/xtc_top/release_1_1.tcl > $(TOP_1_1)/final.log 2>&1 \
+	  || { tail -20 $(TOP_1_1)/final.log; exit 1; }
+
+$(TOP_1_1)/synth.v: $(TOP)/synth.v
+	mkdir -p $(@D)
+	cp $< $@
 
 $(TOP_1_1)/final_open.spef: $(TOP_1_1)/final.def $(TILE_1_1_DELIVERED)/xtc_tile.lef \
     $(call content_stamp,$(TOP_1_1)/final_open_extract,flow/lib/extract_open.tcl,$(EXTRACT_VARIABLES))
@@ -154,7 +160,7 @@ $(TOP_1_1)/views/xtc_top.lef: $(TOP_1_1)/views/xtc_top_ss.lib
 
 TOP_1_1_VIEWS = $(TOP_1_1)/views/xtc_top.lef $(foreach corner,ss tt ff,$(TOP_1_1)/views/xtc_top_$(corner).lib)
 
-top-1.1: $(TOP_1_1)/final.gds $(TOP_1_1)/final.rpt $(TOP_1_1)/final.png $(TOP_1_1_VIEWS)
+top-1.1: $(TOP_1_1)/final.gds $(TOP_1_1)/final.rpt $(TOP_1_1)/final.png $(TOP_1_1_VIEWS) $(TOP_1_1)/synth.v
 
 # 1.1 OWN CHECKS
 # The project's checks of release 1.0, on the 1.1 layouts and the patched RTL, each into folders of its own. The

@@ -255,4 +255,27 @@ Not covered
   without the change, because no rule makes the top's ``place.def``. This
   was not looked into further.
 
-``make ci``, ``make signoff`` and the sign-off command were not run.
+``make ci``, ``make signoff`` and the sign-off command were not run in the
+demonstration above.
+
+On the release 1.1 build
+------------------------
+
+``make signoff`` then built both releases with the stamps, from an empty
+folder on a fresh clone of ``80d75fa`` (run ``r3``). A second fresh clone,
+of ``daa5bbe``, with its ``build`` pointed at that folder, planned nothing
+for either release::
+
+   $ make -n tile top tile-1.1 synth-tile-1.1 top-1.1 synth-tile synth-top
+   make: Nothing to be done for 'tile'.
+   make: Nothing to be done for 'top'.
+   make: Nothing to be done for 'tile-1.1'.
+   make: Nothing to be done for 'synth-tile-1.1'.
+   make: Nothing to be done for 'top-1.1'.
+   make: Nothing to be done for 'synth-tile'.
+   make: Nothing to be done for 'synth-top'.
+
+The changed-script case was not repeated there, so that the release build
+keeps its stamps. ``r3``'s 1.0 tile and top GDS equal the release 1.0 files
+byte for byte (SHA-256 ``4c27070e33cb9d32`` and ``84ee74dae69ba202``
+leading digits), and its 1.1 tile equals that of the working build.
