@@ -29,6 +29,7 @@ xtc_tile_1_1,period_ns,0.889
 xtc_tile_1_1,power_mw,14.2397
 xtc_tile_1_1,setup_slack_ns,0.024507
 xtc_tile_1_1,synth_cells,22669
+xtc_tile_1_1,timed_endpoints,14186
 xtc_tile_1_1,wire_length_um,139949
 xtc_top,bench_cycles,2018
 xtc_top,bench_pt_latency_cycles,2
@@ -46,3 +47,19 @@ xtc_top,setup_slack_ns,0.02167
 xtc_top,synth_cells,13657
 xtc_top,timed_endpoints,14790
 xtc_top,wire_length_um,655513
+xtc_top_1_1,bench_cycles,2018
+xtc_top_1_1,bench_pt_latency_cycles,2
+xtc_top_1_1,bench_rx_bits_per_cycle,48
+xtc_top_1_1,bench_rx_latency_cycles,11
+xtc_top_1_1,cell_area_um2,3264.64
+xtc_top_1_1,core_area_um2,122203
+xtc_top_1_1,die_area_um2,123278
+xtc_top_1_1,excepted_endpoints,0
+xtc_top_1_1,exceptions,2
+xtc_top_1_1,hold_slack_ns,0.0105
+xtc_top_1_1,period_ns,0.889
+xtc_top_1_1,power_mw,255.457
+xtc_top_1_1,setup_slack_ns,0.018518
+xtc_top_1_1,synth_cells,13657
+xtc_top_1_1,timed_endpoints,14790
+xtc_top_1_1,wire_length_um,655513
