@@ -25,3 +25,7 @@ tile_signoff_3,xtc_tile,signoff,24.4,0.0,7.6,,0,3228
 top_signoff_2,xtc_top,signoff,21.7,0.0,10.5,0,0,3265
 tile_release_1,xtc_tile,signoff,24.4,0.0,7.6,,0,3228
 top_release_1,xtc_top,signoff,21.7,0.0,10.5,0,0,3265
+tile_1_1_layout_1,xtc_tile,signoff,24.5,0.0,7.6,,0,3230
+tile_1_1_signoff_1,xtc_tile,signoff,24.5,0.0,7.6,,0,3230
+tile_1_1_release_1,xtc_tile,signoff,24.5,0.0,7.6,,0,3230
+top_1_1_release_1,xtc_top,signoff,18.5,0.0,10.5,0,0,3265
