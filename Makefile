@@ -133,7 +133,8 @@ own-checks: $(OWN_CHECKS)
 # DOCUMENT PICTURES
 # The README's pictures are scaled from the flow's own.
 .PHONY: doc-images
-doc-images: build/xtc_top/final.png build/xtc_tile/final.png
+doc-images: build/xtc_top/final.png build/xtc_tile/final.png build/xtc_tile_1_1/final.png
 	mkdir -p doc/images
 	convert build/xtc_top/final.png -resize 40% doc/images/xtc_top.png
 	convert build/xtc_tile/final.png -resize 30% doc/images/xtc_tile.png
+	convert build/xtc_tile_1_1/final.png -resize 30% doc/images/xtc_tile_1_1.png

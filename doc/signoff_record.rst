@@ -1,6 +1,217 @@
 Maratea-XTC sign-off record
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 of Maratea-XTC is signed off at both levels, and release 1.0
+below stays signed off; ``make signoff-1.0`` runs its sign-off. ``make signoff``
+made the layouts from an empty build folder on a fresh clone of commit
+``80d75fa`` (run ``r3``, *Sign-off from an empty build 2*), and in that
+build the 1.1 top's stage was made again at ``798a461`` after its fix. The
+record rows of the new configurations were written on the same build. The
+release runs were made from a clone of ``10ad417``, which changes no input
+of the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - ``tile_1_1_release_1``
+     - ``signoff run signoff/xtc_tile_1_1.toml --release -j 7``
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable
+     - 705 s
+   * - ``top_1_1_release_1``
+     - ``signoff run signoff/xtc_top_1_1.toml --release -j 14``
+     - SIGNOFF PASS, 32 checks passed, 2 not applicable
+     - 2,473 s
+
+Tile 1.1
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Main figure
+   * - lock, design, size, structure
+     - PASS
+     - locked limits unchanged, 22,669 cells in the patched RTL's synthesis
+   * - bench, coverage, gatesim
+     - PASS
+     - 13 of 13 bench items with the ``refresh`` run, lines 100%, branches
+       98.4%
+   * - mutants
+     - PASS
+     - 29 of 30 caught (96.7%), 20 of 20 in control logic
+   * - equiv, rtl
+     - PASS
+     - against the patched RTL's synthesis and the patched RTL
+   * - frozen
+     - PASS
+     - ports, pins, pin order, outline, clock tree and placement unchanged
+       since the 1.0 DEF
+   * - goals
+     - PASS
+     - 13 cells added, 0 removed, 0 moved, 27 nets rerouted, die 5,441 um2
+   * - slack, electrical, clocks, sdc, constrained, exceptions, crossings,
+       corners
+     - PASS
+     - setup +24.5 ps at SS, hold +7.6 ps at FF, port register skew 7.6 ps
+   * - placement, grid, routing, drc, lvs, parasitics
+     - PASS
+     - 0 router and DRC violations, DRC on 36 of 65 windows
+   * - power, ir
+     - PASS
+     - 14.24 mW, drop 0.55%
+   * - faults
+     - PASS
+     - 4 of 4 planted faults caught
+   * - record
+     - PASS
+     - 18 of 18 figures within 2% of the record
+   * - macros, antenna, rebuilt, levels
+     - N/A
+     - nothing to judge
+
+The tile's port register skew rose from 6.1 to 7.6 ps although no clock
+cell or clock wire changed (``frozen`` clock tree, and no clock net among
+the 27 rerouted). The new wires beside the clock wires are the likely
+cause; this was not traced.
+
+Top 1.1
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Main figure
+   * - lock, design, size, structure
+     - PASS
+     - locked limits unchanged, 13,657 synthesized cells of the top's own
+   * - bench, coverage, gatesim
+     - PASS
+     - 14 of 14 bench items with the ``refresh`` run, the tiles simulated
+       as the patched RTL
+   * - mutants
+     - PASS
+     - 30 of 30 caught, 18 of 20 in control logic (survivors 101 and 107
+       show at no port)
+   * - equiv, rtl
+     - PASS
+     - compared with ``scan_en`` at 0, scan outputs left out
+   * - frozen
+     - PASS
+     - netlist, placement, pins and outline unchanged since the 1.0 DEF
+   * - goals
+     - PASS
+     - 0 cells added, removed or moved, 0 nets rerouted, die 123,278 um2
+   * - slack, electrical, clocks, sdc, constrained, exceptions, crossings,
+       corners
+     - PASS
+     - setup +18.5 ps at SS, hold +10.5 ps at FF, port register skew
+       34.7 ps, clock slew 24.6 ps at TT
+   * - placement, grid, macros, routing, drc, lvs, parasitics
+     - PASS
+     - 0 router and DRC violations, DRC on 253 of 1,265 windows
+   * - power, ir
+     - PASS
+     - 255.5 mW, each tile at the 14.24 mW of its own run, drop 1.54%
+   * - levels
+     - PASS
+     - the 1.1 tile's release run passed on the same GDS and RTL,
+       376,321 cells over both levels
+   * - faults
+     - PASS
+     - 5 of 5 planted faults caught, flat timing's among them
+   * - record
+     - PASS
+     - 18 of 18 figures within 2% of the record
+   * - antenna, rebuilt
+     - N/A
+     - nothing to judge
+
+::
+
+  PASS  frozen       4 of 4 items passed, 202 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  faults       5 of 5 items passed, 1278 s
+  SIGNOFF PASS xtc_top_1_1: 32 passed; not applicable: antenna, rebuilt
+
+Own checks of 1.1
+~~~~~~~~~~~~~~~~~
+
+``make own-checks-1.1`` ran in ``r3`` on the final 1.1 layouts, and each
+check is also a planted fault of the 1.1 configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Slice check, routed 1.1 tile
+     - 1,704 flops in 164 slices, all fixed at their 1.0 sites
+   * - Tile and top floorplan checks, bump feed points
+     - pass
+   * - Scan shift
+     - 1 chain of 3,484 flops in the tile, 6 chains of 57,775 flops at the
+       top
+   * - Four-state reset, patched RTL
+     - every control output known after reset
+   * - Vt mix
+     - SLVT 16.4% of the tile's cells, 17.0% of the top's
+   * - Equivalence, routed 1.1 tile against the patched RTL
+     - EQUIVALENT
+   * - Flat timing
+     - setup +21.1 ps at SS, hold +7.6 ps at FF, func and shift
+   * - Tile views against flat timing
+     - every class within 5 ps or pessimistic
+   * - Top views against the top's own timing
+     - 35 of 36 rows within 5 ps, ``cfg_in_valid`` setup 15.5 ps
+       pessimistic
+
+Hand-off package of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-as-built HANDOFF_RELEASE=1.1`` with the 1.1 folders, design
+files, reports and runs (``flow/handoff/README.rst``) packaged both levels
+from ``r3`` on a clean clone of commit ``62d7c5c``. Both abstracts give the
+clocks ``USE CLOCK``, both levels hold shift views at SS and FF, and every
+check of the package passed::
+
+  port check xtc_top: PASS (19 ports, 1193 bits, clocks fab_clk rx_clk with USE CLOCK, the LEF and 5 Liberty views)
+  shift view xtc_top ss: PASS (build/handoff_scratch/xtc_top/views/xtc_top_shift_ss.lib, no warning in the session)
+  view smoke xtc_top shift_ff: PASS (1 instances, 1193 pins, 2 listed as unclocked)
+  resolved sdc xtc_top func: PASS (setup WNS 18.5182, setup TNS 0.0000, hold WNS 26.8916, propagated fab_clk/1000.000000 rx_clk/889.000000)
+  gds check xtc_top: PASS (xtc_top 226.368 x 544.59 um, 293 cells, none empty, 16 xtc_tile merged)
+  manifest: build/handoff/xtc_top/manifest.json lists 13 files of xtc_top release 1.1, commit 62d7c5cdb04c (clean), sign-off run top_1_1_release_1
+
+The hand-off port check failed on the 1.0 abstracts of both levels
+("clock rx_clk has USE SIGNAL, not USE CLOCK"), as it must.
+
+Not checked in 1.1
+~~~~~~~~~~~~~~~~~~
+
+* DRC ran on a sample of windows, as in 1.0. The ECO's cells lie in the
+  tile's windows, and the tile's draw covered 36 of its 65 windows; it was
+  not checked that the draw held the windows with the new cells.
+* The 1.1 top's DEF carries a first comment naming the release, because
+  the sign-off command refuses a ``frozen`` start that is byte for byte the
+  final layout. The layouts under it are the same, as ``frozen`` then
+  found item by item.
+* The change's cost in setup on the paths it touches was measured on the
+  open extraction by the flow (*Release 1.1 ECO*), not by the sign-off
+  command, which reports the worst path only.
+
+Release 1.0
+-----------
+
 Release 1.0 of Maratea-XTC is signed off at both levels. The layouts were
 made by ``make signoff`` from an empty build folder on a fresh clone of
 commit ``d6e8e7c`` (run ``r2``, *Sign-off from an empty build 1*). The
@@ -38,7 +249,7 @@ those of ``r2``: the SHA-256 of every layout file that the tile's release
 run and the top's ``r2`` run list as their inputs matched afterwards.
 
 Tile
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +303,7 @@ Tile
   SIGNOFF PASS xtc_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
 
 Top
----
+~~~
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +365,7 @@ Top
   SIGNOFF PASS xtc_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Own checks
-----------
+~~~~~~~~~~
 
 The project's own checks ran in ``r2`` on the same layouts, and each one is
 also a planted fault of the release runs (*Planted faults*, in
@@ -185,7 +396,7 @@ also a planted fault of the release runs (*Planted faults*, in
      - every class within 5 ps or pessimistic (worst 4.7 ps pessimistic)
 
 Hand-off package
-----------------
+~~~~~~~~~~~~~~~~
 
 ``make handoff-as-built HANDOFF_RUN_xtc_tile=tile_release_1
 HANDOFF_RUN_xtc_top=top_release_1`` packaged both levels from the release
@@ -203,7 +414,7 @@ The resolved SDC, read with the package's netlist and SPEF, gives the
 top's setup slack at SS that sign-off gave (+21.7 ps).
 
 Not checked
------------
+~~~~~~~~~~~
 
 * DRC at the top ran on 253 of the die's 1,265 windows, as the sign-off
   command draws them for a die of this size. A second draw on the same

@@ -17,12 +17,84 @@ wire, in four rows of four.
 
 The picture is the routed top of run `r2` at commit `d6e8e7c` (tiles in
 pink, the top's M8 and M9 straps in blue, the pass-through bands in green);
-the tile alone is in `doc/images/xtc_tile.png`, from the same run. Both are
-made by `make doc-images` from the flow's pictures.
+the tile alone is in `doc/images/xtc_tile.png`, from the same run, and the
+1.1 tile in `doc/images/xtc_tile_1_1.png`, from run `r3`. All are made by
+`make doc-images` from the flow's pictures.
+
+## Release 1.1
+
+Release 1.1 is an ECO on the signed-off 1.0 tile: a write to `SKEW` or
+`PHASE` restarts the tile only where it changes the stored value, so the
+management engine's refresh of every register from its shadow copy no
+longer drops decisions (*Release 1.1 ECO*, `doc/eco_1_1.rst`). The 1.0 RTL,
+tests and scripts are unchanged; the RTL and test changes are patches in
+`eco/1.1/` that make applies to a copy under the build folder. The ECO
+script adds 13 cells to the routed 1.0 tile in place of fill, routes only
+the 27 changed nets with every other wire held, and moves no cell. The top's
+layout is the 1.0 one, extracted, timed and merged again with the 1.1 tile.
+
+`make signoff` built 1.0 from an empty build folder on a fresh clone of
+commit `80d75fa`, applied the ECO and ran the 1.1 sign-off (run `r3`,
+`runs/signoff_empty_2.rst`). Two fixes followed there, each on the stages
+it changed: the record rows of the new configurations, and the 1.1 top's
+stage, which now writes its DEF instead of copying it. On that build the
+sign-off command gave SIGNOFF PASS with `--release` on the 1.1 tile (run
+`tile_1_1_release_1`) and the 1.1 top (run `top_1_1_release_1`), from a
+clone of commit `10ad417`, whose layout inputs are those of the build.
+`signoff/pending` is empty. `make handoff` built the 1.1 package of both
+levels from that build at commit `62d7c5c`, with every package check
+passing. The verdicts, the own checks and what was not checked are in
+*Maratea-XTC sign-off record*, Release 1.1.
+
+| Target | Limit or goal | Tile 1.1 | Top 1.1 | 1.0 (tile, top) | Run |
+|---|---|---|---|---|---|
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS, PASS | tile_1_1_release_1, top_1_1_release_1 |
+| setup WNS, SS, extracted | 0 | +24.5 ps | +18.5 ps | +24.4, +21.7 ps | as above |
+| hold WNS, FF | 0 | +7.6 ps | +10.5 ps | +7.6, +10.5 ps | as above |
+| cells added, removed, moved | at most 24, 40, 0 (top 0, 0, 0) | 13, 0, 0 | 0, 0, 0 | | as above |
+| nets rerouted | at most 60 (top 0) | 27 | 0 | | as above |
+| port register skew | 44.5 ps | 7.6 ps | 34.7 ps | 6.1, 34.7 ps | as above |
+| clock slew at TT | 60 ps | 37.6 ps | 24.6 ps | 37.6, 24.6 ps | as above |
+| static IR drop | 1.0% tile, 2.0% top | 0.55% | 1.54% | 0.55%, 1.54% | as above |
+| router and DRC violations | 0 | 0 | 0 | 0, 0 | as above |
+| die area | 5,442 / 123,280 um2 | 5,441 um2 | 123,278 um2 | same | as above |
+| cell area | | 3,229.5 um2 | 3,264.6 um2 | 3,228, 3,264.6 um2 | as above |
+| power, bench workload | | 14.24 mW | 255.5 mW | 14.22, 255.2 mW | as above |
+| flat timing across the hierarchy | 0 | | setup +21.1 ps SS, hold +7.6 ps FF | +24.2, +7.6 ps | make flat-timing-1.1 in r3 |
+| tile views against flat timing | within 5 ps or pessimistic | | pass | pass | make timing-correlation-1.1 in r3 |
+| top views against the top's own timing | within 5 ps or pessimistic | | 15.5 ps pessimistic, rest within 1.1 ps | 15.5 ps pessimistic, rest within 1.1 ps | make top-view-correlation-1.1 in r3 |
+| scan shift through every chain | every chain | 1 chain, 3,484 flops | 6 chains, 57,775 flops | same | make check-scan-tile-1.1, check-scan-top-1.1 in r3 |
+| slice flops fixed at their sites | every one | 1,704 of 1,704 | | same | make tile-check-routed-1.1 in r3 |
+| SLVT share | 25% | 16.4% | 17.0% | same | make check-vtmix-tile-1.1, check-vtmix-top-1.1 in r3 |
+| equivalence, ECO'd tile against the patched RTL | proved | EQUIVALENT | | | make equiv-tile-1.1 in r3 |
+
+What changed in 1.1 and what it cost:
+
+* The tile gained 13 cells (1.55 um2, 0.05% of its cell area) and
+  0.02 mW at the bench workload. Its setup and hold at sign-off did not
+  move; the paths that the change touches lost at most 5 ps on the `SKEW`
+  and `PHASE` outputs and keep 28.9 ps or more (*Release 1.1 ECO*).
+* The top's setup fell from +21.7 to +18.5 ps on the same path, because
+  the 1.1 tile's view gives `eq_data[11]` 3.3 ps more clock-to-output, and
+  flat timing across the hierarchy fell from +24.2 to +21.1 ps. No clock
+  cell or clock wire of the tile changed; coupling to the new wires is the
+  likely cause (*Release 1.1 ECO*).
+* The bench has a `refresh` run, which fails on the 1.0 RTL, and the
+  model, the specification and the interface carry the new rule.
+* The hand-off package gives the clock ports `USE CLOCK` in both
+  abstracts, holds shift-mode views at SS and FF, and `make handoff`
+  builds the 1.1 package (`flow/handoff/README.rst`).
+* The top's views were compared with the top's own timing
+  (`runs/top_views_1.rst`), and the comparison joined the own checks.
+* The synthesis and layout stages go by content (`runs/stages_1.rst`).
+
+`make signoff-1.0` still signs off release 1.0 (below) from the same build
+rules.
 
 ## Release 1.0
 
-Release 1.0 is signed off at both levels. `make signoff` built both levels
+Release 1.0 is signed off at both levels. `make signoff`, as it then stood
+(now `make signoff-1.0`), built both levels
 from an empty build folder on a fresh clone of commit `d6e8e7c` (run `r2`,
 `runs/signoff_empty_1.rst`), and on that build the sign-off command gave
 SIGNOFF PASS with `--release` on the tile (run `tile_release_1`) and on the
@@ -78,27 +150,38 @@ What was closed for the release:
 * Each own check is a planted fault of the sign-off configurations
   (`tests/faults`), and the `faults` check passed at both levels.
 
-Known weaknesses, none of which fails a check:
+## Known weaknesses
+
+None of these fails a check.
 
 * DRC at the top ran on 253 of the die's 1,265 windows, as the sign-off
-  command samples a die of this size, and a second draw of 253 windows
-  (`--seed 2`) passed too. The two draws may overlap, and the rest of the
-  die was not checked.
+  command samples a die of this size, and in 1.0 a second draw of 253
+  windows (`--seed 2`) passed too. The two draws may overlap, and the rest
+  of the die was not checked. The tile's draws cover 36 of its 65 windows.
 * Two mutants of control logic survive at the top and one at the tile
   because no port can show them (*Maratea-XTC verification*).
 * The cross taps cover far-end coupling at lags 0 and 1 only, as the
   specification states (review finding R7).
-* The layout make targets go by file dates, not content. A fresh clone
-  has newer sources than an existing build, so make redoes the flow there
-  (it did so once in the release build, with byte-identical results, as
-  the sign-off record says). `make handoff-as-built` packages a build
-  without that.
-* The top's own timing views were not compared with flat timing, and the
-  views' correlation covers func mode at SS and FF only. The views cover
-  func mode, so shift timing at the chip needs the netlist, SPEF and shift
-  SDC of the package.
-* The top's abstract marks `rx_clk` and `fab_clk` as signal pins, not
-  clock pins; the hand-off port check notes it without failing.
+* The synthesis and layout stages go by the content of their committed
+  inputs, but each stage still takes the database of the stage before it
+  by date, and the kit's files and the tools' versions are not hashed
+  (`runs/stages_1.rst`). A stage that is redone redoes every stage after
+  it. The checks and the hand-off package still go by date.
+* The top's views read `cfg_in_valid`'s setup requirement 15.5 ps
+  pessimistic, for a cause not found, and their clock-to-output arcs carry
+  no derate (`runs/top_views_1.rst`). The shift views were not compared
+  with flat timing, and no view times `scan_en`, which both modes hold
+  constant.
+* The layout flow's abstracts still mark `rx_clk` and `fab_clk` as signal
+  pins, so that the 1.0 layouts rebuild exactly. The package's copies give
+  them `USE CLOCK`, and its port check fails on a clock without it.
+* The 1.1 top's DEF carries a comment naming the release as its first
+  line, because the sign-off command refuses a `frozen` start that is byte
+  for byte the final layout (*Sign-off from an empty build 2*).
+* The 1.1 tile's port register skew rose from 6.1 to 7.6 ps with no clock
+  cell or wire changed; the cause was not traced.
+* The 1.1 bench reads its cases from `tests/cases` of the project, not
+  from the patched copy; the cases are the same in both.
 
 ## Building and testing
 
@@ -106,27 +189,44 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model tests, the four-state reset simulation, the tile's flow
-through global placement with its floorplan, slice and equivalence checks,
-the top's equivalence check, and the sign-off command's design, bench,
-coverage, mutant and early checks at both levels. On a clean clone of
-commit `7dff4b2` with an empty HOME it took 1,051 s (`.ci/run`).
+It checks that the release 1.1 patches apply, and runs the model tests of
+both releases, the four-state reset simulation, the tile's flow through
+global placement with its floorplan, slice and equivalence checks, the
+top's equivalence check, the sign-off command's design, bench, coverage,
+mutant and early checks at both levels of 1.0, and the design and bench
+checks of the 1.1 tile. On a clean clone of commit `80d75fa` with an empty
+HOME it took 1,100 s (`.ci/run`).
 
-`make tile` and `make top` take each level from RTL to GDS and views, and
-`make top-early` takes the top to placement against stand-in views of the
-placed tile. `make signoff` builds both levels, runs the sign-off command at
-each and then the project's own checks, and writes each step's time to
+`make tile` and `make top` take each level of 1.0 from RTL to GDS and
+views, `make tile-1.1` and `make top-1.1` apply the ECO and make the 1.1
+layouts, and `make top-early` takes the top to placement against stand-in
+views of the placed tile. `make signoff` builds both releases, runs the
+sign-off command on both levels of 1.1 and then the project's own checks
+of 1.1 (`make own-checks-1.1`), and writes each step's time to
 `build/signoff/steps.txt`; give it `SIGNOFF_FLAGS=--release` for the
-release bars. `make handoff` builds the hand-off package of both levels
-under `build/handoff/`, given the sign-off runs it comes from
-(`HANDOFF_RUN_xtc_tile=tile_release_1 HANDOFF_RUN_xtc_top=top_release_1`). `make model-long` runs the 120M-word leak test of
-the model.
+release bars. `make signoff-1.0` does the same for release 1.0 with
+`signoff/xtc_tile.toml`, `signoff/xtc_top.toml` and `make own-checks`.
+`make handoff` builds the hand-off package of both levels under
+`build/handoff/`, given the release and the sign-off runs it comes from
+(`flow/handoff/README.rst` has the 1.1 command). `make model-long` runs the
+120M-word leak test of the model.
 
-Tools needed: the `signoff` command (the project's sign-off), Python 3 with
-NumPy and pytest, OpenROAD, OpenSTA, Yosys, KLayout and Verilator, and the
-synthesis, layout, simulation and equivalence tools named in the notes
-in `tools/`, which also say which tool runs each step. The ASAP7
-platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
+Each synthesis and layout stage keeps a stamp beside its output in the
+build folder (`build/xtc_tile/grt.stamp`, for example). It holds the
+SHA-256 of the committed files that the stage reads and the values of the
+make variables that set its options, and make redoes the stage when that
+text changes, whatever the dates of the files. A fresh clone of the same
+sources with a complete build folder therefore redoes nothing. `make -n`
+updates the stamps too, so it must be given the options of the build
+(`PNR_THREADS=4` where the build was made with four threads), or the next
+build redoes every stage whose options it changed.
+
+Tools needed: GNU make 4.4 or later, the `signoff` command (the project's
+sign-off), Python 3 with NumPy and pytest, OpenROAD, OpenSTA, Yosys,
+KLayout and Verilator, and the synthesis, layout, simulation and
+equivalence tools named in the notes in `tools/`, which also say which
+tool runs each step. The ASAP7 platform is read where it is installed
+(`$FLOW_HOME/platforms/asap7`).
 
 ## Layout of the repository
 
@@ -137,6 +237,7 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model |
 | `tests/` | model tests, bench cases and their generator, and the project's own checks |
+| `eco/` | the release 1.1 patches and their make rules |
 | `constraints/` | SDC by level and mode |
 | `designs/`, `signoff/` | sign-off configurations, with the locked limits |
 | `flow/` | the layout flow by level and stage, and the layout checks |
