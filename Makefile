@@ -4,16 +4,14 @@ THREADS ?= 4
 
 all: synth-tile synth-top
 
-# The release 1.1 tools include reads the ECO rules, so eco/eco.mk includes it.
 include flow/stamp.mk
-include $(filter-out tools/eco_release.mk,$(wildcard tools/*.mk))
+include $(wildcard tools/*.mk)
 -include flow/flow.mk
 -include flow/checks/checks_top.mk
 -include tests/flat_timing/flat_timing.mk
 -include flow/handoff/handoff.mk
 -include flow/reports/reports.mk
 -include tests/top_views/top_views.mk
--include eco/eco.mk
 
 # EARLY SIGN-OFF
 # The layout flow may point these at its placed DEF.
@@ -35,14 +33,6 @@ design-tile:
 design-top:
 	signoff run signoff/xtc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/top_design -j $(THREADS)
 
-# RELEASE 1.1 FUNCTION
-# The 1.1 tile's bench on the patched sources, which eco-source makes and which fails where a patch does not apply.
-DESIGN_1_1_THREADS ?= 3
-
-.PHONY: design-tile-1.1
-design-tile-1.1: eco-source
-	signoff run signoff/xtc_tile_1_1.toml --only lock,design,bench --out build/signoff/tile_1_1_design -j $(DESIGN_1_1_THREADS)
-
 # MODEL TESTS
 .PHONY: model-test model-long
 model-test:
@@ -51,36 +41,30 @@ model-test:
 model-long:
 	cd tests/model && python3 -m pytest -q -s -m long
 
-# The model tests of release 1.1 run in the patched copy.
-.PHONY: model-test-1.1
-model-test-1.1: eco-source
-	cd build/release_1_1/src/tests/model && python3 -m pytest -q
-
 # CONTINUOUS INTEGRATION
-# The release 1.1 patches must apply to the 1.0 sources. The tile's flow runs to global placement; its placed netlist is proved against the RTL, its placed DEF is
+# The tile's flow runs to global placement; its placed netlist is proved against the RTL, its placed DEF is
 # held to the floorplan and slice plans, and the early sign-off of both levels reads it and the top's netlist.
 # The top is synthesized without the routed tile's view, which CI never builds.
 .PHONY: ci ci-steps ci-layout ci-signoff
 ci:
 	$(MAKE) ci-steps TOP_SYNTH_TILE_LIB=
 
-ci-steps: eco-source model-test model-test-1.1 check-reset4 ci-layout ci-signoff
+ci-steps: model-test check-reset4 ci-layout ci-signoff
 
 ci-layout: tile-place tile-check-floorplan tile-check-slices equiv-tile-placed equiv-top
 
-# The two levels' mutant runs are the longest part, so they run side by side, and the 1.1 tile's bench beside them.
+# The two levels' mutant runs are the longest part, so they run side by side.
 ci-signoff:
-	$(MAKE) -j 3 design-tile design-top design-tile-1.1 THREADS=6
+	$(MAKE) -j 2 design-tile design-top THREADS=7
 	$(MAKE) early-tile EARLY_TILE=build/xtc_tile/place.def
 	$(MAKE) early-top
 
 # FULL SIGN-OFF
-# Release 1.1 is signed off: both levels of 1.0 are built from RTL to GDS, the ECO is applied to the routed tile,
-# and the sign-off command runs on both levels of 1.1, with the project's own checks on the 1.1 layouts. The
-# tile's sign-off runs beside the own checks, on cores of its own. The top's sign-off runs alone, because a run
-# beside the flat timing check's sessions ran out of memory. Every step runs, each step's time and exit code go
-# to build/signoff/steps.txt, and the target fails at the end if any step failed. signoff-1.0 signs off release
-# 1.0 the same way.
+# Both levels are built from RTL to GDS and views, and the sign-off command runs on both, with the project's own
+# checks on the layouts. The tile's sign-off runs beside the top's layout and the own checks, on cores of its
+# own. The top's sign-off runs alone, because a run beside the flat timing check's sessions ran out of memory.
+# Every step runs, each step's time and exit code go to build/signoff/steps.txt, and the target fails at the end
+# if any step failed.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_TILE_CPUS ?= 8-14
 SIGNOFF_FLAGS ?=
@@ -111,21 +95,9 @@ define signoff_levels
 	exit $$status
 endef
 
-.PHONY: signoff signoff-1.0 own-checks layout-1.1-tile layout-1.1-top
-
-# The 1.1 tile needs the routed 1.0 tile and the patched RTL's netlist, and the 1.1 top the 1.0 top.
-layout-1.1-tile:
-	$(MAKE) tile
-	$(MAKE) tile-1.1 synth-tile-1.1
-
-layout-1.1-top:
-	$(MAKE) top
-	$(MAKE) top-1.1
+.PHONY: signoff own-checks
 
 signoff:
-	$(call signoff_levels,xtc_tile_1_1,xtc_top_1_1,layout-1.1-tile,layout-1.1-top,own-checks-1.1)
-
-signoff-1.0:
 	$(call signoff_levels,xtc_tile,xtc_top,tile,top,own-checks)
 
 own-checks: $(OWN_CHECKS)
@@ -133,8 +105,7 @@ own-checks: $(OWN_CHECKS)
 # DOCUMENT PICTURES
 # The README's pictures are scaled from the flow's own.
 .PHONY: doc-images
-doc-images: build/xtc_top/final.png build/xtc_tile/final.png build/xtc_tile_1_1/final.png
+doc-images: build/xtc_top/final.png build/xtc_tile/final.png
 	mkdir -p doc/images
 	convert build/xtc_top/final.png -resize 40% doc/images/xtc_top.png
 	convert build/xtc_tile/final.png -resize 30% doc/images/xtc_tile.png
-	convert build/xtc_tile_1_1/final.png -resize 30% doc/images/xtc_tile_1_1.png

@@ -52,7 +52,8 @@
       "+test=config",
       "+test=backpressure",
       "+test=group",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=refresh"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,7 +63,8 @@
       "+test=config",
       "+test=backpressure",
       "+test=group",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=refresh"
     ]
   },
   "spec": "doc/spec.rst",

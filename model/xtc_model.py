@@ -111,24 +111,35 @@ class Port:
         self.tiles = [Tile() for _ in range(WIRES)]
         self.group_enable = [0] * GROUPS
         self.target = [128] * GROUPS
+        self.restarts = []
 
     def write(self, target, address, value):
+        """Write one register. Returns the wires that the write restarts."""
         if target == 16:
             if address < 4:
-                self.group_enable[address] = value & 1
-            elif address < 8:
+                enable = value & 1
+                changed = enable != self.group_enable[address]
+                self.group_enable[address] = enable
+                return [4 * address + i for i in range(4)] if changed else []
+            if address < 8:
                 self.target[address - 4] = value & 0x7FF
-            return
+            return []
         if target == 31:
-            tiles = self.tiles
+            wires = range(WIRES)
         elif target < WIRES:
-            tiles = [self.tiles[target]]
+            wires = [target]
         else:
-            return
-        for tile in tiles:
+            return []
+        restarted = []
+        for wire in wires:
+            tile = self.tiles[wire]
             if address == 0:
+                if tile.skew != value & 15:
+                    restarted.append(wire)
                 tile.skew = value & 15
             elif address == 1:
+                if tile.phase != value & 15:
+                    restarted.append(wire)
                 tile.phase = value & 15
             elif address == 2:
                 tile.mu = min(value & 7, MU_LARGEST)
@@ -136,6 +147,7 @@ class Port:
                 tile.adapt = value & 0x7F
             elif 8 <= address < 8 + TAPS:
                 tile.integ[address - 8] = to_signed(value, INTEG_BITS)
+        return restarted
 
     def read(self, target, address):
         if target == 16:
@@ -154,11 +166,12 @@ class Port:
         return 0
 
     def configure(self, words):
-        """Apply a stream of configuration words and return the read replies in order."""
+        """Apply a stream of configuration words and return the read replies in order. The wires that
+        each write restarts are appended to self.restarts."""
         replies = []
         for request in decode(words):
             if request.write:
-                self.write(request.target, request.address, request.value)
+                self.restarts.append(self.write(request.target, request.address, request.value))
             else:
                 replies.append(self.read(request.target, request.address))
         return replies

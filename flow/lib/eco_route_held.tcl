@@ -1,5 +1,10 @@
 source flow/lib/common.tcl
 
+# ECO ROUTE WITH HELD WIRES
+# For a metal-only ECO, as release 1.1's tile took: ECO_PLACED_DEF is the edited layout, ECO_NETS a file with one
+# changed net a line, and ECO_ROUTED_DEF the scratch session's result, whose changed nets' wiring
+# flow/lib/def_splice.py puts back into the edited layout.
+#
 # SCRATCH SESSION
 # The router also moves wires of untouched nets, clock nets included, to make way for new ones. Here every net
 # but the changed ones becomes special, its wires special wires, which the router neither routes nor moves. The
@@ -8,10 +13,10 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) {
   read_lef $lef
 }
-read_def [result_path eco_placed.def]
+read_def $::env(ECO_PLACED_DEF)
 set block [ord::get_db_block]
 
-set file [open [result_path eco_nets.txt]]
+set file [open $::env(ECO_NETS)]
 set changed [split [string trim [read $file]] \n]
 close $file
 
@@ -42,11 +47,11 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco 1.1: $held nets held, [llength $changed] nets to route"
+puts "eco: $held nets held, [llength $changed] nets to route"
 
 # ROUTE
 read_timing_libraries
 set_routing_layers -signal M2-M5 -clock M4-M5
 global_route
-detailed_route -output_drc [result_path eco_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1 -no_timing
-write_def [result_path eco_routed_scratch.def]
+detailed_route -output_drc [file rootname $::env(ECO_ROUTED_DEF)]_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1 -no_timing
+write_def $::env(ECO_ROUTED_DEF)

@@ -21,8 +21,8 @@ module xtc_tile #(
   output logic        reg_rvalid,
   output logic [14:0] reg_rdata,
   input  logic        scan_en,
-  input  logic        scan_in,
-  output logic        scan_out
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out
 );
 
   localparam int NQ = 3 + 3 * CROSS_TAPS + 8;
@@ -166,7 +166,7 @@ module xtc_tile #(
   );
 
   // SCAN
-  // The chain is stitched after placement, so the output is tied low here.
-  assign scan_out = 1'b0;
+  // The four chains are stitched after placement, so the outputs are tied low here.
+  assign scan_out = '0;
 
 endmodule

@@ -3,7 +3,7 @@ module xtc_tile_ctrl (
   input  logic rx_clk,
   input  logic rx_rst_n,
   input  logic grp_en,
-  input  logic align_write,        // SKEW or PHASE write at this edge
+  input  logic align_write,        // SKEW or PHASE change at this edge
   output logic reset,
   output logic grp_en_q,
   output logic data_clock_enable,

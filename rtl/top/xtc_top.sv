@@ -17,8 +17,8 @@ module xtc_top (
   input  logic [287:0] pt_in_data,
   output logic [287:0] pt_out_data,
   input  logic         scan_en,
-  input  logic [5:0]   scan_in,
-  output logic [5:0]   scan_out
+  input  logic [66:0]  scan_in,         // chain 16g + 4w + k is chain k of tile w of group g; 64 to 66 the top's own
+  output logic [66:0]  scan_out
 );
 
   logic         rst_n_early;
@@ -48,7 +48,6 @@ module xtc_top (
   logic [239:0] tile_rdata;       // tile w at [15w +: 15]
   logic [14:0]  top_rdata;
   logic [14:0]  read_data;
-  logic [2:0]   scan_link [4];    // tile i to tile i+1 of group g
 
   // RESET
   xtc_reset_retime u_reset_retime (
@@ -88,8 +87,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[0+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[0]),
-    .scan_out   (scan_link[0][0])
+    .scan_in    (scan_in[0+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g0_w1 (
@@ -112,8 +111,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[15+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[0][0]),
-    .scan_out   (scan_link[0][1])
+    .scan_in    (scan_in[4+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g0_w2 (
@@ -136,8 +135,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[30+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[0][1]),
-    .scan_out   (scan_link[0][2])
+    .scan_in    (scan_in[8+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g0_w3 (
@@ -160,7 +159,7 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[45+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[0][2]),
+    .scan_in    (scan_in[12+:4]),
     .scan_out   ()
   );
 
@@ -185,8 +184,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[60+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[1]),
-    .scan_out   (scan_link[1][0])
+    .scan_in    (scan_in[16+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g1_w1 (
@@ -209,8 +208,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[75+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[1][0]),
-    .scan_out   (scan_link[1][1])
+    .scan_in    (scan_in[20+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g1_w2 (
@@ -233,8 +232,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[90+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[1][1]),
-    .scan_out   (scan_link[1][2])
+    .scan_in    (scan_in[24+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g1_w3 (
@@ -257,7 +256,7 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[105+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[1][2]),
+    .scan_in    (scan_in[28+:4]),
     .scan_out   ()
   );
 
@@ -282,8 +281,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[120+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[2]),
-    .scan_out   (scan_link[2][0])
+    .scan_in    (scan_in[32+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g2_w1 (
@@ -306,8 +305,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[135+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[2][0]),
-    .scan_out   (scan_link[2][1])
+    .scan_in    (scan_in[36+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g2_w2 (
@@ -330,8 +329,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[150+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[2][1]),
-    .scan_out   (scan_link[2][2])
+    .scan_in    (scan_in[40+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g2_w3 (
@@ -354,7 +353,7 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[165+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[2][2]),
+    .scan_in    (scan_in[44+:4]),
     .scan_out   ()
   );
 
@@ -379,8 +378,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[180+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3]),
-    .scan_out   (scan_link[3][0])
+    .scan_in    (scan_in[48+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g3_w1 (
@@ -403,8 +402,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[195+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[3][0]),
-    .scan_out   (scan_link[3][1])
+    .scan_in    (scan_in[52+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g3_w2 (
@@ -427,8 +426,8 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[210+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[3][1]),
-    .scan_out   (scan_link[3][2])
+    .scan_in    (scan_in[56+:4]),
+    .scan_out   ()
   );
 
   xtc_tile u_tile_g3_w3 (
@@ -451,7 +450,7 @@ module xtc_top (
     .reg_rvalid (),
     .reg_rdata  (tile_rdata[225+:15]),
     .scan_en    (scan_en),
-    .scan_in    (scan_link[3][2]),
+    .scan_in    (scan_in[60+:4]),
     .scan_out   ()
   );
   // GROUP LOGIC
@@ -571,7 +570,8 @@ module xtc_top (
   );
 
   // SCAN
-  // Tied low here and rewired when the chains are stitched.
+  // Tied low here and rewired when the chains are stitched: each tile's scan outputs go to their own ports, and
+  // the top's own flops form chains 64 to 66.
   assign scan_out = '0;
 
 endmodule
