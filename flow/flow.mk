@@ -46,7 +46,7 @@ $(TILE)/floorplan.odb: $(TILE)/setup.odb \
     $(call tile_stamp,floorplan,flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/bands.tcl flow/xtc_tile/slice_plan.tcl)
 	$(call flow_stage,xtc_tile,floorplan)
 
-$(TILE)/place.odb: $(TILE)/floorplan.odb $(call tile_stamp,place,flow/lib/scan.tcl flow/lib/bands.tcl $(PNR_HOOKS))
+$(TILE)/place.odb: $(TILE)/floorplan.odb $(call tile_stamp,place,flow/lib/scan.tcl flow/lib/bands.tcl flow/lib/spares.tcl $(PNR_HOOKS))
 	$(call flow_stage,xtc_tile,place)
 
 $(TILE)/cts.odb: $(TILE)/place.odb $(call tile_stamp,cts,flow/lib/bands.tcl $(PNR_HOOKS))

@@ -44,13 +44,14 @@ def check_density(check, design, macros, target, bands):
     left, bottom, right, top = design.core()
     row = design.microns(design.row_height())
     width = design.microns(right - left)
-    cells = [component for component in design.components.values() if not is_tap(component.master)]
+    cells = [component for component in design.components.values()
+             if not is_tap(component.master) and not component.name.startswith("spare_")]
     total = area(design, macros, cells)
     core_area = width * design.microns(top - bottom)
     utilization = total / core_area
     check.note(f"utilization {100 * utilization:.2f}% ({total:.1f} um2 of cells in {core_area:.1f} um2)")
-    if not target - 0.01 <= utilization <= target + 0.0005:
-        check.fault(f"utilization {100 * utilization:.2f}%, not within one point below {100 * target:.0f}%")
+    if not target - 0.01 <= utilization < target + 0.005:
+        check.fault(f"utilization {100 * utilization:.2f}%, not {100 * target:.0f}% to the nearest point or up to one below")
 
     banded = 0.0
     lower = bottom

@@ -55,8 +55,8 @@ proc swap_scan_flops {scan_enable} {
 }
 
 # SCAN STITCHING
-# Flops are chained in a U: down the west half of the block in strips, snaking across each strip, and back up the
-# east half, so that both ends of the chain lie at the north edge beside the scan pins.
+# A chain runs in a U over its own strip of the block: down the west half in rows of flops, snaking across each
+# row, and back up the east half, so that both ends lie at the north edge.
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -67,15 +67,20 @@ proc scan_flops {} {
   return $flops
 }
 
+proc flop_centre_x {flop} {
+  set box [$flop getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 proc scan_order {flops strip} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set core [[ord::get_db_block] getCoreArea]
+  set xs [lmap flop $flops {flop_centre_x $flop}]
+  set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set strip [ord::microns_to_dbu $strip]
 
   set keyed {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
+  foreach flop $flops x $xs {
+    set y [lindex [$flop getLocation] 1]
     set row [expr {([$core yMax] - $y) / $strip}]
     if {$x < $middle} {
       set rank $row
@@ -90,37 +95,62 @@ proc scan_order {flops strip} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-proc stitch_scan_chain {scan_in scan_out {strip 2.7}} {
+# The flops are dealt west to east into equal strips, one a chain, so the chains differ by one flop at most.
+proc scan_strips {flops count} {
+  set keyed [lmap flop $flops {list [flop_centre_x $flop] [$flop getName] $flop}]
+  set sorted [lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] {lindex $entry 2}]
+  set strips {}
+  set total [llength $sorted]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    lappend strips [lrange $sorted $first $last]
+  }
+  return $strips
+}
+
+proc stitch_scan_chains {scan_in scan_out count {strip 2.7}} {
   set block [ord::get_db_block]
-  set chain [scan_order [scan_flops] $strip]
-
-  set previous [[$block findBTerm $scan_in] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block $scan_in]
-    [$block findBTerm $scan_in] connect $previous
-  }
-  # Flops that are kept from repair are released just long enough to take their scan input.
-  foreach flop $chain {
-    set kept [$flop isDoNotTouch]
-    $flop setDoNotTouch 0
-    [$flop findITerm SI] connect $previous
-    set output [$flop findITerm QN]
-    set previous [$output getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
-      $output connect $previous
+  set lengths {}
+  set chain 0
+  foreach flops [scan_strips [scan_flops] $count] {
+    set input [$block findBTerm "$scan_in\[$chain\]"]
+    set output [$block findBTerm "$scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+      error "scan: ports $scan_in\[$chain\] and $scan_out\[$chain\] not found"
     }
-    $flop setDoNotTouch $kept
-  }
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "$scan_in\[$chain\]"]
+      $input connect $previous
+    }
 
-  # The RTL ties the scan output low. The port leaves that net, and the tie with any buffers behind it goes.
-  set port [$block findBTerm $scan_out]
-  set tied [$port getNet]
-  $port disconnect
-  remove_dead_cone $tied
-  $port connect $previous
-  puts "scan: chain $scan_in -> $scan_out of [llength $chain] flops"
-  return [llength $chain]
+    # Flops that are kept from repair are released just long enough to take their scan input.
+    foreach flop [scan_order $flops $strip] {
+      set kept [$flop isDoNotTouch]
+      $flop setDoNotTouch 0
+      [$flop findITerm SI] connect $previous
+      set qn [$flop findITerm QN]
+      set previous [$qn getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+        $qn connect $previous
+      }
+      $flop setDoNotTouch $kept
+    }
+
+    # The RTL ties the scan output low. The port leaves that net, and the tie with any buffers behind it goes.
+    set tied [$output getNet]
+    if {$tied ne "NULL"} {
+      $output disconnect
+      remove_dead_cone $tied
+    }
+    $output connect $previous
+    puts "scan: chain $chain, $scan_in\[$chain\] to $scan_out\[$chain\], [llength $flops] flops"
+    lappend lengths [llength $flops]
+    incr chain
+  }
+  return $lengths
 }
 
 proc remove_dead_cone {net} {

@@ -33,24 +33,26 @@ set south_area [scan_area [dict get $contents south]]
 set middle_area [scan_area [dict get $contents middle]]
 
 # OUTLINE
+# The outline is the one that the 1.0 netlist filled to 58%, 450 rows. The 1.1 function's netlist fills it to
+# about 58.2%, and the top is built around this outline.
 set utilization 0.58
 set die_width 44.0
+set die_height 123.66
 set core_left 0.54
 set core_bottom 1.08
 set row_height 0.27
 set site_width 0.054
 set core_width [expr {floor(($die_width - 2 * $core_left) / $site_width) * $site_width}]
-set core_rows [expr {int(ceil($total_area / $utilization / $core_width / $row_height))}]
+set core_rows [expr {int(round(($die_height - 2 * $core_bottom) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_bottom}]
 set core_top [expr {$core_bottom + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom [expr {$core_left + $core_width}] $core_top]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, %.1f um2 of cells" \
-  $die_width $die_height $core_width $core_height $total_area]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, %.1f um2 of cells, %.2f%% full" \
+  $die_width $die_height $core_width $core_height $total_area [expr {100 * $total_area / ($core_width * $core_height)}]]
 
 # BANDS
 # Each band is as tall as its cells need at the tile's utilization. The north band is the rest of the core and
@@ -106,7 +108,12 @@ foreach lane {0 1 2 3} column $lane_columns {
   place_edge_pins [concat $outputs $signs] north M5 {*}[column_span $column]
 }
 
-set control {rx_clk rx_rst_n grp_en eq_valid err_valid reg_valid reg_write reg_rvalid scan_en scan_in scan_out}
+# Each chain's two scan pins stand together, chain 0 to the west, because the chains run over strips of the tile
+# from west to east.
+set control {rx_clk rx_rst_n grp_en eq_valid err_valid reg_valid reg_write reg_rvalid scan_en}
+foreach scan_input [port_bits scan_in] scan_output [port_bits scan_out] {
+  lappend control $scan_input $scan_output
+}
 foreach bus {reg_addr reg_wdata reg_rdata} {
   lappend control {*}[port_bits $bus]
 }
