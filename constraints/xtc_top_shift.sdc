@@ -29,16 +29,18 @@ set rx_outside [at_mean_arrival rx_clk]
 set fab_outside [at_mean_arrival fab_clk]
 
 # SCAN ON RX_CLK
-set_input_delay {*}$rx_outside -max 2000 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_input_delay {*}$rx_outside -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_output_delay {*}$rx_outside -max 2000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
-set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_input_delay {*}$rx_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$rx_outside -max 2000 [get_ports -regexp {scan_in\[([0-9]|[1-5][0-9]|6[0-5])\]}]
+set_input_delay {*}$rx_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$rx_outside -min 0 [get_ports -regexp {scan_in\[([0-9]|[1-5][0-9]|6[0-5])\]}]
+set_output_delay {*}$rx_outside -max 2000 [get_ports -regexp {scan_out\[([0-9]|[1-5][0-9]|6[0-5])\]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports -regexp {scan_out\[([0-9]|[1-5][0-9]|6[0-5])\]}]
 
 # SCAN ON FAB_CLK
-set_input_delay {*}$fab_outside -max 2000 [get_ports {scan_in[5]}]
-set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[5]}]
-set_output_delay {*}$fab_outside -max 2000 [get_ports {scan_out[5]}]
-set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[5]}]
+set_input_delay {*}$fab_outside -max 2000 [get_ports {scan_in[66]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[66]}]
+set_output_delay {*}$fab_outside -max 2000 [get_ports {scan_out[66]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[66]}]
 
 # FUNCTIONAL PORTS ON RX_CLK
 set rx_inputs [get_ports {rx_rst_n adc_sample[*] tx_symbol[*] cfg_in_data[*] cfg_in_valid cfg_out_ready}]

@@ -159,18 +159,38 @@ foreach wire {0 1 2 3} {
 }
 place_pin -pin_name rx_clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 
-foreach group {0 1 2 3} {
-  set decisions [lrange [port_bits dec_data] [expr {12 * $group}] [expr {12 * $group + 11}]]
-  lappend decisions [lindex [port_bits dec_valid] $group]
-  place_edge_pins $decisions north M5 {*}[column_span $group]
+# Above each column the scan ports of its four tiles stand over the tiles' own scan pins, 19 to 21 um into the
+# tile, so that the scan nets run straight north over the column. The decisions of one group take the rest of
+# the column's edge, and the control ports the channel between columns 1 and 2.
+set scan_inputs [port_bits scan_in]
+set scan_outputs [port_bits scan_out]
+foreach column {0 1 2 3} {
+  lassign [column_span $column] left right
+  set decisions [lrange [port_bits dec_data] [expr {12 * $column}] [expr {12 * $column + 11}]]
+  lappend decisions [lindex [port_bits dec_valid] $column]
+  place_edge_pins [lrange $decisions 0 5] north M5 $left [expr {$left + 12}]
+  place_edge_pins [lrange $decisions 6 end] north M5 [expr {$left + 28}] $right
+
+  set tile_scan {}
+  foreach group {0 1 2 3} {
+    foreach chain {0 1 2 3} {
+      set index [expr {16 * $group + 4 * $column + $chain}]
+      lappend tile_scan [lindex $scan_inputs $index] [lindex $scan_outputs $index]
+    }
+  }
+  place_edge_pins $tile_scan north M5 [expr {$left + 12}] [expr {$left + 28}]
 }
+
 set control {rx_rst_n cfg_in_valid cfg_in_ready cfg_out_valid cfg_out_ready scan_en}
-foreach bus {cfg_in_data cfg_out_data scan_in scan_out} {
+foreach index {64 65 66} {
+  lappend control [lindex $scan_inputs $index] [lindex $scan_outputs $index]
+}
+foreach bus {cfg_in_data cfg_out_data} {
   lappend control {*}[port_bits $bus]
 }
-lassign [column_span 1] control_left
+lassign [column_span 1] -> control_left
 lassign [column_span 2] control_right
-place_edge_pins $control north M5 [expr {$control_left + $tile_width / 2}] [expr {$control_right + $tile_width / 2}]
+place_edge_pins $control north M5 $control_left $control_right
 
 # fab_clk and fab_rst_n fall at mid-height, between the two halves of the transmit bus.
 set pass_in [port_bits pt_in_data]

@@ -55,7 +55,8 @@ $(TOP)/floorplan.odb: $(TOP)/setup.odb $(call top_stamp,floorplan,flow/lib/scan.
 	$(call flow_stage,xtc_top,floorplan)
 
 $(TOP)/place.odb: $(TOP)/floorplan.odb \
-    $(call top_stamp,place,flow/lib/scan.tcl flow/lib/bands.tcl flow/xtc_top/scan_chains.tcl flow/xtc_top/reports.tcl)
+    $(call top_stamp,place,flow/lib/scan.tcl flow/lib/bands.tcl flow/lib/spares.tcl flow/xtc_top/clock_plan.tcl \
+      flow/xtc_top/scan_chains.tcl flow/xtc_top/reports.tcl)
 	$(call flow_stage,xtc_top,place)
 
 # From the clock tree on, each stage reads the tile's slow and fast views as two corners.
