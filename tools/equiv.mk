@@ -27,14 +27,14 @@ equiv-top: build/synth/xtc_top/synth.v
 	$(call equiv_job,xtc_top,$(TOP_FILES),--blackbox xtc_tile,top)
 
 # PLACED TILE
-# The placed netlist carries the stitched chain, so scan_out leaves both sides and the chain is held in
+# The placed netlist carries the stitched chains, so scan_out leaves both sides and the chains are held in
 # functional mode by scan_en = 0.
 .PHONY: equiv-tile-placed
 
 equiv-tile-placed: build/xtc_tile/place.v
 	rm -rf $(EQUIV_DIR)/xtc_tile_placed
 	mkdir -p $(EQUIV_DIR)/xtc_tile_placed/out
-	sed -e 's/^\( *\)output scan_out;/\1wire scan_out;/' -e '/^module xtc_tile/,/);/{/^ *scan_out,$$/d}' \
+	sed -e 's/^\( *\)output \(\[3:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' -e '/^module xtc_tile/,/);/{/^ *scan_out,$$/d}' \
 		build/xtc_tile/place.v > $(EQUIV_DIR)/xtc_tile_placed/out/net.v
 	gatesyn ref --top xtc_tile $(addprefix --lib ,$(KIT_LIBS)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/xtc_tile_placed/out/findings.txt -o $(EQUIV_DIR)/xtc_tile_placed/out/ref.v $(TILE_FILES) \
