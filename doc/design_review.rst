@@ -175,3 +175,52 @@ Second review
      - ``cfg_in_ready`` is cleared while either retiming flop is low, so
        it falls together with the decoder's reset.
      - bench ``reset_rx``
+
+Release 2.0 review
+------------------
+
+The plan for release 2.0 (a new base of both levels with short scan chains
+and spare cells) was read against the requirements before its first
+script. Three faults were found, and the plan carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in the plan
+     - Test or run that covers it
+   * - T1
+     - high
+     - Every spare, flops included, was to be ``dont_touch``. A
+       ``dont_touch`` flop stops the clock tree builder, so neither level
+       would pass its clock tree stage.
+     - Spares are fixed. Spare gates and the TIELO are also
+       ``dont_touch``, spare flops are not.
+     - the clock tree stage of both levels with the spares in, and the
+       spare check on the routed layouts, which finds every spare fixed at
+       its placed site
+   * - T2
+     - medium
+     - Spare flops with clock, data and scan tied off and on no chain. The
+       first fix to use one would have to join it to a leaf of a balanced
+       clock tree by metal and splice it into a chain, or leave a
+       functional register outside scan.
+     - Spare flops are sinks of the free-running branch of the clock around
+       them, take ``scan_en``, and are stitched into the nearest chain with
+       D tied low. Tile chains become 875 flops, the top's own 734, 734
+       and 581.
+     - the scan shift simulation through all 4 tile and 67 top chains, spare
+       flops counted, and the spare check, which traces each spare flop's
+       clock to its port
+   * - T3
+     - medium
+     - The group was counted as 18 cells but holds 19 with its TIELO. None
+       serves the function until a fix uses it, and the plan did not say
+       so.
+     - A group is 19 cells. The documents state the spares' purpose and
+       that they are the block's only cells without function, and the
+       function's cell counts leave them out.
+     - the spare check, which expects 19 cells a group, this table and the
+       hand-off note (*Maratea-XTC integration notes*, spare cells)
