@@ -19,10 +19,14 @@ build/xtc_tile/synth.v: $(SYNTH_DIR)/xtc_tile/synth.v $(call content_stamp,build
 	mkdir -p $(@D)
 	python3 tools/register_names.py $< $@ $(REGISTER_RENAMES)
 
-# The netlist is the same at any thread count, so THREADS is left out of the stamp.
+# The netlist is the same at any thread count, so THREADS is left out of the stamp. The script reads the kit's slow
+# libraries and LEF by its own path, which names the same files as these variables while PLATFORM_DIR is left at its
+# default.
+SYNTH_VARIABLES = SYNTH_VERSION LIB_FILES TECH_LEF SC_LEF
+
 $(SYNTH_DIR)/xtc_tile/synth.v: \
     $(call content_stamp,$(SYNTH_DIR)/xtc_tile/synth,designs/xtc_tile.json $(TILE_FILES) constraints/xtc_tile_func.sdc tools/synth.tcl,\
-      TILE_UNITS)
+      TILE_UNITS $(SYNTH_VARIABLES))
 	mkdir -p $(@D)
 	SYNTH_TOP=xtc_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/xtc_tile_func.sdc \
 	SYNTH_RESETS=rx_rst_n SYNTH_UNITS="$(TILE_UNITS)" SYNTH_BOXES= SYNTH_BOX_LIBS= SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \
@@ -51,7 +55,7 @@ build/xtc_top/synth.v: $(SYNTH_DIR)/xtc_top/synth.v
 
 $(SYNTH_DIR)/xtc_top/synth.v: $(TOP_SYNTH_TILE_LIB) \
     $(call content_stamp,$(SYNTH_DIR)/xtc_top/synth,designs/xtc_top.json $(TOP_FILES) constraints/xtc_top_func.sdc tools/synth.tcl,\
-      TOP_SYNTH_TILE_LIB)
+      TOP_SYNTH_TILE_LIB $(SYNTH_VARIABLES))
 	mkdir -p $(@D)
 	SYNTH_TOP=xtc_top SYNTH_OUT=$(@D) SYNTH_SDC=constraints/xtc_top_func.sdc \
 	SYNTH_RESETS="rx_rst_n fab_rst_n" SYNTH_UNITS= SYNTH_BOXES=xtc_tile SYNTH_BOX_LIBS="$(TOP_SYNTH_TILE_LIB)" SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \
