@@ -9,6 +9,9 @@ export FAST_LIB_FILES = $(call corner_libs,FF)
 export TYPICAL_LIB_FILES = $(call corner_libs,TT)
 export SC_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
+# Kit files whose content the stamps hold
+KIT_VARIABLES = TECH_LEF SC_LEF LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES SC_GDS
+
 FLOW_LIB = $(wildcard flow/lib/*.tcl)
 
 # Each stage reads the database of the stage before it and writes its own, with a DEF beside it.
@@ -20,8 +23,8 @@ endef
 # STAGE INPUTS
 # A stage's committed scripts and the values that the flow gives it are held in its content stamp (flow/stamp.mk).
 # The database of the stage before it is a prerequisite by date.
-LAYOUT_VARIABLES = PNR_COMMAND PNR_HOOKS PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES \
-                   RESULTS_DIR SDC_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS
+LAYOUT_VARIABLES = PNR_COMMAND PNR_VERSION PNR_HOOKS PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES FAST_LIB_FILES \
+                   TYPICAL_LIB_FILES RESULTS_DIR SDC_FILE ADDITIONAL_LEFS ADDITIONAL_LIBS
 
 # TILE
 TILE = build/xtc_tile
@@ -76,14 +79,14 @@ define open_extract
 	  -no_splash -exit flow/lib/extract_open.tcl > $(2:.spef=_extract.log) 2>&1 || { tail -20 $(2:.spef=_extract.log); exit 1; }
 endef
 
-EXTRACT_VARIABLES = PNR_THREADS PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES
+EXTRACT_VARIABLES = OPENROAD_VERSION PNR_THREADS PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES
 
 $(TILE)/%_open.spef: $(TILE)/%.def $(call content_stamp,$(TILE)/%_open_extract,flow/lib/extract_open.tcl,$(EXTRACT_VARIABLES))
 	$(call open_extract,$<,$@,)
 
 # GDS
 # The kit's own cell layouts are merged in as instances, with the platform's layer map.
-GDS_VARIABLES = PLATFORM_DIR TECH_LEF SC_LEF SC_GDS
+GDS_VARIABLES = KLAYOUT_VERSION PLATFORM_DIR TECH_LEF SC_LEF SC_GDS
 
 $(TILE)/final.gds: $(TILE)/final.def $(call content_stamp,$(TILE)/final_gds,flow/lib/def_to_gds.py,$(GDS_VARIABLES))
 	taskset -c $(PNR_CPUS) klayout -zz -r flow/lib/def_to_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=xtc_tile \
@@ -134,7 +137,7 @@ tile-check-routed: $(TILE)/final.def
 
 # PICTURES
 # OpenROAD's viewer draws a stage from its DEF.
-PICTURE_VARIABLES = PICTURE_NETS TECH_LEF SC_LEF ADDITIONAL_LEFS
+PICTURE_VARIABLES = OPENROAD_VERSION PICTURE_NETS TECH_LEF SC_LEF ADDITIONAL_LEFS
 
 build/%.png: build/%.def $(call content_stamp,build/%_picture,flow/lib/picture.tcl flow/lib/picture_view.tcl,$(PICTURE_VARIABLES))
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -no_splash -exit flow/lib/picture.tcl > $(@:.png=_picture.log) 2>&1 \

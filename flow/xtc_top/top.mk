@@ -35,7 +35,7 @@ $(TILE_INTERIM)/xtc_tile_func.sdc: $(call content_stamp,$(TILE_INTERIM)/xtc_tile
 
 $(TILE_INTERIM)/xtc_tile.lef $(TILE_INTERIM)/xtc_tile_ss.lib &: $(TILE_PLACED) $(TILE_INTERIM)/xtc_tile_func.sdc \
     $(call content_stamp,$(TILE_INTERIM)/views,flow/xtc_top/tile_interim.tcl flow/lib/common.tcl,\
-      PNR_COMMAND PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES)
+      PNR_COMMAND PNR_VERSION PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES)
 	RESULTS_DIR=$(TILE_INTERIM) ADDITIONAL_LEFS= ADDITIONAL_LIBS= TILE_DB=$< TILE_SDC=$(TILE_INTERIM)/xtc_tile_func.sdc \
 	  $(PNR) flow/xtc_top/tile_interim.tcl > $(TILE_INTERIM)/views.log 2>&1 || { tail -40 $(TILE_INTERIM)/views.log; exit 1; }
 
@@ -99,7 +99,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE_GDS) $(TOP_TILE_VIEWS)/xtc_tile.lef \
 	  > $(TOP)/final_gds.log 2>&1 || { tail -20 $(TOP)/final_gds.log; exit 1; }
 
 # The routed top is drawn with its wires by the common picture script, in place of the heat maps of the placement.
-TOP_PICTURE_VARIABLES = PNR_THREADS TECH_LEF SC_LEF ADDITIONAL_LEFS
+TOP_PICTURE_VARIABLES = OPENROAD_VERSION PNR_THREADS TECH_LEF SC_LEF ADDITIONAL_LEFS
 
 $(TOP)/final.png: $(TOP)/final.def \
     $(call content_stamp,$(TOP)/final_picture,flow/lib/picture.tcl flow/lib/picture_view.tcl,$(TOP_PICTURE_VARIABLES))
