@@ -16,7 +16,7 @@ needs = ["build/xtc_top/final.def"]
 name = "top_scan_enable_off"
 build = "python3 tests/faults/damage_def.py scan-enable build/xtc_top/final.def --port rx_rst_n"
 command = "make check-scan-top"
-says = "SCAN FAIL: 1 of 6 chains did not shift their pattern through"
+says = "SCAN FAIL: 1 of 67 chains did not shift their pattern through"
 needs = ["build/xtc_top/final.def", "build/xtc_tile/final.def"]
 
 # FOUR-STATE RESET

@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 PATTERN_BITS = 64
+MAX_CHAIN_FLOPS = 1000
 SHIFT_PERIOD_NS = 10
 
 
@@ -38,12 +39,16 @@ def read_liberty(paths):
                     pin["direction"] = line.split(":")[1].strip(" ;")
                 elif line.startswith("function") and pin is not None:
                     pin["function"] = line.split(":", 1)[1].strip(' ;"')
+                elif line.startswith("clock ") and pin is not None:
+                    pin["clock"] = line.split(":")[1].strip(" ;") == "true"
                 elif line.startswith("ff ("):
                     names = line.split("(")[1].split(")")[0].split(",")
                     cell["state"] = {"names": [n.strip() for n in names]}
                     pin = None
                 elif line.startswith("next_state") and cell["state"] is not None:
                     cell["state"]["next"] = line.split(":", 1)[1].strip(' ;"')
+                elif line.startswith("clocked_on") and cell["state"] is not None:
+                    cell["state"]["clock"] = line.split(":", 1)[1].strip(' ;"')
                 elif line.startswith("clock_gating_integrated_cell"):
                     cell["icg"] = True
     return cells
@@ -55,30 +60,33 @@ def evaluate(function, values):
 
 
 def classify(cells):
-    """Return, per cell, 'scan', 'flop', 'buffer', 'inverter', 'icg' or None, with the inverting output pins of scan flops."""
+    """Return, per cell, its kind ('scan', 'flop', 'buffer', 'inverter' or 'icg'), the inverting output pins, and
+    the clock pin with its own inversion."""
     kinds = {}
     for name, cell in cells.items():
         pins = cell["pins"]
         inputs = [p for p, v in pins.items() if v.get("direction") == "input"]
         outputs = [p for p, v in pins.items() if v.get("direction") == "output"]
         if cell["icg"]:
-            kinds[name] = ("icg", {})
+            clock = next((p for p in inputs if pins[p].get("clock")), None)
+            kinds[name] = ("icg", {}, (clock, False))
         elif cell["state"] is not None and "SI" in pins and "SE" in pins:
             # Shift a zero in with SE = 1, and see which outputs then read one.
             state_name, inverse_name = cell["state"]["names"]
             state = evaluate(cell["state"]["next"], {"SE": True, "SI": False, "D": False})
             inverting = {out: evaluate(pins[out]["function"], {state_name: state, inverse_name: not state})
                          for out in outputs}
-            kinds[name] = ("scan", inverting)
+            clocked_on = cell["state"].get("clock", "")
+            kinds[name] = ("scan", inverting, (clocked_on.lstrip("!"), clocked_on.startswith("!")))
         elif cell["state"] is not None:
-            kinds[name] = ("flop", {})
+            kinds[name] = ("flop", {}, None)
         elif len(inputs) == 1 and len(outputs) == 1 and "function" in pins[outputs[0]]:
             function = pins[outputs[0]]["function"]
             low, high = (evaluate(function, {inputs[0]: v}) for v in (False, True))
             if (low, high) == (False, True):
-                kinds[name] = ("buffer", {outputs[0]: False})
+                kinds[name] = ("buffer", {outputs[0]: False}, None)
             elif (low, high) == (True, False):
-                kinds[name] = ("inverter", {outputs[0]: True})
+                kinds[name] = ("inverter", {outputs[0]: True}, None)
     return kinds
 
 
@@ -184,6 +192,7 @@ class Tracer:
         self.modules = modules
         self.kinds = kinds
         self.memo = {}
+        self.clock_memo = {}
         self.drivers = {}
         self.inputs = {}
         for name, module in modules.items():
@@ -213,8 +222,35 @@ class Tracer:
                 plain += kind == "flop"
         return scan, plain
 
+    def clock_root(self, name, bit):
+        """Follow a clock net back through buffers, inverters and clock gates to an input port: (port, index,
+        inverted)."""
+        key = (name, bit)
+        if key in self.clock_memo:
+            return self.clock_memo[key]
+        module = self.modules[name]
+        inverted = False
+        seen = set()
+        while bit not in self.inputs[name]:
+            if bit in seen or bit not in self.drivers[name]:
+                raise ValueError(f"a clock net of {name} is undriven, constant or a loop")
+            seen.add(bit)
+            cell_name, out_pin, _ = self.drivers[name][bit]
+            cell = module["cells"][cell_name]
+            kind, inverting, clock = self.kinds.get(cell["type"], (None, {}, None))
+            if kind == "icg" and clock[0] in cell["connections"]:
+                bit = cell["connections"][clock[0]][0]
+            elif kind in ("buffer", "inverter"):
+                inverted ^= inverting[out_pin]
+                bit = next(b[0] for p, b in cell["connections"].items() if cell["port_directions"][p] == "input")
+            else:
+                raise ValueError(f"a clock net of {name} comes from {cell['type']} {cell_name}.{out_pin}")
+        self.clock_memo[key] = (*self.inputs[name][bit], inverted)
+        return self.clock_memo[key]
+
     def trace(self, name, port, index):
-        """Follow an output port bit back to an input port: (flops, inversions, input port, index)."""
+        """Follow an output port bit back to an input port. Clocks are given as input ports of the module, and
+        blocks as the instances passed at this level with their scan output bit."""
         key = (name, port, index)
         if key in self.memo:
             return self.memo[key]
@@ -222,6 +258,8 @@ class Tracer:
         bit = module["ports"][port]["bits"][index]
         start = f"{port}[{index}]" if len(module["ports"][port]["bits"]) > 1 else port
         flops = inversions = 0
+        clocks = set()
+        blocks = []
         seen = set()
         while bit not in self.inputs[name]:
             if bit in seen or bit not in self.drivers[name]:
@@ -230,41 +268,79 @@ class Tracer:
             seen.add(bit)
             cell_name, out_pin, out_index = self.drivers[name][bit]
             cell = module["cells"][cell_name]
-            kind, inverting = self.kinds.get(cell["type"], (None, {}))
+            kind, inverting, clock = self.kinds.get(cell["type"], (None, {}, None))
             if cell["type"] in self.modules:
                 below = self.trace(cell["type"], out_pin, out_index)
-                flops += below[0]
-                inversions += below[1]
-                bit = cell["connections"][below[2]][below[3]]
+                flops += below["flops"]
+                inversions += below["inversions"]
+                for clock_port, clock_index, clock_inverted in below["clocks"]:
+                    root = self.clock_root(name, cell["connections"][clock_port][clock_index])
+                    clocks.add((root[0], root[1], root[2] ^ clock_inverted))
+                blocks.append((cell_name, out_index))
+                bit = cell["connections"][below["in"][0]][below["in"][1]]
             elif kind == "scan":
                 flops += 1
                 inversions += inverting[out_pin]
                 if not cell["connections"].get("SI"):
                     raise ValueError(f"{start} of {name} reaches {cell_name}, whose SI is unconnected, after {flops} flops")
+                if not cell["connections"].get(clock[0]):
+                    raise ValueError(f"{start} of {name} reaches {cell_name}, whose clock is unconnected")
+                try:
+                    root = self.clock_root(name, cell["connections"][clock[0]][0])
+                except ValueError as error:
+                    raise ValueError(f"{start} of {name} reaches {cell_name}, and {error}")
+                clocks.add((root[0], root[1], root[2] ^ clock[1]))
                 bit = cell["connections"]["SI"][0]
             elif kind in ("buffer", "inverter"):
                 inversions += inverting[out_pin]
                 bit = next(b[0] for p, b in cell["connections"].items() if cell["port_directions"][p] == "input")
             else:
                 raise ValueError(f"{start} of {name} reaches {cell['type']} {cell_name}.{out_pin} after {flops} flops")
-        self.memo[key] = (flops, inversions, *self.inputs[name][bit])
+        self.memo[key] = {"flops": flops, "inversions": inversions, "in": self.inputs[name][bit],
+                          "clocks": frozenset(clocks), "blocks": blocks[::-1]}
         return self.memo[key]
 
 
+# TABLE
+def chain_table(chains):
+    """Display rows padded to their columns, and the same rows tab-separated. The block columns are left out
+    when no chain passes a block."""
+    columns = ["chain", "scan_in", "scan_out"]
+    if any(chain["blocks"] for chain in chains):
+        columns += ["tile", "tile chain"]
+    columns += ["clock", "flops", "inversions", "polarity"]
+    rows = []
+    for number, chain in enumerate(chains):
+        values = {"chain": number, "scan_in": chain["in_name"], "scan_out": chain["out_name"],
+                  "tile": " ".join(name for name, _ in chain["blocks"]) or "-",
+                  "tile chain": " ".join(str(index) for _, index in chain["blocks"]) or "-",
+                  "clock": chain["clock"], "flops": chain["flops"], "inversions": chain["inversions"],
+                  "polarity": "inverted" if chain["inversions"] % 2 else "true"}
+        rows.append([str(values[column]) for column in columns])
+    widths = [max(len(text) for text in [column, *(row[i] for row in rows)]) for i, column in enumerate(columns)]
+    pad = lambda cells: "  ".join(text.ljust(width) for text, width in zip(cells, widths))
+    return pad(columns), [pad(row) for row in rows], "\t".join(columns), ["\t".join(row) for row in rows]
+
+
 # BENCH
-def write_bench(path, top, module, chains, clocks, scan_enable):
+def write_bench(path, top, module, chains, clocks, scan_enable, table_file):
     ports = module["ports"]
     rng = random.Random(1)
     patterns = [rng.getrandbits(PATTERN_BITS) for _ in chains]
     longest = max(chain["flops"] for chain in chains)
     count = len(chains)
     chain_word = "chain" if count == 1 else "chains"
+    load_us = longest * SHIFT_PERIOD_NS / 1000
+    header, rows, tsv_header, tsv_rows = chain_table(chains)
 
     def width(port):
         return f"[{len(ports[port]['bits']) - 1}:0] " if len(ports[port]["bits"]) > 1 else ""
 
     def bit(port, index):
         return f"{port}[{index}]" if len(ports[port]["bits"]) > 1 else port
+
+    def strings(texts):
+        return ", ".join('"' + text.replace("\t", "\\t") + '"' for text in texts)
 
     lines = ["`timescale 1ns/1ps", "", "module scan_tb;", ""]
     lines.append("  logic clock = 1'b0;")
@@ -284,9 +360,9 @@ def write_bench(path, top, module, chains, clocks, scan_enable):
     lines.append(f"  localparam int Length [{count}] = '{{{', '.join(str(c['flops']) for c in chains)}}};")
     lines.append(f"  localparam bit Invert [{count}] = '{{{', '.join(str(c['inversions'] % 2) for c in chains)}}};")
     pattern_list = ", ".join(f"{PATTERN_BITS}'h{p:016x}" for p in patterns)
-    name_list = ", ".join(f'"{c["name"]}"' for c in chains)
     lines.append(f"  localparam bit [{PATTERN_BITS - 1}:0] Pattern [{count}] = '{{{pattern_list}}};")
-    lines.append(f"  localparam string Name [{count}] = '{{{name_list}}};")
+    lines.append(f"  localparam string Row [{count}] = '{{{strings(rows)}}};")
+    lines.append(f"  localparam string TsvRow [{count}] = '{{{strings(tsv_rows)}}};")
     lines += ["", "  int first_known [Chains];", "  int matched [Chains];", "  logic out_bit;", ""]
 
     lines.append("  task automatic drive(int shift);")
@@ -299,8 +375,11 @@ def write_bench(path, top, module, chains, clocks, scan_enable):
         lines.append(f"      {k}: return {bit(*chain['out'])};")
     lines += ["      default: return 1'bx;", "    endcase", "  endfunction", ""]
 
+    # Every scan input shifts at once, and each output is compared on the falling edge.
     lines += [
         "  int failed = 0;",
+        "  int table_file;",
+        "  string result;",
         "",
         "  initial begin",
         "    for (int k = 0; k < Chains; k++) begin",
@@ -318,15 +397,26 @@ def write_bench(path, top, module, chains, clocks, scan_enable):
         f"{PATTERN_BITS} && out_bit === (Pattern[k][shift + 1 - Length[k]] ^ Invert[k])) matched[k]++;",
         "      end",
         "    end",
+        "",
+        f'    table_file = $fopen("{table_file}", "w");',
+        f'    $fdisplay(table_file, "{tsv_header}\\tshift");',
+        f'    $display("scan: {header}  shift");',
         "    for (int k = 0; k < Chains; k++) begin",
-        "      $display(\"scan: %s, %0d flops%s, first known bit after %0d shifts, %0d of "
-        f"{PATTERN_BITS} pattern bits arrived\",",
-        "               Name[k], Length[k], Invert[k] ? \", inverted\" : \"\", first_known[k], matched[k]);",
-        f"      if (first_known[k] != Length[k] || matched[k] != {PATTERN_BITS}) failed++;",
+        f"      if (first_known[k] == Length[k] && matched[k] == {PATTERN_BITS})",
+        '        result = "pass";',
+        "      else begin",
+        f'        result = $sformatf("fail, first known bit after %0d shifts, %0d of {PATTERN_BITS} bits", '
+        "first_known[k], matched[k]);",
+        "        failed++;",
+        "      end",
+        '      $display("scan: %s  %s", Row[k], result);',
+        '      $fdisplay(table_file, "%s\\t%s", TsvRow[k], result);',
         "    end",
+        "    $fclose(table_file);",
+        "",
         "    if (failed == 0) begin",
-        f"      $display(\"SCAN PASS: {count} {chain_word}, {sum(c['flops'] for c in chains)} flops, "
-        "every pattern arrived after exactly its chain length\");",
+        f"      $display(\"SCAN PASS: {count} {chain_word}, {sum(c['flops'] for c in chains)} flops, longest {longest} "
+        f"({load_us:g} us load at {1000 // SHIFT_PERIOD_NS} MHz), every pattern arrived after exactly its chain length\");",
         "      $finish;",
         "    end",
         f"    $display(\"SCAN FAIL: %0d of {count} chains did not shift their pattern through\", failed);",
@@ -346,6 +436,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--max-flops", type=int, default=MAX_CHAIN_FLOPS, help="longest chain allowed")
     parser.add_argument("--liberty-dir", type=Path, required=True, help="the kit's NLDM Liberty folder")
     parser.add_argument("--icg-model", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
@@ -359,6 +450,8 @@ def main():
     if not args.liberty:
         fail(f"no Liberty files in {args.liberty_dir}")
     args.out.mkdir(parents=True, exist_ok=True)
+    table_file = (args.out / "chains.tsv").resolve()
+    table_file.unlink(missing_ok=True)
 
     # Cell models
     kinds = classify(read_liberty(args.liberty))
@@ -392,23 +485,35 @@ def main():
     outs = [(p, i) for p, info in top["ports"].items() if p.startswith("scan_out") for i in range(len(info["bits"]))]
     if not outs:
         fail(f"{args.top} has no scan_out port")
+
+    def bit_name(port, index):
+        return f"{port}[{index}]" if len(top["ports"][port]["bits"]) > 1 else port
+
     chains, problems = [], []
     for port, index in outs:
+        out_name = bit_name(port, index)
         try:
-            flops, inversions, in_port, in_index = tracer.trace(args.top, port, index)
+            found = tracer.trace(args.top, port, index)
         except ValueError as error:
             problems.append(str(error))
             continue
-        suffix = f"[{index}]" if len(top["ports"][port]["bits"]) > 1 else ""
-        in_suffix = f"[{in_index}]" if len(top["ports"][in_port]["bits"]) > 1 else ""
+        in_port, in_index = found["in"]
+        in_name = bit_name(in_port, in_index)
+        clocks = sorted(bit_name(clock, number) + (" falling" if inverted else "")
+                        for clock, number, inverted in found["clocks"])
         if not in_port.startswith("scan_in") or in_index != index:
-            problems.append(f"{port}{suffix} leads back to {in_port}{in_suffix}, not its own scan input")
-            continue
-        if flops == 0:
-            problems.append(f"{port}{suffix} holds no flop")
-            continue
-        chains.append({"name": f"{in_port}{in_suffix} -> {port}{suffix}", "flops": flops, "inversions": inversions,
-                       "in": (in_port, in_index), "out": (port, index)})
+            problems.append(f"{out_name} leads back to {in_name}, not its own scan input")
+        elif found["flops"] == 0:
+            problems.append(f"{out_name} holds no flop")
+        elif found["flops"] > args.max_flops:
+            problems.append(f"{out_name} holds {found['flops']} flops, over the limit of {args.max_flops}")
+        elif len(clocks) > 1:
+            problems.append(f"{out_name} mixes the clocks {', '.join(clocks)}")
+        elif clocks[0] not in args.clock:
+            problems.append(f"{out_name} shifts on {clocks[0]}, which is not a shift clock")
+        chains.append({"name": f"{in_name} -> {out_name}", "in_name": in_name, "out_name": out_name,
+                       "flops": found["flops"], "inversions": found["inversions"], "clock": ", ".join(clocks),
+                       "blocks": found["blocks"], "in": (in_port, in_index), "out": (port, index)})
     scan_flops, plain_flops = tracer.flop_count(args.top)
     chained = sum(chain["flops"] for chain in chains)
     if not problems and chained != scan_flops:
@@ -422,10 +527,12 @@ def main():
         more = f" (and {len(problems) - 1} more)" if len(problems) > 1 else ""
         fail(f"{args.netlist}: {problems[0]}{more}")
 
-    write_bench(args.out / "scan_tb.sv", args.top, top, chains, args.clock, args.scan_enable)
+    write_bench(args.out / "scan_tb.sv", args.top, top, chains, args.clock, args.scan_enable, table_file)
     files = [models, args.icg_model.resolve(), wrappers, *[s.resolve() for s in sources], args.out / "scan_tb.sv"]
     (args.out / "files.f").write_text("\n".join(str(f) for f in files) + "\n")
-    print(f"scan: {len(chains)} {'chain' if len(chains) == 1 else 'chains'} of {chained} flops traced in {args.netlist}")
+    longest = max(chains, key=lambda chain: chain["flops"])
+    print(f"scan: {len(chains)} {'chain' if len(chains) == 1 else 'chains'} of {chained} flops traced in "
+          f"{args.netlist}, longest {longest['out_name']} with {longest['flops']}")
 
 
 if __name__ == "__main__":
