@@ -8,6 +8,7 @@ include flow/stamp.mk
 include $(wildcard tools/*.mk)
 -include flow/flow.mk
 -include flow/checks/checks_top.mk
+-include flow/checks/spares.mk
 -include tests/flat_timing/flat_timing.mk
 -include flow/handoff/handoff.mk
 -include flow/reports/reports.mk
@@ -51,7 +52,7 @@ ci:
 
 ci-steps: model-test check-reset4 ci-layout ci-signoff
 
-ci-layout: tile-place tile-check-floorplan tile-check-slices equiv-tile-placed equiv-top
+ci-layout: tile-place tile-check-floorplan tile-check-slices tile-check-spares-placed equiv-tile-placed equiv-top
 
 # The two levels' mutant runs are the longest part, so they run side by side.
 ci-signoff:
@@ -69,8 +70,9 @@ SIGNOFF_THREADS ?= 12
 SIGNOFF_TILE_CPUS ?= 8-14
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS = build/signoff/steps.txt
-OWN_CHECKS = tile-check-routed top-check-routed top-check-feeds check-reset4 check-scan-tile check-scan-top \
-             check-vtmix-tile check-vtmix-top flat-timing timing-correlation top-view-correlation
+OWN_CHECKS = tile-check-routed top-check-routed tile-check-spares top-check-spares top-check-feeds check-reset4 \
+             check-scan-tile check-scan-top check-vtmix-tile check-vtmix-top flat-timing timing-correlation \
+             top-view-correlation
 
 # Usage: $(call signoff_step,NAME,COMMAND)
 signoff_step = start=$$(date +%s); $(2); code=$$?; \

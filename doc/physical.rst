@@ -431,7 +431,7 @@ Budgets
 Checks
 ------
 
-Two checks of our own hold the layout to this plan. Each reads a DEF.
+Three checks of our own hold the layout to this plan. Each reads a DEF.
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +443,10 @@ Two checks of our own hold the layout to this plan. Each reads a DEF.
      - floorplan and placement
      - utilization within one point below 58%, each band the fewest rows
        that hold its cells at 58%, the north band within two points of
-       58%, pin edges and layers, metal up to M5, one scan chain through
-       every flop with its enable from ``scan_en``
+       58%, pin edges and layers, metal up to M5, four scan chains of
+       exactly 875 flops from ``scan_in[k]`` to ``scan_out[k]`` that take
+       every flop once, each chain on one clock port, and every enable
+       from ``scan_en``
    * - ``tile-check-slices``
      - placement
      - every slice flop fixed at its planned site, inside its band and
@@ -453,3 +455,13 @@ Two checks of our own hold the layout to this plan. Each reads a DEF.
    * - ``tile-check-routed``
      - routed tile
      - both checks again, without the floorplan sizes
+   * - ``tile-check-spares-placed``
+     - placement
+     - eight spare groups of 19 fixed cells, every gate input and flop
+       ``D`` on the group's TIELO net, gate outputs open, spare flops
+       clocked from ``rx_clk`` through buffers alone, enabled from
+       ``scan_en`` and stitched into a chain, and every register within
+       20 um of a group's centre
+   * - ``tile-check-spares``
+     - routed tile and placement
+     - the same, and no spare moved from its place in ``place.def``

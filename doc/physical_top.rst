@@ -504,3 +504,22 @@ and 4.7% of the top cells). The check fails on a copy of the floorplan with
 ``u_tile_g1_w3`` moved 2 um east, which leaves a 12.000 um channel, an
 8.000 um east band and a tile off the grid, and on a copy with
 ``pt_out_data[0]`` moved to the north edge.
+
+On the placed and routed top the scan part traces all 67 chains from
+``scan_in`` to ``scan_out``. Chain 16g + 4w + k must pass the pins
+``scan_in[k]`` and ``scan_out[k]`` of ``u_tile_g<g>_w<w>`` with repeaters
+alone between them and its ports, and counts 875 flops, the length that the
+tile's own check holds each tile chain to. Chains 64 and 65 must hold only
+``rx_clk`` flops and chain 66 only ``fab_clk`` flops, where each flop's clock
+is traced through buffers, inverters and clock gates to its port. No chain
+may hold over 1,000 flops.
+
+Spare check
+-----------
+
+``make top-check-spares`` holds the nine spare groups of the routed top to
+their plan and to ``place.def``, where they were fixed. Groups ``spare_g7``
+and ``spare_g8`` stand in the pass-through bands, so their flops must be
+clocked from ``fab_clk``, and the other groups' from ``rx_clk``. The check
+lists every spare with its site, status, clock, chain position and nets in
+``build/xtc_top/final_spares.tsv``.

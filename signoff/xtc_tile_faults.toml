@@ -18,6 +18,51 @@ command = "python3 flow/checks/floorplan_check.py --def build/xtc_tile/final.def
 says = "pin xchg_e_o[0] on the west edge"
 needs = ["build/xtc_tile/final.def"]
 
+# SCAN CHAINS
+[[fault]]
+name = "tile_chain_mixed_clock"
+build = "python3 tests/faults/damage_def.py chain-mixed-clock build/xtc_tile/final.def --port rx_rst_n"
+command = "python3 flow/checks/floorplan_check.py --def build/xtc_tile/final.def --lef /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef --scan"
+says = "chain 0 holds flops of 2 clocks"
+needs = ["build/xtc_tile/final.def"]
+
+[[fault]]
+name = "tile_chain_over_limit"
+build = "python3 tests/faults/damage_def.py chain-long build/xtc_tile/final.def --chains 0 1"
+command = "python3 flow/checks/floorplan_check.py --def build/xtc_tile/final.def --lef /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef --scan"
+says = "chain 0 holds 1750 flops, over 1000"
+needs = ["build/xtc_tile/final.def"]
+
+# SPARE CELLS
+# The spare check's targets have no file prerequisites, so they are called through make.
+[[fault]]
+name = "tile_spare_moved"
+build = "python3 tests/faults/damage_def.py spare-move build/xtc_tile/final.def --cell spare_g5_3"
+command = "make tile-check-spares"
+says = "FAULT spare_g5_3 moved from"
+needs = ["build/xtc_tile/final.def", "build/xtc_tile/place.def"]
+
+[[fault]]
+name = "tile_spare_not_fixed"
+build = "python3 tests/faults/damage_def.py spare-move build/xtc_tile/place.def --cell spare_g3_16 --placed"
+command = "make tile-check-spares-placed"
+says = "FAULT spare_g3_16 is PLACED, not FIXED"
+needs = ["build/xtc_tile/place.def"]
+
+[[fault]]
+name = "tile_spare_output_used"
+build = "python3 tests/faults/damage_def.py spare-output build/xtc_tile/final.def --cell spare_g2_4"
+command = "make tile-check-spares"
+says = "FAULT spare_g2_4 Y drives net"
+needs = ["build/xtc_tile/final.def", "build/xtc_tile/place.def"]
+
+[[fault]]
+name = "tile_spare_clock_gated"
+build = "python3 tests/faults/damage_def.py spare-gated build/xtc_tile/final.def"
+command = "make tile-check-spares"
+says = "FAULT spare_g0_16 CLK is gated by"
+needs = ["build/xtc_tile/final.def", "build/xtc_tile/place.def"]
+
 # SCAN SHIFT
 [[fault]]
 name = "tile_chain_skips_flop"

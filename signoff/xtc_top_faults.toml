@@ -10,6 +10,43 @@ command = "make top-check-routed"
 says = "pin pt_out_data[0] on the west edge"
 needs = ["build/xtc_top/final.def"]
 
+# SCAN CHAINS
+[[fault]]
+name = "top_chain_mixed_clock"
+build = "python3 tests/faults/damage_def.py chain-mixed-clock build/xtc_top/final.def --port fab_clk"
+command = "make top-check-routed"
+says = "FAULT chain 64 holds flops of 2 clocks: fab_clk, rx_clk"
+needs = ["build/xtc_top/final.def"]
+
+[[fault]]
+name = "top_chain_over_limit"
+build = "python3 tests/faults/damage_def.py chain-long build/xtc_top/final.def --chains 64 65"
+command = "make top-check-routed"
+says = "FAULT chain 64 holds 1468 flops, over 1000"
+needs = ["build/xtc_top/final.def"]
+
+# SPARE CELLS
+[[fault]]
+name = "top_spare_moved"
+build = "python3 tests/faults/damage_def.py spare-move build/xtc_top/final.def --cell spare_g8_5"
+command = "make top-check-spares"
+says = "FAULT spare_g8_5 moved from"
+needs = ["build/xtc_top/final.def", "build/xtc_top/place.def"]
+
+[[fault]]
+name = "top_spare_output_used"
+build = "python3 tests/faults/damage_def.py spare-output build/xtc_top/final.def --cell spare_g4_10"
+command = "make top-check-spares"
+says = "FAULT spare_g4_10 Y drives net"
+needs = ["build/xtc_top/final.def", "build/xtc_top/place.def"]
+
+[[fault]]
+name = "top_spare_clock_gated"
+build = "python3 tests/faults/damage_def.py spare-gated build/xtc_top/final.def"
+command = "make top-check-spares"
+says = "FAULT spare_g0_16 CLK is gated by"
+needs = ["build/xtc_top/final.def", "build/xtc_top/place.def"]
+
 # SCAN SHIFT
 # The chains still trace, so only the flush simulation can see the flop that no longer shifts.
 [[fault]]

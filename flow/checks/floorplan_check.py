@@ -3,11 +3,16 @@ import argparse
 import math
 import re
 import sys
-from collections import deque
+from collections import Counter
 
 from layout_files import read_def, read_lef_macros, read_lef_vias
+from netlist import Netlist
 
 TOP_METAL = 5
+SCAN_CHAINS = 4
+TILE_CHAIN_FLOPS = 875  # the top counts each tile chain at this length
+CHAIN_LIMIT = 1000
+CHAIN_SPREAD = 0.01
 
 # Edges and layer of each port, first match wins
 PIN_RULES = [
@@ -134,96 +139,63 @@ def check_layers(check, design, lef_vias):
     check.note(f"metal in use: {', '.join(f'M{level}' for level in sorted(used))}")
 
 
-# SCAN CHAIN
-def check_scan(check, design, macros, scan_in, scan_out, scan_enable):
-    net_of = {}
-    for net in design.nets.values():
-        for connection in net.connections:
-            net_of[connection] = net
-
-    def master(instance):
-        return macros[design.components[instance].master]
-
-    def is_scan_flop(instance):
-        return instance in design.components and "SI" in master(instance).pins
-
-    def is_repeater(instance):
-        cell = master(instance)
-        inputs = [pin for pin, direction in cell.pins.items() if direction == "INPUT"]
-        outputs = [pin for pin, direction in cell.pins.items() if direction == "OUTPUT"]
-        return re.match(r"(BUF|INV|HB)", cell.name) and len(inputs) == 1 and len(outputs) == 1
-
-    def loads(net, wanted):
-        """Pins of the wanted kind that the net reaches through buffers and inverters."""
-        found = []
-        pending = deque([net])
-        seen = set()
-        while pending:
-            current = pending.popleft()
-            if current.name in seen:
-                continue
-            seen.add(current.name)
-            for instance, pin in current.connections:
-                if instance == "PIN":
-                    if pin == scan_out and wanted == "SI":
-                        found.append(("PIN", pin))
-                elif is_scan_flop(instance) and pin == wanted:
-                    found.append((instance, pin))
-                elif instance in design.components and is_repeater(instance) \
-                        and master(instance).pins.get(pin) == "INPUT":
-                    output = [name for name, direction in master(instance).pins.items() if direction == "OUTPUT"][0]
-                    if (instance, output) in net_of:
-                        pending.append(net_of[(instance, output)])
-        return found
-
-    flops = [name for name in design.components if is_scan_flop(name)]
+# SCAN CHAINS
+def check_scan(check, design, macros, chains, scan_enable):
+    netlist = Netlist(design, macros)
+    flops = sorted(name for name in design.components if netlist.is_scan_flop(name))
     plain = [name for name, component in design.components.items()
              if re.match(r"(DFF|DHL|DLL)", component.master)]
     for name in plain[:10]:
         check.fault(f"flop {name} ({design.components[name].master}) has no scan input")
 
-    start = net_of.get(("PIN", scan_in))
-    if start is None:
-        check.fault(f"port {scan_in} drives nothing")
-        return
-    chain = []
-    visited = set()
-    net = start
-    while True:
-        targets = loads(net, "SI")
-        if len(targets) != 1:
-            check.fault(f"chain forks or ends at net {net.name} after {len(chain)} flops: {targets[:4]}")
-            break
-        instance, _ = targets[0]
-        if instance == "PIN":
-            break
-        if instance in visited:
-            check.fault(f"chain loops at {instance}")
-            break
-        visited.add(instance)
-        chain.append(instance)
-        net = net_of.get((instance, "QN"))
-        if net is None:
-            check.fault(f"flop {instance} has no QN net")
-            break
-    check.note(f"scan chain {scan_in} -> {scan_out}: {len(chain)} of {len(flops)} scan flops")
-    missing = set(flops) - visited
-    if missing:
-        check.fault(f"{len(missing)} scan flops off the chain, such as {sorted(missing)[0]}")
+    ports = [name for name in design.pins if re.fullmatch(r"scan_in\[\d+\]", name)]
+    if len(ports) != chains:
+        check.fault(f"{len(ports)} scan_in ports, wanted {chains}")
 
-    enable = net_of.get(("PIN", scan_enable))
-    enabled = {instance for instance, _ in loads(enable, "SE")} if enable else set()
-    if set(flops) - enabled:
-        check.fault(f"{len(set(flops) - enabled)} scan flops whose SE does not come from {scan_enable}")
+    # Chains from scan_in to scan_out
+    chain_of = {}
+    lengths = []
+    for index in range(chains):
+        chain = netlist.walk_chain(f"scan_in[{index}]")
+        members = chain.flops()
+        lengths.append(len(members))
+        if chain.end != f"scan_out[{index}]":
+            check.fault(f"chain {index} {chain.end} after {len(members)} flops, wanted scan_out[{index}]")
+        for flop in members:
+            if flop in chain_of:
+                check.fault(f"flop {flop} is on chains {chain_of[flop]} and {index}")
+            chain_of[flop] = index
+        if len(members) > CHAIN_LIMIT:
+            check.fault(f"chain {index} holds {len(members)} flops, over {CHAIN_LIMIT}")
+        if len(members) != TILE_CHAIN_FLOPS:
+            check.fault(f"chain {index} holds {len(members)} flops, the top counts {TILE_CHAIN_FLOPS} for each")
+
+        clocks = Counter(netlist.clock_port(flop) or "no port" for flop in members)
+        if len(clocks) > 1:
+            check.fault(f"chain {index} holds flops of {len(clocks)} clocks: "
+                        + ", ".join(f"{port} ({count})" for port, count in clocks.most_common()))
+        check.note(f"scan chain {index}: scan_in[{index}] to {chain.end}, {len(members)} flops on "
+                   f"{'/'.join(sorted(clocks)) or 'no clock'}")
+
+    if lengths and max(lengths) - min(lengths) > CHAIN_SPREAD * max(lengths):
+        check.fault(f"chains of {min(lengths)} to {max(lengths)} flops differ by over {100 * CHAIN_SPREAD:.0f}%")
+    missing = [name for name in flops if name not in chain_of]
+    if missing:
+        check.fault(f"{len(missing)} scan flops off every chain, such as {missing[0]}")
+
+    # Shift enable
+    short = [name for name in flops if netlist.trace_back(name, "SE").port != scan_enable]
+    if short:
+        check.fault(f"{len(short)} scan flops whose SE does not come from {scan_enable}, such as {short[0]}")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Utilization, bands, pins, layers and the scan chain of the tile in a DEF.")
+    parser = argparse.ArgumentParser(description="Utilization, bands, pins, layers and the scan chains of the tile in a DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
     parser.add_argument("--utilization", type=float, help="target at the floorplan; checks it and the bands")
     parser.add_argument("--bands", nargs="*", default=["south", "middle"], help="bands from south to north")
-    parser.add_argument("--scan", action="store_true", help="checks the stitched scan chain")
+    parser.add_argument("--scan", action="store_true", help="checks the stitched scan chains")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
@@ -236,7 +208,7 @@ def main():
         if args.utilization:
             check_density(check, design, macros, args.utilization, args.bands)
         if args.scan:
-            check_scan(check, design, macros, "scan_in", "scan_out", "scan_en")
+            check_scan(check, design, macros, SCAN_CHAINS, "scan_en")
     check_pins(check, design)
     check_layers(check, design, read_lef_vias(args.lef[:1]))
 

@@ -42,6 +42,7 @@ class Design:
     nets: dict = field(default_factory=dict)
     special_words: set = field(default_factory=set)
     vias: dict = field(default_factory=dict)  # via defined in the DEF: layers it joins
+    declared: dict = field(default_factory=dict)  # section: the count its header gives
 
     def microns(self, value):
         return value / self.units
@@ -87,6 +88,8 @@ def read_def(path):
             if head[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "REGIONS", "VIAS") and len(head) > 1:
                 current = head[0]
                 sections[current] = []
+                if head[1].isdigit():
+                    design.declared[current] = int(head[1])
             elif head[0] == "UNITS":
                 design.units = int(head[3])
             elif head[0] == "DIEAREA":

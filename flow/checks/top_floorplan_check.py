@@ -3,11 +3,11 @@ import argparse
 import re
 import sys
 import traceback
-from collections import deque
 from pathlib import Path
 
-from floorplan_check import metal_levels
+from floorplan_check import CHAIN_LIMIT, TILE_CHAIN_FLOPS, metal_levels
 from layout_files import read_def, read_lef_macros, read_lef_vias, statements
+from netlist import Netlist
 
 TILE_MASTER = "xtc_tile"
 GROUPS = 4
@@ -23,7 +23,12 @@ PIN_DEPTH = 0.5
 TOP_SIGNAL_METAL = 7
 SUPPLY_NETS = ("VDD", "VSS")
 SUPPLY_STRAPS = ("M8", "M9")
-SCAN_CHAINS = 6
+SCAN_CHAINS = 67
+TILE_CHAINS = 4  # in each tile
+TILE_CHAIN_COUNT = GROUPS * WIRES * TILE_CHAINS
+TILE_CLOCK_PIN = "rx_clk"
+TILE_CLOCK = "rx_clk"
+TOP_CHAIN_CLOCKS = {64: "rx_clk", 65: "rx_clk", 66: "fab_clk"}
 SLVT_LIMIT = 0.25
 SHOWN_FAULTS = 6
 
@@ -326,138 +331,100 @@ def check_layers(design, def_path, lef_vias, routed):
 
 
 # SCAN CHAINS
+def tile_chain(chain):
+    return tile_name(chain // (WIRES * TILE_CHAINS), (chain // TILE_CHAINS) % WIRES), chain % TILE_CHAINS
+
+
 def check_scan(design, macros, stitched):
     faults = []
     unknown = sorted({component.master for component in design.components.values()} - set(macros))
     if unknown:
         return "not traced", [f"cells missing from the LEF: {', '.join(unknown[:5])}"]
+    netlist = Netlist(design, macros)
 
-    net_of = {}
-    for net in design.nets.values():
-        for connection in net.connections:
-            net_of[connection] = net
-
-    def master(instance):
-        return macros[design.components[instance].master]
-
-    def pins_of(cell, direction):
-        return [pin for pin, found in cell.pins.items() if found == direction]
-
-    def is_tile(instance):
-        return instance in design.components and design.components[instance].master == TILE_MASTER
-
-    def is_scan_flop(instance):
-        return instance in design.components and "SI" in master(instance).pins
-
-    def repeater_output(instance, pin):
-        if instance not in design.components:
-            return None
-        cell = master(instance)
-        inputs, outputs = pins_of(cell, "INPUT"), pins_of(cell, "OUTPUT")
-        if re.match(r"(BUF|INV|HB)", cell.name) and inputs == [pin] and len(outputs) == 1:
-            return outputs[0]
-        return None
-
-    def reached(net, wanted):
-        """Pins of the wanted kinds that the net reaches through buffers and inverters."""
-        found = []
-        pending = deque([net])
-        seen = set()
-        while pending:
-            current = pending.popleft()
-            if current.name in seen:
-                continue
-            seen.add(current.name)
-            for instance, pin in current.connections:
-                if instance == "PIN":
-                    if "port" in wanted and re.fullmatch(r"scan_out\[\d+\]", pin):
-                        found.append((instance, pin))
-                elif (is_scan_flop(instance) and pin == wanted.get("flop")) \
-                        or (is_tile(instance) and pin == wanted.get("tile")):
-                    found.append((instance, pin))
-                else:
-                    output = repeater_output(instance, pin)
-                    if output and (instance, output) in net_of:
-                        pending.append(net_of[instance, output])
-        return found
-
-    flops = sorted(name for name in design.components if is_scan_flop(name))
+    flops = sorted(name for name in design.components if netlist.is_scan_flop(name))
     plain = sorted(name for name, component in design.components.items()
                    if re.match(r"(DFF|DHL|DLL)", component.master))
     for name in plain[:SHOWN_FAULTS]:
         faults.append(f"flop {name} ({design.components[name].master}) has no scan input")
     if len(plain) > SHOWN_FAULTS:
         faults.append(f"{len(plain)} flops without scan input in all")
+    ports = [name for name in design.pins if re.fullmatch(r"scan_in\[\d+\]", name)]
+    if len(ports) != SCAN_CHAINS:
+        faults.append(f"{len(ports)} scan_in ports, wanted {SCAN_CHAINS}")
 
-    # Trace each chain from its scan input
+    # Each chain from its scan input
     chain_of = {}
-    lengths = []
-    tile_counts = []
     closed = 0
-    for chain in range(SCAN_CHAINS):
-        tiles = []
-        members = []
-        end = None
-        net = net_of.get(("PIN", f"scan_in[{chain}]"))
-        while net is not None:
-            links = reached(net, {"flop": "SI", "tile": "scan_in", "port": True})
-            if len(links) != 1:
-                end = f"forks at net {net.name} into {len(links)}" if links else f"open at net {net.name}"
-                break
-            instance, pin = links[0]
-            if instance == "PIN":
-                end = pin
-                break
-            if instance in chain_of:
-                end = f"meets chain {chain_of[instance]} at {instance}"
-                break
-            chain_of[instance] = chain
-            outputs = ["scan_out"] if is_tile(instance) else pins_of(master(instance), "OUTPUT")
-            (tiles if is_tile(instance) else members).append(instance)
-            net = net_of.get((instance, outputs[0])) if len(outputs) == 1 else None
-            if net is None:
-                end = f"open at {instance}"
-        if end is None:
-            end = f"scan_in[{chain}] drives nothing" if not tiles and not members else "open"
-        lengths.append(len(members))
-        tile_counts.append(len(tiles))
-        closed += end == f"scan_out[{chain}]"
+    top_lengths = []
+    longest = 0
+    for index in range(SCAN_CHAINS):
+        chain = netlist.walk_chain(f"scan_in[{index}]")
+        members = chain.flops()
+        blocks = chain.blocks()
+        for link in chain.links:
+            if link in chain_of:
+                faults.append(f"chain {index} meets {link} of chain {chain_of[link]}")
+            chain_of[link] = index
+        closed += chain.end == f"scan_out[{index}]"
+        passed = " ".join([f"{tile} scan_in[{pin}]" for tile, pin in blocks] + members[:2]) or "nothing"
 
-        expected = [tile_name(chain, wire) for wire in range(WIRES)] if chain < GROUPS else []
-        if stitched:
-            if end != f"scan_out[{chain}]":
-                faults.append(f"chain {chain} {end} after {len(tiles)} tiles and {len(members)} flops, "
-                              f"wanted scan_out[{chain}]")
-            if tiles != expected:
-                faults.append(f"chain {chain} passes tiles {' '.join(tiles) or 'none'}, wanted "
-                              f"{' '.join(expected) or 'none'}")
-        elif tiles[:len(expected)] != expected:
-            faults.append(f"chain {chain} passes tiles {' '.join(tiles) or 'none'} ({end}), wanted "
-                          f"{' '.join(expected)}")
+        if index < TILE_CHAIN_COUNT:
+            expected = [tile_chain(index)]
+            if not stitched:
+                if blocks[:1] != expected:
+                    faults.append(f"chain {index} reaches {passed} ({chain.end}), wanted "
+                                  f"{expected[0][0]} scan_in[{expected[0][1]}]")
+                continue
+            if blocks != expected or members:
+                faults.append(f"chain {index} passes {passed}, wanted {expected[0][0]} scan_in[{expected[0][1]}] "
+                              f"and buffers alone")
+            length = TILE_CHAIN_FLOPS * len(blocks) + len(members)
+            clocks = {netlist.clock_port(tile, TILE_CLOCK_PIN) or "no port" for tile, _ in blocks}
+            wanted_clock = TILE_CLOCK
+        else:
+            if not stitched:
+                continue
+            if blocks:
+                faults.append(f"chain {index} passes tiles: {passed}")
+            length = len(members) + TILE_CHAIN_FLOPS * len(blocks)
+            clocks = {netlist.clock_port(flop) or "no port" for flop in members}
+            wanted_clock = TOP_CHAIN_CLOCKS[index]
+            top_lengths.append(f"{len(members)} {'/'.join(sorted(clocks)) or 'no clock'}")
+            if not members:
+                faults.append(f"chain {index} holds no flops")
+        longest = max(longest, length)
+
+        if chain.end != f"scan_out[{index}]":
+            faults.append(f"chain {index} {chain.end} after {len(blocks)} tiles and {len(members)} flops, "
+                          f"wanted scan_out[{index}]")
+        if length > CHAIN_LIMIT:
+            faults.append(f"chain {index} holds {length} flops, over {CHAIN_LIMIT}")
+        if len(clocks) > 1:
+            faults.append(f"chain {index} holds flops of {len(clocks)} clocks: {', '.join(sorted(clocks))}")
+        elif clocks and clocks != {wanted_clock}:
+            faults.append(f"chain {index} holds flops of {clocks.pop()}, wanted {wanted_clock}")
 
     if stitched:
         missing = [name for name in flops if name not in chain_of]
         if missing:
             faults.append(f"{len(missing)} scan flops off every chain, such as {missing[0]}")
-        tiles_off = [tile_name(group, wire) for group in range(GROUPS) for wire in range(WIRES)
-                     if tile_name(group, wire) not in chain_of]
-        if tiles_off:
-            faults.append(f"{len(tiles_off)} tiles off every chain, such as {tiles_off[0]}")
 
     # Shift enable
-    enable = net_of.get(("PIN", "scan_en"))
-    enabled = {instance for instance, _ in reached(enable, {"flop": "SE", "tile": "scan_en"})} if enable else set()
     tiles_all = [tile_name(group, wire) for group in range(GROUPS) for wire in range(WIRES)]
-    short = [name for name in flops + tiles_all if name in design.components and name not in enabled]
+    short = [name for name in flops if netlist.trace_back(name, "SE").port != "scan_en"]
+    short += [name for name in tiles_all
+              if name in design.components and netlist.trace_back(name, "scan_en").port != "scan_en"]
     if short:
         faults.append(f"{len(short)} scan flops and tiles whose enable does not come from scan_en, such as {short[0]}")
 
     if stitched:
-        summary = f"{closed} of {SCAN_CHAINS} chains reach their scan_out, top flops {'/'.join(map(str, lengths))} " \
-                  f"of {len(flops)}, tiles {'/'.join(map(str, tile_counts))}"
+        summary = f"{closed} of {SCAN_CHAINS} chains reach their scan_out, {TILE_CHAIN_COUNT} tile chains of " \
+                  f"{TILE_CHAIN_FLOPS} flops, top chains {', '.join(top_lengths)}, longest {longest} of " \
+                  f"{CHAIN_LIMIT}, {len(flops)} top scan flops"
     else:
-        summary = f"not stitched, chains 0 to {GROUPS - 1} traced through tiles " \
-                  f"{'/'.join(map(str, tile_counts[:GROUPS]))}, {len(flops)} scan flops"
+        summary = f"not stitched, {TILE_CHAIN_COUNT} tile chains traced from their ports into the tiles, " \
+                  f"{len(flops)} top scan flops"
     return summary, faults
 
 

@@ -9,6 +9,9 @@ SITE = 54  # ASAP7 placement site in DEF units
 SLICE_SHIFT_SITES = 10
 REPEATERS = re.compile(r"^(BUF|HB|INV)")
 SCAN_FLOP = re.compile(r"^SDF")
+CLOCK_GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"^spare_g\d+_(tie|\d+)$")
+OUTPUTS = ("Y", "QN", "Q", "GCLK", "L", "H")
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(SL|L|R|SRAM)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -95,7 +98,7 @@ class Layout:
 
 # NET EDITS
 def reconnect(layout, nets, line_of, instance, pin, new_net):
-    token = re.compile(rf"\s*\(\s*{re.escape(escaped(instance))}\s+{pin}\s*\)")
+    token = re.compile(rf"\s*\(\s*{re.escape(escaped(instance))}\s+{re.escape(pin)}\s*\)")
     index = line_of[instance, pin]
     line, count = token.subn("", layout.lines[index], count=1)
     if not count:
@@ -110,9 +113,92 @@ def reconnect(layout, nets, line_of, instance, pin, new_net):
 
 def driver(connections, components):
     for instance, pin in connections:
-        if instance in components and pin in ("Y", "QN", "Q"):
+        if instance in components and pin in OUTPUTS:
             return instance, pin
     return None
+
+
+def placement(layout, index):
+    found = re.search(r"\+\s+(FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", layout.lines[index])
+    if not found:
+        stop(f"no placement on line {index + 1}")
+    return found
+
+
+def clock_port(components, nets, net_of, flop):
+    """The port that a flop's clock comes from, through buffers, inverters and clock gates."""
+    net = net_of.get((flop, "CLK"))
+    for _ in range(64):
+        if net is None:
+            return None
+        source = driver(nets[net][1], components)
+        if source is None:
+            return next((pin for instance, pin in nets[net][1] if instance == "PIN"), None)
+        master = components[source[0]][0]
+        if REPEATERS.match(master):
+            net = net_of.get((source[0], "A"))
+        elif CLOCK_GATE.match(master):
+            net = net_of.get((source[0], "CLK"))
+        else:
+            return None
+    return None
+
+
+def port_net(layout, nets, port):
+    name = next((name for name, (_, connections) in nets.items() if ("PIN", port) in connections), None)
+    if name is None:
+        stop(f"port {port} is on no net")
+    return name
+
+
+def first_scan_input(components, nets, net_of, start):
+    """The first scan flop that a net reaches through repeaters, and the net that its SI is on."""
+    pending = [start]
+    seen = set()
+    while pending:
+        net = pending.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in nets[net][1]:
+            if instance not in components:
+                continue
+            if pin == "SI" and SCAN_FLOP.match(components[instance][0]):
+                return instance, net
+            if pin == "A" and REPEATERS.match(components[instance][0]) and (instance, "Y") in net_of:
+                pending.append(net_of[instance, "Y"])
+    stop(f"net {start} reaches no scan flop")
+
+
+def last_scan_link(components, nets, net_of, port_name, start):
+    """The flop that ends a chain, the net of its output, and the pin on that net that leads to the port."""
+    net = start
+    toward = ("PIN", port_name)
+    for _ in range(64):
+        source = driver(nets[net][1], components)
+        if source is None:
+            stop(f"net {net} has no driver")
+        master = components[source[0]][0]
+        if SCAN_FLOP.match(master):
+            return source[0], net, toward
+        if not REPEATERS.match(master):
+            stop(f"{source[0]} ({master}) stands between the chain and {port_name}")
+        toward = (source[0], "A")
+        net = net_of.get(toward)
+    stop(f"no scan flop behind {port_name}")
+
+
+# The port's own net is named in the PINS section as well.
+def move_port(layout, nets, line_of, port, new_net):
+    reconnect(layout, nets, line_of, "PIN", port, new_net)
+    start, end = layout.section("PINS")
+    for index in range(start, end):
+        words = layout.lines[index].split()
+        if words[:2] == ["-", port] and "NET" in words:
+            old = words[words.index("NET") + 1]
+            layout.lines[index] = layout.lines[index].replace(f"+ NET {old} ", f"+ NET {new_net} ", 1)
+            return
+    stop(f"port {port} not in the PINS section")
 
 
 # FAULTS
@@ -190,6 +276,98 @@ def scan_enable(layout, arguments):
     stop("no scan flop with a connected SE")
 
 
+def spare_move(layout, arguments):
+    components = layout.components()
+    spares = sorted(name for name in components if SPARE.match(name))
+    instance = arguments.cell or (spares[0] if spares else None)
+    if instance not in components:
+        stop(f"spare {instance} not in {layout.path}")
+    index = components[instance][1]
+    found = placement(layout, index)
+    status, x, y = found.group(1), int(found.group(2)), int(found.group(3))
+    line = layout.lines[index]
+    if arguments.placed:
+        if status != "FIXED":
+            stop(f"{instance} is already {status}")
+        layout.lines[index] = line[:found.start()] + f"+ PLACED ( {x} {y} )" + line[found.end():]
+        return f"{instance} left at ({x / 1000:.3f}, {y / 1000:.3f}) um but PLACED"
+    moved = x + SLICE_SHIFT_SITES * SITE
+    layout.lines[index] = line[:found.start()] + f"+ {status} ( {moved} {y} )" + line[found.end():]
+    return f"{instance} moved from x {x / 1000:.3f} to {moved / 1000:.3f} um"
+
+
+# An engineering change that takes a spare gate and leaves it tied: its output joins a register's data net.
+def spare_output(layout, arguments):
+    components = layout.components()
+    nets, net_of, line_of = layout.nets()
+    instance = arguments.cell
+    if instance not in components or not SPARE.match(instance) or SCAN_FLOP.match(components[instance][0]):
+        stop(f"{instance} is no spare gate of {layout.path}")
+    found = placement(layout, components[instance][1])
+    x, y = int(found.group(2)), int(found.group(3))
+    registers = []
+    for name, (master, index) in components.items():
+        if SCAN_FLOP.match(master) and not SPARE.match(name) and (name, "D") in net_of:
+            place = placement(layout, index)
+            registers.append((abs(int(place.group(2)) - x) + abs(int(place.group(3)) - y), name))
+    if not registers:
+        stop("no register with a connected D")
+    _, register = min(registers)
+    target = net_of[register, "D"]
+    index = nets[target][0]
+    head = f"- {target} "
+    layout.lines[index] = layout.lines[index].replace(head, f"{head}( {escaped(instance)} Y ) ", 1)
+    return f"{instance} Y joins net {target}, the D of {register}"
+
+
+def spare_gated(layout, arguments):
+    components = layout.components()
+    nets, net_of, line_of = layout.nets()
+    flops = sorted(name for name, (master, _) in components.items() if SPARE.match(name) and SCAN_FLOP.match(master))
+    gates = sorted(name for name, (master, _) in components.items()
+                   if CLOCK_GATE.match(master) and (name, "GCLK") in net_of)
+    if not flops or not gates:
+        stop(f"{len(flops)} spare flops and {len(gates)} driving clock gates in {layout.path}")
+    target = net_of[gates[0], "GCLK"]
+    reconnect(layout, nets, line_of, flops[0], "CLK", target)
+    return f"CLK of {flops[0]} moved to net {target}, the output of clock gate {gates[0]}"
+
+
+def chain_mixed_clock(layout, arguments):
+    components = layout.components()
+    nets, net_of, line_of = layout.nets()
+    target = port_net(layout, nets, arguments.port)
+    for flop in sorted(name for name, (master, _) in components.items() if SCAN_FLOP.match(master)):
+        if SPARE.match(flop) or (flop, "CLK") not in net_of:
+            continue
+        source = clock_port(components, nets, net_of, flop)
+        if source and source != arguments.port:
+            reconnect(layout, nets, line_of, flop, "CLK", target)
+            return f"CLK of {flop} moved from the {source} tree to net {target} of port {arguments.port}"
+    stop(f"no scan flop on a clock other than {arguments.port}")
+
+
+# Chain B is spliced in after chain A, whose last flop feeds B's first, and B's ports are joined by their
+# repeaters alone.
+def chain_long(layout, arguments):
+    first, second = arguments.chains
+    components = layout.components()
+    nets, net_of, line_of = layout.nets()
+    head, head_net = first_scan_input(components, nets, net_of, port_net(layout, nets, f"scan_in[{second}]"))
+    last_first, end_first, toward_first = last_scan_link(
+        components, nets, net_of, f"scan_out[{first}]", port_net(layout, nets, f"scan_out[{first}]"))
+    last_second, end_second, toward_second = last_scan_link(
+        components, nets, net_of, f"scan_out[{second}]", port_net(layout, nets, f"scan_out[{second}]"))
+    moves = [((head, "SI"), end_first), (toward_first, end_second), (toward_second, head_net)]
+    for (instance, pin), new_net in moves:
+        if instance == "PIN":
+            move_port(layout, nets, line_of, pin, new_net)
+        else:
+            reconnect(layout, nets, line_of, instance, pin, new_net)
+    return f"chain {second} spliced into chain {first} from {last_first} to {head}, its last flop {last_second} " \
+           f"now ends chain {first}"
+
+
 def slvt(layout, arguments):
     components = layout.components()
     cells = []
@@ -230,6 +408,21 @@ def main():
     command = commands.add_parser("scan-enable", help="take one scan flop's SE from an input port's net")
     command.add_argument("def_file")
     command.add_argument("--port", required=True)
+    command = commands.add_parser("spare-move", help="move a spare cell ten sites east, or leave it PLACED")
+    command.add_argument("def_file")
+    command.add_argument("--cell", help="the first spare by name unless given")
+    command.add_argument("--placed", action="store_true", help="keep the site and make the cell PLACED")
+    command = commands.add_parser("spare-output", help="join a spare gate's output to the nearest register's D net")
+    command.add_argument("def_file")
+    command.add_argument("--cell", required=True)
+    command = commands.add_parser("spare-gated", help="clock the first spare flop from a clock gate")
+    command.add_argument("def_file")
+    command = commands.add_parser("chain-mixed-clock", help="clock a scan flop from another port's net")
+    command.add_argument("def_file")
+    command.add_argument("--port", required=True)
+    command = commands.add_parser("chain-long", help="splice the second chain into the first")
+    command.add_argument("def_file")
+    command.add_argument("--chains", type=int, nargs=2, required=True)
     command = commands.add_parser("slvt", help="swap LVT cells to SLVT up to a share of all cells")
     command.add_argument("def_file")
     command.add_argument("--share", type=float, required=True)
@@ -237,7 +430,8 @@ def main():
 
     layout = Layout(arguments.def_file)
     plant = {"slice-site": slice_site, "pin-edge": pin_edge, "scan-skip": scan_skip, "scan-enable": scan_enable,
-             "slvt": slvt}[arguments.fault]
+             "slvt": slvt, "spare-move": spare_move, "spare-output": spare_output, "spare-gated": spare_gated,
+             "chain-mixed-clock": chain_mixed_clock, "chain-long": chain_long}[arguments.fault]
     summary = plant(layout, arguments)
     layout.save()
     print(f"damage_def: {arguments.def_file}: {summary}")
