@@ -110,7 +110,7 @@ proc place_spare_group {name x y clock_net scan_enable} {
     }
   }
 
-  set tie_net [odb::dbNet_create $block ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_low]
   set placed {}
   foreach cell $cells {
     lassign $cell master_name suffix

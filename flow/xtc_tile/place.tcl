@@ -12,9 +12,9 @@ set place_density 0.64
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # SPARE CELLS
-# One group stands at the centre of the register block and the restart logic. Seven start on a grid of two
-# columns and four rows, less the point nearest that group, and are then drawn towards the farthest register
-# until every register lies within 20 um of a group.
+# One group stands beside the register block and the restart logic, within 5 um of their centre. Seven start on
+# a grid of two columns and four rows, less the point nearest that group, and all are then drawn towards the
+# farthest register until every register lies within 20 um of a group.
 proc register_centre {patterns} {
   set sum_x 0.0
   set sum_y 0.0
@@ -84,19 +84,34 @@ foreach row {0 1 2 3} {
 set nearest [lindex [farthest_register [list $register_group] $grid] 2]
 set grid [lreplace $grid $nearest $nearest]
 
+# Registers still move by up to 1.3 um in the incremental placement and legalization that follow, so the groups
+# are drawn to 18.5 um. The register group may leave the centre by up to 5 um.
 set spare_reach 20.0
+set spare_margin 1.5
+set register_slack 5.0
 set registers [register_points]
-set steps 2000
+set groups [concat [list $register_group] $grid]
+set steps 3000
 for {set step 0} {$step < $steps} {incr step} {
-  lassign [farthest_register $registers [concat [list $register_group] $grid]] worst distance
-  if {$distance <= $spare_reach - 0.5} {
+  lassign [farthest_register $registers $groups] worst distance
+  if {$distance <= $spare_reach - $spare_margin} {
     break
   }
-  set index [lindex [farthest_register [list $worst] $grid] 2]
-  lassign [lindex $grid $index] gx gy
+  set index [lindex [farthest_register [list $worst] $groups] 2]
+  lassign [lindex $groups $index] gx gy
   lassign $worst wx wy
   set pull [expr {(1.0 - 0.95 * $step / $steps) / $distance}]
-  lset grid $index [list [expr {$gx + ($wx - $gx) * $pull}] [expr {$gy + ($wy - $gy) * $pull}]]
+  set gx [expr {$gx + ($wx - $gx) * $pull}]
+  set gy [expr {$gy + ($wy - $gy) * $pull}]
+  if {$index == 0} {
+    lassign $register_group cx cy
+    set offset [expr {hypot($gx - $cx, $gy - $cy)}]
+    if {$offset > $register_slack} {
+      set gx [expr {$cx + ($gx - $cx) * $register_slack / $offset}]
+      set gy [expr {$cy + ($gy - $cy) * $register_slack / $offset}]
+    }
+  }
+  lset groups $index [list $gx $gy]
 }
 puts [format "spares: farthest register %.1f um from a group after %d steps" $distance $step]
 if {$distance > $spare_reach} {
@@ -105,9 +120,8 @@ if {$distance > $spare_reach} {
 
 set rx_clk_net [[[ord::get_db_block] findBTerm rx_clk] getNet]
 set scan_enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
-place_spare_group spare_g0 {*}$register_group $rx_clk_net $scan_enable_net
-set index 1
-foreach point $grid {
+set index 0
+foreach point $groups {
   place_spare_group spare_g$index {*}$point $rx_clk_net $scan_enable_net
   incr index
 }
