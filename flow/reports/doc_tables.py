@@ -180,9 +180,37 @@ def pin_table(def_path):
                       ["Port", "Pins", "Edge", "Layer", "Along the edge (um)"], rows)
 
 
+# SPARE CELLS
+# One row a group: where its cells stand, what its flops take and which chains they are in.
+def spare_table(level, path):
+    import csv
+    with open(path) as file:
+        rows = list(csv.DictReader(file, delimiter="\t"))
+    if not rows:
+        raise TableError(f"{path} lists no spares")
+    groups = defaultdict(list)
+    for row in rows:
+        groups[row["group"]].append(row)
+    table = []
+    for group in sorted(groups, key=lambda name: int(name.rsplit("g", 1)[1])):
+        cells = groups[group]
+        xs = [float(cell["x_um"]) for cell in cells]
+        ys = [float(cell["y_um"]) for cell in cells]
+        flops = [cell for cell in cells if cell["master"].startswith("SDFH")]
+        clocks = sorted({cell["clock"] for cell in flops})
+        chains = sorted({cell["chain"] for cell in flops})
+        table.append([f"``{group}``", len(cells), f"{min(xs):.1f} to {max(xs):.1f}", f"{min(ys):.1f} to {max(ys):.1f}",
+                      ", ".join(f"``{clock.split()[0]}``{clock[len(clock.split()[0]):]}" for clock in clocks),
+                      ", ".join(chains)])
+    return list_table(f"Spare groups of {level}", ["Group", "Cells", "x (um)", "y (um)", "Flops' clock", "Flops' chain"],
+                      table)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tables of the physical notes, from the plan and the layouts.")
-    parser.add_argument("table", choices=["slices", "pins"])
+    parser.add_argument("table", choices=["slices", "pins", "spares"])
+    parser.add_argument("--level", default="xtc_tile")
+    parser.add_argument("--spares", default="build/xtc_tile/final_spares.tsv")
     parser.add_argument("--plan", default="flow/xtc_tile/slice_plan.tcl")
     parser.add_argument("--sites", default="build/xtc_tile/slice_sites.tsv")
     parser.add_argument("--row-height", type=float, default=0.27)
@@ -191,6 +219,8 @@ def main():
     try:
         if args.table == "slices":
             print(slice_tables(args.plan, args.sites, args.row_height))
+        elif args.table == "spares":
+            print(spare_table(args.level, args.spares))
         else:
             print(pin_table(args.def_file))
     except (OSError, TableError) as error:

@@ -38,11 +38,15 @@ clock-report:
 	exit $$status
 
 # DOCUMENT TABLES
-# The slice tables of the tile's physical plan and the pin table of the integration notes, pasted into the notes
-# from these files.
+# The slice tables of the tile's physical plan, and the pin and spare tables of the integration notes, pasted into
+# the notes from these files.
 .PHONY: doc-tables
 doc-tables:
 	mkdir -p $(REPORT_DIR)
 	python3 flow/reports/doc_tables.py slices --plan flow/xtc_tile/slice_plan.tcl --sites build/xtc_tile/slice_sites.tsv \
 	  > $(REPORT_DIR)/slice_tables.rst
 	python3 flow/reports/doc_tables.py pins --def $(REPORT_TOP_DEF) > $(REPORT_DIR)/pin_table.rst
+	python3 flow/reports/doc_tables.py spares --level xtc_tile --spares build/xtc_tile/final_spares.tsv \
+	  > $(REPORT_DIR)/spares_tile.rst
+	python3 flow/reports/doc_tables.py spares --level xtc_top --spares build/xtc_top/final_spares.tsv \
+	  > $(REPORT_DIR)/spares_top.rst
