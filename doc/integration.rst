@@ -467,12 +467,16 @@ wires, early and late, and with the uncertainties under Clocks.
 Scan
 ----
 
-Every flop of the block is a scan flop, and the block has six chains. The
-tiles' chains are joined into the group chains. Each chain was shifted end
-to end in a gate-level simulation of the routed layouts of run ``r2`` by
-``make check-scan-top``, one of the own checks of ``make signoff``::
+Every flop of the block is a scan flop, and the block has 67 chains, none
+over 1,000 flops. Each tile has four chains of 875 flops, and each of the
+64 tile chains runs whole between its own pair of top ports, so one set of
+tile patterns loads all 16 tiles at once. Each chain was shifted end to end
+in a gate-level simulation of the routed layouts by ``make check-scan-top``
+and ``make check-scan-tile``, two of the own checks of ``make signoff``,
+which write the chain tables to ``build/checks/scan_top/chains.tsv`` and
+``build/checks/scan_tile/chains.tsv``::
 
-  SCAN PASS: 6 chains, 57775 flops, every pattern arrived after exactly its chain length
+  SCAN PASS: 67 chains, 58049 flops, longest 875 (8.75 us load at 100 MHz), every pattern arrived after exactly its chain length
 
 .. list-table::
    :header-rows: 1
@@ -481,40 +485,92 @@ to end in a gate-level simulation of the routed layouts of run ``r2`` by
      - Ports
      - Clock
      - Flops
-     - Shift order, from ``scan_in`` to ``scan_out``
+     - Contents, from ``scan_in`` to ``scan_out``
      - Inverts end to end
      - Shift at 100 MHz
-   * - 0 to 3
-     - ``scan_in[g]``, ``scan_out[g]``
+   * - 16g + 4w + k (0 to 63)
+     - ``scan_in[16g+4w+k]``, ``scan_out[16g+4w+k]``
      - ``rx_clk``
-     - 14,127 each (4 tiles of 3,484, and 191 top flops)
-     - ``u_tile_g<g>_w0`` to ``w3`` in turn, then group g's flops from
-       east to west along its band, with its ``TARGET`` register
+     - 875 each
+     - chain k of ``u_tile_g<g>_w<w>``, with 4 - g repeaters on each side
      - yes
-     - 141.27 us
-   * - 4
-     - ``scan_in[4]``, ``scan_out[4]``
+     - 8.75 us
+   * - 64, 65
+     - ``scan_in[64]``, ``scan_out[64]``, and 65
      - ``rx_clk``
-     - 690
-     - the other ``rx_clk`` flops, east along the north half of the die,
-       then west along the south half
+     - 734 each, 7 spare flops each
+     - the top's own ``rx_clk`` flops, the western half in 64 and the
+       eastern half in 65, each down and back up its half
      - no
-     - 6.90 us
-   * - 5
-     - ``scan_in[5]``, ``scan_out[5]``
+     - 7.34 us
+   * - 66
+     - ``scan_in[66]``, ``scan_out[66]``
      - ``fab_clk``
-     - 577
-     - down the west band (pass-through stage 1), then up the east band
-       (stage 2 and the reset flop)
+     - 581, 4 spare flops
+     - down the west pass-through band, then up the east band
      - yes
-     - 5.77 us
+     - 5.81 us
+
+Within a tile, chain k takes the k-th quarter of the tile's flops counted
+from the west, 16 spare flops among them, and runs down the west half of its
+strip and back up the east half, so both ends stand at the north edge beside
+the tile's scan pins. The top's ports of a column's 32 tile chains stand on
+the north edge over that column's scan pins, and each scan net runs north
+over its column on M7 with a repeater in every channel and in the north
+band.
 
 The scan flops (``SDFH``) have only an inverted output, so the pattern
-inverts at every flop, and the last column gives the net result. The six
-chains shift together, so a full load or unload takes 14,127 cycles,
-141.27 us at 100 MHz. ``scan_en`` is also the test enable of every clock
-gate, so shift opens all of them. A capture cycle has ``scan_en`` low and is
-timed by functional mode.
+inverts at every flop and at every inverter pair that repair left on a
+chain. The inversion column gives the net result for the chain as routed.
+All 67 chains shift together, so a full load or unload takes 875 cycles,
+8.75 us at 100 MHz, against 141.27 us in release 1.1. ``scan_en`` is also
+the test enable of every clock gate, so shift opens all of them. A capture
+cycle has ``scan_en`` low and is timed by functional mode.
+
+Spare cells
+-----------
+
+The block holds spare cells so that a later fix can be made in metal only.
+A spare group has 19 LVT cells: two each of ``INVx1``, ``BUFx2``,
+``NAND2x1`` and ``NOR2x1``, one each of ``AND2x2``, ``OR2x2``, ``XOR2x1``,
+``XNOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``OA22x2``, two
+``SDFHx1`` flops and one ``TIELOx1``. The tie cell's net
+(``spare_g<N>_low``) ties every gate input and both flops' D. Gate outputs
+are open. Spares carry no function until a fix uses them, and they are the
+block's only cells that do not. The function's cell counts and the tile's
+58% utilization leave them out.
+
+Each tile has 8 groups (152 cells, 19.6 um2, 0.6% of the function's cell
+area). One stands beside the register block and the restart logic, and
+seven were placed so that every register lies within 20 um of a group
+(18.3 um at placement). The top has 9 groups (171 cells, 22.0 um2): one in
+each group's logic in its channel (group 3's in the north band), one by the
+decision registers and one by the configuration decoder in the north band,
+one in the south band by the input registers, and one in each pass-through
+band. The block therefore holds 16 x 152 + 171 = 2,603 spare cells.
+
+Every spare is fixed at the site that placement found for it. The gates and
+tie cells are also kept from repair. The spare flops are ordinary sinks of
+the clock tree on the free-running branch of the clock around them
+(``fab_clk`` in the pass-through bands, ``rx_clk`` elsewhere), take
+``scan_en`` and are stitched into the nearest chain, so the block stays full
+scan. The spare check (``make tile-check-spares``, ``make
+top-check-spares``) lists every spare with its master, site and connections
+in ``build/xtc_tile/final_spares.tsv`` and ``build/xtc_top/final_spares.tsv``,
+and the tables below are made from those lists by ``make doc-tables``.
+
+.. include:: spares_tables.rst
+
+A fix that uses the spares changes only metal and via layers:
+
+* A gate is used by cutting its inputs from the tie net and wiring them to
+  the fix's nets, and by wiring its output to its load.
+* A spare flop is used by moving D from the tie net to the fix's logic and
+  taking QN to its load. The flop stays on its clock branch and in its
+  chain, so the clock tree and the scan patterns of the other flops are
+  unchanged, though the chain then captures the new register's state.
+* The sign-off configuration of such a release keeps ``base_layers`` in
+  its ``[frozen]`` table, which fails on any cell added, moved or resized.
 
 Views and timing
 ----------------
