@@ -3,18 +3,18 @@ xtc_tile,bench_cycles,2018
 xtc_tile,bench_pt_latency_cycles,2
 xtc_tile,bench_rx_bits_per_cycle,48
 xtc_tile,bench_rx_latency_cycles,11
-xtc_tile,cell_area_um2,3227.91
+xtc_tile,cell_area_um2,3284.41
 xtc_tile,core_area_um2,5209.43
 xtc_tile,die_area_um2,5441.04
 xtc_tile,excepted_endpoints,0
 xtc_tile,exceptions,2
-xtc_tile,hold_slack_ns,0.007622
+xtc_tile,hold_slack_ns,0.00809
 xtc_tile,period_ns,0.889
-xtc_tile,power_mw,14.2248
-xtc_tile,setup_slack_ns,0.024448
-xtc_tile,synth_cells,22611
-xtc_tile,timed_endpoints,14186
-xtc_tile,wire_length_um,139518
+xtc_tile,power_mw,14.5072
+xtc_tile,setup_slack_ns,0.011632
+xtc_tile,synth_cells,22904
+xtc_tile,timed_endpoints,14224
+xtc_tile,wire_length_um,143275
 xtc_tile_1_1,bench_cycles,2018
 xtc_tile_1_1,bench_pt_latency_cycles,2
 xtc_tile_1_1,bench_rx_bits_per_cycle,48
