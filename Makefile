@@ -14,6 +14,9 @@ include $(wildcard tools/*.mk)
 -include flow/reports/reports.mk
 -include tests/top_views/top_views.mk
 
+# The tile's shift views, which the timing correlation reads in shift mode, are made by the hand-off rules.
+timing-correlation: $(if $(filter shift,$(CORR_MODES)),$(foreach corner,ss ff,$(subst %,$(corner),$(CORR_SHIFT_TILE_LIB))))
+
 # EARLY SIGN-OFF
 # The layout flow may point these at its placed DEF.
 EARLY_TILE ?= build/xtc_tile/synth.v

@@ -117,8 +117,8 @@ $(HANDOFF_SCRATCH)/$(1)/shift_model.sdc: constraints/$(1)_shift.sdc
 	grep -v '^set_driving_cell' $$< > $$@
 
 handoff_shift_raw_$(1) = $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_SCRATCH)/$(1)/views/$(1)_shift_$(corner).lib)
-$$(handoff_shift_raw_$(1)): PNR_CPUS = $(HANDOFF_CPUS)
-$$(handoff_shift_raw_$(1)): PNR_THREADS = $(HANDOFF_THREADS)
+$$(handoff_shift_raw_$(1)): private PNR_CPUS = $(HANDOFF_CPUS)
+$$(handoff_shift_raw_$(1)): private PNR_THREADS = $(HANDOFF_THREADS)
 $$(handoff_shift_raw_$(1)): $(HANDOFF_SCRATCH)/$(1)/views/$(1)_shift_%.lib: $(HANDOFF_SOURCE_$(1))/final.odb \
     $(HANDOFF_SOURCE_$(1))/final_open.spef $(HANDOFF_SCRATCH)/$(1)/shift_model.sdc $(handoff_shift_macro_libs_$(1)) \
     $(HANDOFF_SCRIPTS)/shift_views.tcl $(HANDOFF_SCRIPTS)/view_log.py

@@ -1,8 +1,8 @@
-if {$argc != 2} {
-  puts "CORRELATION FAIL: give the folder and the tolerance in ps"
+if {$argc < 3} {
+  puts "CORRELATION FAIL: give the folder, the tolerance in ps and the modes"
   exit 1
 }
-lassign $argv dir tolerance
+set modes [lassign $argv dir tolerance]
 set faults {}
 set rows {}
 
@@ -43,50 +43,60 @@ proc gap {views flat} {
 # CLASSES
 # The gap is the figure with the tile's Liberty less the flat one, so a positive gap is a view that errs
 # optimistic. inside_tiles is compared with the tile alone, and has no path of its own with the tile's Liberty.
-foreach corner {ss ff} {
-  set flat [load [file join $dir func_$corner result.tcl]]
-  set views [load [file join $dir func_$corner views result.tcl]]
-  set tile [load [file join $dir tile_$corner result.tcl]]
-  foreach class {top_to_tile tile_to_top exchange inside_tiles top} {
-    foreach check {setup hold} {
-      set own [value [expr {$class eq "inside_tiles" ? $tile : $views}] class $class $check]
-      set other [value $flat class $class $check]
-      set pair [expr {$class eq "inside_tiles" ? "-" : [value $flat pair $class $check]}]
-      set class_gap [gap $own $other]
-      set path_gap "-"
-      if {$pair ne "-"} {
-        set path_gap [gap $own $pair]
+foreach mode $modes {
+  foreach corner {ss ff} {
+    set scene "$mode [string toupper $corner]"
+    set flat [load [file join $dir ${mode}_$corner result.tcl]]
+    set views [load [file join $dir ${mode}_$corner views result.tcl]]
+    set tile [load [file join $dir tile_${mode}_$corner result.tcl]]
+    foreach {session name} [list $flat flat $views "with the tile's Liberty" $tile "of the tile alone"] {
+      set found [value $session mode]
+      if {$found ne $mode} {
+        lappend faults "the session $name at $scene timed mode $found, not $mode"
       }
-      foreach {figure name} [list $own "with the tile's Liberty" $other flat $pair "flat on the same path"] {
-        if {$figure eq "none"} {
-          lappend faults "$class $check at [string toupper $corner] can't be measured $name"
-        }
-      }
-      set verdict "-"
-      if {$class_gap ne "none"} {
-        set verdict [expr {$class_gap > $tolerance ? "optimistic" : $class_gap < -$tolerance ? "pessimistic" : "agrees"}]
-        if {$verdict eq "optimistic"} {
-          lappend faults "$class $check at [string toupper $corner] reads $class_gap ps optimistic"
-        }
-      }
-      set path [value [expr {$class eq "inside_tiles" ? $tile : $views}] class $class ${check}_path]
-      lappend rows [list $class $check [string toupper $corner] $own $other $class_gap $pair $path_gap $verdict \
-        [join $path " to "]]
     }
-  }
-  if {![dict exists $views reference]} {
-    continue
-  }
-  dict for {clock entry} [dict get $views reference] {
-    lappend references [format "%s %s: %s, late %s ps with the tile's Liberty, %s ps flat" [string toupper $corner] \
-      $clock [value $entry pin] [value $entry late] [value $flat reference $clock late]]
+    foreach class {top_to_tile tile_to_top exchange inside_tiles top} {
+      foreach check {setup hold} {
+        set own [value [expr {$class eq "inside_tiles" ? $tile : $views}] class $class $check]
+        set other [value $flat class $class $check]
+        set pair [expr {$class eq "inside_tiles" ? "-" : [value $flat pair $class $check]}]
+        set class_gap [gap $own $other]
+        set path_gap "-"
+        if {$pair ne "-"} {
+          set path_gap [gap $own $pair]
+        }
+        foreach {figure name} [list $own "with the tile's Liberty" $other flat $pair "flat on the same path"] {
+          if {$figure eq "none"} {
+            lappend faults "$class $check at $scene can't be measured $name"
+          }
+        }
+        set verdict "-"
+        if {$class_gap ne "none"} {
+          set verdict [expr {$class_gap > $tolerance ? "optimistic" : $class_gap < -$tolerance ? "pessimistic" : "agrees"}]
+          if {$verdict eq "optimistic"} {
+            lappend faults "$class $check at $scene reads $class_gap ps optimistic"
+          }
+        }
+        set path [value [expr {$class eq "inside_tiles" ? $tile : $views}] class $class ${check}_path]
+        lappend rows [list $class $check $scene $own $other $class_gap $pair $path_gap $verdict \
+          [join $path " to "]]
+      }
+    }
+    if {![dict exists $views reference]} {
+      continue
+    }
+    dict for {clock entry} [dict get $views reference] {
+      lappend references [format "%s %s: %s, late %s ps with the tile's Liberty, %s ps flat" $scene \
+        $clock [value $entry pin] [value $entry late] [value $flat reference $clock late]]
+    }
   }
 }
 
 # TABLE
-set format "%-13s %-6s %-6s %8s %8s %8s %10s %8s  %-12s %s"
-set lines [list "Timing correlation in func mode, in ps. The gap is the figure with the tile's Liberty less the flat one." ""]
-lappend lines [format $format Class Check Corner Liberty Flat Gap "Same path" "Gap" Verdict "Worst path with Liberty"]
+set format "%-13s %-6s %-9s %8s %8s %8s %10s %8s  %-12s %s"
+set lines [list "Timing correlation in [join $modes { and }] mode, in ps. The gap is the figure with the tile's\
+  Liberty less the flat one." ""]
+lappend lines [format $format Class Check Scene Liberty Flat Gap "Same path" "Gap" Verdict "Worst path with Liberty"]
 foreach row $rows {
   lappend lines [format $format {*}$row]
 }

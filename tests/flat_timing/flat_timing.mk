@@ -43,9 +43,10 @@ define flat_extract
 	  || echo "FLAT FAIL: extraction of $(1) stopped, see $(5)/$(1)_extract.log"; exit 1; }
 endef
 
-# Usage: $(call flat_sessions,DIR,OUT,TILE_DEF,TOP_DEF,PARASITICS,MODES)
+# Usage: $(call flat_sessions,DIR,OUT,TILE_DEF,TOP_DEF,PARASITICS,MODES[,SHIFT_TILE_LIB])
 # Each scene is timed first with the tiles as macros, as sign-off times the top, and then flat with that session's
-# reference pins. The two corners of a mode run side by side on one thread each.
+# reference pins. The two corners of a mode run side by side on one thread each. SHIFT_TILE_LIB, with % for the
+# corner, names the tile's Liberty of shift mode; without it both modes read the func views beside the LEF.
 define flat_sessions
 	rm -rf $(foreach mode,$(6),$(2)/$(mode)_ss $(2)/$(mode)_ff)
 	@for mode in $(6); do \
@@ -53,8 +54,10 @@ define flat_sessions
 	    dir=$(2)/$${mode}_$${corner}; mkdir -p $$dir/views; \
 	    if [ $$corner = ss ]; then libs="$(FLAT_LIBS_ss)"; else libs="$(FLAT_LIBS_ff)"; fi; \
 	    if [ $$mode = func ]; then sdc=$(FLAT_SDC_func); else sdc=$(FLAT_SDC_shift); fi; \
+	    tile_lib=$(dir $(FLAT_MACRO_LEF))xtc_tile_$$corner.lib; \
+	    if [ $$mode = shift ] && [ -n "$(7)" ]; then tile_lib=$(subst %,$$corner,$(7)); fi; \
 	    { FLAT_LEVEL=top FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$dir/views FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
-	        FLAT_TILE_LIB=$(dir $(FLAT_MACRO_LEF))xtc_tile_$$corner.lib FLAT_MACRO_LEF=$(FLAT_MACRO_LEF) \
+	        FLAT_TILE_LIB=$$tile_lib FLAT_MACRO_LEF=$(FLAT_MACRO_LEF) \
 	        FLAT_NETLIST=$(1)/xtc_top.v FLAT_SPEF=$(1)/xtc_top.spef \
 	        taskset -c $(FLAT_CPUS) openroad -threads 1 -no_splash -exit tests/flat_timing/view_timing.tcl \
 	        > $$dir/views/session.log 2>&1; \
@@ -105,24 +108,31 @@ flat-timing-estimate: $(FLAT_DIR)/estimate/xtc_tile.spef $(FLAT_DIR)/estimate/xt
 	$(call flat_scenes,$(FLAT_DIR)/estimate,$(FLAT_TILE_ESTIMATE_DEF),$(FLAT_TOP_ESTIMATE_DEF),estimate)
 
 # TIMING CORRELATION
-# The top with the tile's Liberty against flat timing, class by class, in func mode at SS and FF. The tile alone,
-# with its own SDC, stands against the flat figure of the paths inside the tiles. It reads the routed check's
-# extraction, and its sessions are its own, so that a flat check on other inputs leaves it untouched.
+# The top with the tile's Liberty against flat timing, class by class, at SS and FF in each mode of CORR_MODES. The
+# tile alone, with its own SDC of the mode, stands against the flat figure of the paths inside the tiles. Shift
+# mode reads the tile's shift views of the hand-off flow. It reads the routed check's extraction, and its sessions
+# are its own, so that a flat check on other inputs leaves it untouched.
 CORR_DIR ?= $(FLAT_DIR)/correlation
+CORR_MODES ?= func shift
 CORR_TILE_SDC ?= constraints/xtc_tile_func.sdc
+CORR_TILE_SHIFT_SDC ?= constraints/xtc_tile_shift.sdc
+CORR_SHIFT_TILE_LIB ?= $(HANDOFF)/xtc_tile/xtc_tile_shift_%.lib
 CORR_TOLERANCE ?= 5
 
 timing-correlation: $(FLAT_DIR)/routed/xtc_tile.spef $(FLAT_DIR)/routed/xtc_top.spef $(FLAT_SCRIPTS) \
   tests/flat_timing/correlation.tcl $(FLAT_LIBS_ss) $(FLAT_LIBS_ff)
-	rm -rf $(CORR_DIR)/tile_ss $(CORR_DIR)/tile_ff
-	@for corner in ss ff; do \
-	  if [ $$corner = ss ]; then libs="$(FLAT_LIBS_ss)"; else libs="$(FLAT_LIBS_ff)"; fi; \
-	  mkdir -p $(CORR_DIR)/tile_$$corner; \
-	  FLAT_LEVEL=tile FLAT_MODE=func FLAT_CORNER=$$corner FLAT_OUT=$(CORR_DIR)/tile_$$corner FLAT_LIBS="$$libs" \
-	    FLAT_SDC=$(CORR_TILE_SDC) FLAT_NETLIST=$(FLAT_DIR)/routed/xtc_tile.v FLAT_SPEF=$(FLAT_DIR)/routed/xtc_tile.spef \
-	    taskset -c $(FLAT_CPUS) openroad -threads 1 -no_splash -exit tests/flat_timing/view_timing.tcl \
-	    > $(CORR_DIR)/tile_$$corner/session.log 2>&1 & \
+	rm -rf $(foreach mode,$(CORR_MODES),$(CORR_DIR)/tile_$(mode)_ss $(CORR_DIR)/tile_$(mode)_ff)
+	@for mode in $(CORR_MODES); do \
+	  if [ $$mode = func ]; then sdc=$(CORR_TILE_SDC); else sdc=$(CORR_TILE_SHIFT_SDC); fi; \
+	  for corner in ss ff; do \
+	    if [ $$corner = ss ]; then libs="$(FLAT_LIBS_ss)"; else libs="$(FLAT_LIBS_ff)"; fi; \
+	    mkdir -p $(CORR_DIR)/tile_$${mode}_$$corner; \
+	    FLAT_LEVEL=tile FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CORR_DIR)/tile_$${mode}_$$corner FLAT_LIBS="$$libs" \
+	      FLAT_SDC=$$sdc FLAT_NETLIST=$(FLAT_DIR)/routed/xtc_tile.v FLAT_SPEF=$(FLAT_DIR)/routed/xtc_tile.spef \
+	      taskset -c $(FLAT_CPUS) openroad -threads 1 -no_splash -exit tests/flat_timing/view_timing.tcl \
+	      > $(CORR_DIR)/tile_$${mode}_$$corner/session.log 2>&1 & \
+	  done; \
 	done; \
 	wait
-	$(call flat_sessions,$(FLAT_DIR)/routed,$(CORR_DIR),$(FLAT_TILE_DEF),$(FLAT_TOP_DEF),extract,func)
-	tclsh tests/flat_timing/correlation.tcl $(CORR_DIR) $(CORR_TOLERANCE)
+	$(call flat_sessions,$(FLAT_DIR)/routed,$(CORR_DIR),$(FLAT_TILE_DEF),$(FLAT_TOP_DEF),extract,$(CORR_MODES),$(CORR_SHIFT_TILE_LIB))
+	tclsh tests/flat_timing/correlation.tcl $(CORR_DIR) $(CORR_TOLERANCE) $(CORR_MODES)

@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] ports.tcl]
 
+set mode $::env(TOP_VIEWS_MODE)
 set corner $::env(TOP_VIEWS_CORNER)
 set out_dir $::env(TOP_VIEWS_OUT)
-set label "top $corner"
+set label "top $mode $corner"
 file mkdir $out_dir
-set result [dict create session top corner $corner faults {}]
+set result [dict create session top mode $mode corner $corner faults {}]
 
 # INPUTS
 require_env {TOP_VIEWS_LIBS TOP_VIEWS_TILE_LIB TOP_VIEWS_TILE_LEF TOP_VIEWS_DEF TOP_VIEWS_SPEF TOP_VIEWS_SDC TECH_LEF SC_LEF}

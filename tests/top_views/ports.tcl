@@ -2,7 +2,8 @@ source [file join [file dirname [info script]] .. flat_timing common.tcl]
 
 # PORT CLASSES
 # One class for each bus or single port of the functional SDC, with the clock of its budget. scan_en is held at 0
-# by case analysis and cfg_out_data[15] is tied low, so neither has a path, in the top or in the view.
+# by case analysis and cfg_out_data[15] is tied low, so neither has a path, in the top or in the view. The scan
+# chains are split by the clock that times each bit, so the classes follow the number of chains.
 set port_classes {
   adc_sample     input  rx_clk  {adc_sample[*]}
   tx_symbol      input  rx_clk  {tx_symbol[*]}
@@ -10,18 +11,16 @@ set port_classes {
   cfg_in_valid   input  rx_clk  {cfg_in_valid}
   cfg_out_ready  input  rx_clk  {cfg_out_ready}
   rx_rst_n       input  rx_clk  {rx_rst_n}
-  scan_in[0:4]   input  rx_clk  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}
   pt_in_data     input  fab_clk {pt_in_data[*]}
   fab_rst_n      input  fab_clk {fab_rst_n}
-  scan_in[5]     input  fab_clk {scan_in[5]}
+  scan_in        input  by_clock {scan_in[*]}
   dec_data       output rx_clk  {dec_data[*]}
   dec_valid      output rx_clk  {dec_valid[*]}
   cfg_in_ready   output rx_clk  {cfg_in_ready}
   cfg_out_data   output rx_clk  {cfg_out_data[*]}
   cfg_out_valid  output rx_clk  {cfg_out_valid}
-  scan_out[0:4]  output rx_clk  {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}
   pt_out_data    output fab_clk {pt_out_data[*]}
-  scan_out[5]    output fab_clk {scan_out[5]}
+  scan_out       output by_clock {scan_out[*]}
 }
 set unused_ports {scan_en cfg_out_data[15]}
 
@@ -89,10 +88,46 @@ proc worse {direction check first second} {
   return [expr {max($first, $second)}]
 }
 
-proc port_timing {} {
+# CLASSES BY CLOCK
+# A bit that no path times has no clock, and stays out of every class.
+proc expand_classes {} {
   global result port_classes unused_ports
-  set seen {}
+  set expanded {}
   foreach {class direction clock patterns} $port_classes {
+    if {$clock ne "by_clock"} {
+      lappend expanded $class $direction $clock $patterns
+      continue
+    }
+    set where [expr {$direction eq "input" ? "-from" : "-to"}]
+    set end [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]
+    set groups [dict create]
+    foreach port [get_ports -quiet $patterns] {
+      set name [get_full_name $port]
+      if {$name in $unused_ports} {
+        continue
+      }
+      set path [lindex [find_timing_paths -path_delay max $where $port] 0]
+      set found [expr {$path eq "" ? "" : [get_property $path $end]}]
+      if {$found eq ""} {
+        dict lappend result faults "$name of class $class has no clocked path"
+        continue
+      }
+      dict lappend groups [get_name $found] $name
+    }
+    if {![dict size $groups]} {
+      dict lappend result faults "no port matches class $class"
+    }
+    dict for {found names} $groups {
+      lappend expanded ${class}_$found $direction $found $names
+    }
+  }
+  return $expanded
+}
+
+proc port_timing {} {
+  global result unused_ports
+  set seen {}
+  foreach {class direction clock patterns} [expand_classes] {
     set ports {}
     foreach port [get_ports -quiet $patterns] {
       if {[get_full_name $port] ni $unused_ports} {

@@ -1,13 +1,14 @@
 source [file join [file dirname [info script]] ports.tcl]
 
+set mode $::env(TOP_VIEWS_MODE)
 set corner $::env(TOP_VIEWS_CORNER)
 set out_dir $::env(TOP_VIEWS_OUT)
-set label "view $corner"
+set label "view $mode $corner"
 file mkdir $out_dir
-set result [dict create session view corner $corner faults {}]
+set result [dict create session view mode $mode corner $corner faults {}]
 
 # INPUTS
-require_env {TOP_VIEWS_VIEW TOP_VIEWS_SDC}
+require_env {TOP_VIEWS_VIEW TOP_VIEWS_SDC TOP_VIEWS_LIBRARY}
 require_files [list $::env(TOP_VIEWS_VIEW) $::env(TOP_VIEWS_SDC)]
 dict set result inputs [list view $::env(TOP_VIEWS_VIEW) sdc $::env(TOP_VIEWS_SDC)]
 
@@ -17,8 +18,8 @@ if {[llength $cell] != 1} {
   fail "$::env(TOP_VIEWS_VIEW) holds no single cell xtc_top"
 }
 set library [get_name [$cell liberty_library]]
-if {$library ne "xtc_top_$corner"} {
-  fail "$::env(TOP_VIEWS_VIEW) is library $library, not xtc_top_$corner"
+if {$library ne $::env(TOP_VIEWS_LIBRARY)} {
+  fail "$::env(TOP_VIEWS_VIEW) is library $library, not $::env(TOP_VIEWS_LIBRARY)"
 }
 
 # WRAPPER
@@ -62,10 +63,20 @@ read_verilog $wrapper
 link_design view_wrapper
 
 # CONSTRAINTS
-# The SDC that the view was written from, with its clocks, uncertainties, derates, delays and loads.
+# The SDC that the view was written from, with its clocks, uncertainties, derates, delays and loads. The view's
+# delay arcs carry no derate, so the SDC's cell derates stand for the chip's OCV on the view instance.
+# TOP_VIEWS_VIEW_DERATE=off times the view as a chip would that left them out.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_VIEWS_SDC)
 set_propagated_clock [all_clocks]
+set derate [expr {[info exists ::env(TOP_VIEWS_VIEW_DERATE)] ? $::env(TOP_VIEWS_VIEW_DERATE) : "sdc"}]
+if {$derate eq "off"} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+} elseif {$derate ne "sdc"} {
+  fail "TOP_VIEWS_VIEW_DERATE is $derate, not sdc or off"
+}
+dict set result derate $derate
 reference_pins
 
 # PORTS

@@ -15,13 +15,86 @@ wire, in four rows of four.
 
 ![xtc_top, routed](doc/images/xtc_top.png)
 
-The picture is the routed top of run `r2` at commit `d6e8e7c` (tiles in
-pink, the top's M8 and M9 straps in blue, the pass-through bands in green);
-the tile alone is in `doc/images/xtc_tile.png`, from the same run, and the
-1.1 tile in `doc/images/xtc_tile_1_1.png`, from run `r3`. All are made by
-`make doc-images` from the flow's pictures.
+The picture is the routed release 2.0 top of the working build `w20` (tiles
+in pink, the top's M8 and M9 straps in blue, the pass-through bands in
+green); the tile alone is in `doc/images/xtc_tile.png`, from the same
+build. Both are made by `make doc-images` from the flow's pictures.
 
-## Release 1.1
+## Release 2.0, in progress
+
+Main holds release 2.0, a new base layout of both levels with the 1.1
+function, 67 short scan chains and spare cells for metal-only fixes
+(*Maratea-XTC integration notes*, Scan and Spare cells). It is not yet
+signed off: the signed-off design is release 1.1 at commit `5285a9f`
+(below). `make signoff` on main builds and signs off 2.0.
+
+The figures below come from the working build `w20`, made stage by stage
+on this machine while the flow was written, not by one `make signoff` from
+an empty folder (`runs/release_2_0_1.rst`). The top's sign-off run
+`top_2_0_record_1` had passed 21 checks (timing, electrical, power,
+equivalence, crossings and the bench among them) and was still running
+its DRC, gate-level, IR, mutant and fault checks when this was written, so
+its verdict and its figures other than the worst slacks are not given.
+
+| Target | Limit | Tile 2.0 | Top 2.0 | 1.1 (tile, top) | Run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | not finished | PASS, PASS | tile_2_0_record_1, top_2_0_record_1 |
+| setup WNS, SS, extracted | 0 | +11.6 ps | +30.2 ps | +24.5, +18.5 ps | as above |
+| hold WNS, FF | 0 | +8.1 ps | +10.0 ps | +7.6, +10.5 ps | as above |
+| port register skew | 44.5 ps | 5.0 ps | not finished | 7.6, 34.7 ps | as above |
+| clock slew at TT | 60 ps | 32.3 ps | not finished | 37.6, 24.6 ps | as above |
+| static IR drop | 1.0% tile, 2.0% top | 0.47% | not finished | 0.55%, 1.54% | as above |
+| die area | 5,442 / 123,280 um2 | 5,441 um2 | 123,278 um2 | same | as above |
+| cell area | | 3,284.4 um2 | not finished | 3,229.5, 3,264.6 um2 | as above |
+| power, bench workload | | 14.51 mW | not finished | 14.24, 255.5 mW | as above |
+| scan chains, longest | 1,000 flops | 4 of 875 | 67, longest 875 | 1 of 3,484; 6, longest 14,127 | make check-scan-tile, check-scan-top in w20 |
+| full scan load at 100 MHz | | 8.75 us | 8.75 us | 34.84, 141.27 us | as above |
+| spare groups (cells) | 8 (152), 9 (171) | 8 (152) | 9 (171) | none | make tile-check-spares, top-check-spares in w20 |
+| register to nearest spare group | 20 um | 18.3 um at placement | | | tile place stage in w20 |
+| tile utilization, function's cells | 58% | 58.2% at floorplan | | 57.9% | make tile-check-floorplan in w20 |
+| SLVT share | 25% | 16.0% | 24.4% | 16.4%, 17.0% | make check-vtmix-tile, check-vtmix-top in w20 |
+| flat timing across the hierarchy | 0 | | setup +31.3 ps SS, hold +8.1 ps FF | +21.1, +7.6 ps | make flat-timing in w20 |
+
+What is closed for 2.0:
+
+* The 1.1 RTL, model and bench changes are the sources, and the only other
+  RTL change is the width of the scan ports (`runs/rtl_freeze.rst`).
+* Both levels run from RTL to GDS and views with 4 tile chains of 875
+  flops and 67 top chains, each tile chain whole between its own pair of
+  top ports, and with 8 spare groups a tile and 9 at the top, fixed at
+  sites found by query after the first global placement.
+* The tile's sign-off run on `w20` gave SIGNOFF PASS (28 checks), and its
+  figures are recorded in `runs/signoff.csv`.
+* Own checks: the spare check and the scan structure checks on both
+  levels, with planted faults (`tests/faults`), the scan shift simulation
+  through all 71 chains, the floorplan, slice, Vt mix, reset and flat
+  timing checks.
+* A dry run (`make -n`) writes nothing, and each stage's stamp holds its
+  kit files and tool versions (`runs/stages_2.rst`).
+
+What is open for 2.0:
+
+* The top's sign-off verdict on `w20` and its recorded figures.
+* SIGNOFF PASS with `--release` at both levels on a build made by one
+  uninterrupted `make signoff` from an empty folder on a fresh clone of the
+  release commit, and the release records and package.
+* The top views' `cfg_in_valid` pessimism, the comparison of the shift
+  views with the levels' own shift timing and the derate of the views'
+  clock-to-output arcs (*Known weaknesses*).
+* The top's SLVT share rose from 17.0% to 24.4%, near its 25% limit; the
+  cause was not traced.
+
+## Release 1.1 and release 1.0
+
+Both earlier releases rebuild from their release commits, where
+`make signoff` and `make signoff-1.0` still stand:
+
+| Release | Commit | Rebuild and sign off |
+|---|---|---|
+| 1.1 | `5285a9f` | `git checkout 5285a9f`, then `make signoff SIGNOFF_FLAGS=--release` |
+| 1.0 | `cbc8619` | `git checkout cbc8619`, then `make signoff SIGNOFF_FLAGS=--release`; at `5285a9f`, `make signoff-1.0` gives the same layouts |
+
+### Release 1.1
 
 Release 1.1 is an ECO on the signed-off 1.0 tile: a write to `SKEW` or
 `PHASE` restarts the tile only where it changes the stored value, so the
@@ -91,10 +164,10 @@ What changed in 1.1 and what it cost:
 `make signoff-1.0` still signs off release 1.0 (below) from the same build
 rules.
 
-## Release 1.0
+### Release 1.0
 
 Release 1.0 is signed off at both levels. `make signoff`, as it then stood
-(now `make signoff-1.0`), built both levels
+(at `5285a9f`, `make signoff-1.0`), built both levels
 from an empty build folder on a fresh clone of commit `d6e8e7c` (run `r2`,
 `runs/signoff_empty_1.rst`), and on that build the sign-off command gave
 SIGNOFF PASS with `--release` on the tile (run `tile_release_1`) and on the
@@ -163,10 +236,11 @@ None of these fails a check.
 * The cross taps cover far-end coupling at lags 0 and 1 only, as the
   specification states (review finding R7).
 * The synthesis and layout stages go by the content of their committed
-  inputs, but each stage still takes the database of the stage before it
-  by date, and the kit's files and the tools' versions are not hashed
-  (`runs/stages_1.rst`). A stage that is redone redoes every stage after
-  it. The checks and the hand-off package still go by date.
+  inputs, their kit files and their tools' versions, but each stage still
+  takes the database of the stage before it by date (`runs/stages_2.rst`).
+  A stage that is redone redoes every stage after it. The checks and the
+  hand-off package still go by date. Kit files that the scripts open by
+  their own paths (the platform's RC and track scripts) are not hashed.
 * The top's views read `cfg_in_valid`'s setup requirement 15.5 ps
   pessimistic, for a cause not found, and their clock-to-output arcs carry
   no derate (`runs/top_views_1.rst`). The shift views were not compared
@@ -175,13 +249,14 @@ None of these fails a check.
 * The layout flow's abstracts still mark `rx_clk` and `fab_clk` as signal
   pins, so that the 1.0 layouts rebuild exactly. The package's copies give
   them `USE CLOCK`, and its port check fails on a clock without it.
-* The 1.1 top's DEF carries a comment naming the release as its first
-  line, because the sign-off command refuses a `frozen` start that is byte
-  for byte the final layout (*Sign-off from an empty build 2*).
 * The 1.1 tile's port register skew rose from 6.1 to 7.6 ps with no clock
   cell or wire changed; the cause was not traced.
-* The 1.1 bench reads its cases from `tests/cases` of the project, not
-  from the patched copy; the cases are the same in both.
+* The tile's 20 um spare reach is measured to the centre of each group at
+  placement (18.3 um) and by the spare check on the routed tile; the
+  free search over the eight positions reached about 17 um, so the
+  margin is small.
+* The top's own checks time the scan ports in both modes, but the top has
+  no reach limit for its spares.
 
 ## Building and testing
 
@@ -189,37 +264,33 @@ The test command, which CI runs, is
 
     make ci
 
-It checks that the release 1.1 patches apply, and runs the model tests of
-both releases, the four-state reset simulation, the tile's flow through
-global placement with its floorplan, slice and equivalence checks, the
-top's equivalence check, the sign-off command's design, bench, coverage,
-mutant and early checks at both levels of 1.0, and the design and bench
-checks of the 1.1 tile. On a clean clone of commit `80d75fa` with an empty
-HOME it took 1,100 s (`.ci/run`).
+It runs the model tests, the four-state reset simulation, the tile's flow
+through global placement with its floorplan, scan, slice, spare and
+equivalence checks, the top's equivalence check, and the sign-off command's
+design, bench, coverage, mutant and early checks at both levels of 2.0.
+On a clean clone of commit `3dd876a` with an empty HOME it took 895 s
+(`.ci/run`), where it failed on that commit's top constraints, which the
+next commit mends.
 
-`make tile` and `make top` take each level of 1.0 from RTL to GDS and
-views, `make tile-1.1` and `make top-1.1` apply the ECO and make the 1.1
-layouts, and `make top-early` takes the top to placement against stand-in
-views of the placed tile. `make signoff` builds both releases, runs the
-sign-off command on both levels of 1.1 and then the project's own checks
-of 1.1 (`make own-checks-1.1`), and writes each step's time to
+`make tile` and `make top` take each level from RTL to GDS and views, and
+`make top-early` takes the top to placement against stand-in views of the
+placed tile. `make signoff` builds both levels, runs the sign-off command on
+both with `signoff/xtc_tile.toml` and `signoff/xtc_top.toml`, then the
+project's own checks (`make own-checks`), and writes each step's time to
 `build/signoff/steps.txt`; give it `SIGNOFF_FLAGS=--release` for the
-release bars. `make signoff-1.0` does the same for release 1.0 with
-`signoff/xtc_tile.toml`, `signoff/xtc_top.toml` and `make own-checks`.
-`make handoff` builds the hand-off package of both levels under
-`build/handoff/`, given the release and the sign-off runs it comes from
-(`flow/handoff/README.rst` has the 1.1 command). `make model-long` runs the
-120M-word leak test of the model.
+release bars. `make handoff` builds the hand-off package of both levels
+under `build/handoff/`, given the sign-off runs it comes from
+(`flow/handoff/README.rst`). `make model-long` runs the 120M-word leak test
+of the model.
 
 Each synthesis and layout stage keeps a stamp beside its output in the
 build folder (`build/xtc_tile/grt.stamp`, for example). It holds the
 SHA-256 of the committed files that the stage reads and the values of the
 make variables that set its options, and make redoes the stage when that
-text changes, whatever the dates of the files. A fresh clone of the same
-sources with a complete build folder therefore redoes nothing. `make -n`
-updates the stamps too, so it must be given the options of the build
-(`PNR_THREADS=4` where the build was made with four threads), or the next
-build redoes every stage whose options it changed.
+text changes, whatever the dates of the files. The stamp also holds the
+SHA-256 of the kit files that the stage reads and the versions of the
+tools that run it. A fresh clone of the same sources with a complete build
+folder therefore redoes nothing, and `make -n` writes nothing.
 
 Tools needed: GNU make 4.4 or later, the `signoff` command (the project's
 sign-off), Python 3 with NumPy and pytest, OpenROAD, OpenSTA, Yosys,
@@ -237,7 +308,6 @@ tool runs each step. The ASAP7 platform is read where it is installed
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model |
 | `tests/` | model tests, bench cases and their generator, and the project's own checks |
-| `eco/` | the release 1.1 patches and their make rules |
 | `constraints/` | SDC by level and mode |
 | `designs/`, `signoff/` | sign-off configurations, with the locked limits |
 | `flow/` | the layout flow by level and stage, and the layout checks |
