@@ -35,18 +35,18 @@ xtc_top,bench_cycles,2018
 xtc_top,bench_pt_latency_cycles,2
 xtc_top,bench_rx_bits_per_cycle,48
 xtc_top,bench_rx_latency_cycles,11
-xtc_top,cell_area_um2,3264.64
+xtc_top,cell_area_um2,3454.31
 xtc_top,core_area_um2,122203
 xtc_top,die_area_um2,123278
 xtc_top,excepted_endpoints,0
 xtc_top,exceptions,2
-xtc_top,hold_slack_ns,0.0105
+xtc_top,hold_slack_ns,0.009964
 xtc_top,period_ns,0.889
-xtc_top,power_mw,255.217
-xtc_top,setup_slack_ns,0.02167
-xtc_top,synth_cells,13657
-xtc_top,timed_endpoints,14790
-xtc_top,wire_length_um,655513
+xtc_top,power_mw,261.44
+xtc_top,setup_slack_ns,0.030151
+xtc_top,synth_cells,13632
+xtc_top,timed_endpoints,15044
+xtc_top,wire_length_um,720349
 xtc_top_1_1,bench_cycles,2018
 xtc_top_1_1,bench_pt_latency_cycles,2
 xtc_top_1_1,bench_rx_bits_per_cycle,48

@@ -23,7 +23,7 @@ needs = ["build/xtc_tile/final.def"]
 name = "tile_chain_mixed_clock"
 build = "python3 tests/faults/damage_def.py chain-mixed-clock build/xtc_tile/final.def --port rx_rst_n"
 command = "python3 flow/checks/floorplan_check.py --def build/xtc_tile/final.def --lef /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef --scan"
-says = "chain 0 holds flops of 2 clocks"
+says = "holds flops of 2 clocks"
 needs = ["build/xtc_tile/final.def"]
 
 [[fault]]

@@ -15,7 +15,7 @@ needs = ["build/xtc_top/final.def"]
 name = "top_chain_mixed_clock"
 build = "python3 tests/faults/damage_def.py chain-mixed-clock build/xtc_top/final.def --port fab_clk"
 command = "make top-check-routed"
-says = "FAULT chain 64 holds flops of 2 clocks: fab_clk, rx_clk"
+says = "holds flops of 2 clocks: fab_clk, rx_clk"
 needs = ["build/xtc_top/final.def"]
 
 [[fault]]

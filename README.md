@@ -30,23 +30,19 @@ signed off: the signed-off design is release 1.1 at commit `5285a9f`
 
 The figures below come from the working build `w20`, made stage by stage
 on this machine while the flow was written, not by one `make signoff` from
-an empty folder (`runs/release_2_0_1.rst`). The top's sign-off run
-`top_2_0_record_1` had passed 21 checks (timing, electrical, power,
-equivalence, crossings and the bench among them) and was still running
-its DRC, gate-level, IR, mutant and fault checks when this was written, so
-its verdict and its figures other than the worst slacks are not given.
+an empty folder (`runs/release_2_0_1.rst`).
 
 | Target | Limit | Tile 2.0 | Top 2.0 | 1.1 (tile, top) | Run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | not finished | PASS, PASS | tile_2_0_record_1, top_2_0_record_1 |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS but `faults` (a fault's message named chain 64, the flop now sits in 65; 9 of 9 on a rerun) | PASS, PASS | tile_2_0_record_1, top_2_0_record_2 |
 | setup WNS, SS, extracted | 0 | +11.6 ps | +30.2 ps | +24.5, +18.5 ps | as above |
 | hold WNS, FF | 0 | +8.1 ps | +10.0 ps | +7.6, +10.5 ps | as above |
-| port register skew | 44.5 ps | 5.0 ps | not finished | 7.6, 34.7 ps | as above |
-| clock slew at TT | 60 ps | 32.3 ps | not finished | 37.6, 24.6 ps | as above |
-| static IR drop | 1.0% tile, 2.0% top | 0.47% | not finished | 0.55%, 1.54% | as above |
+| port register skew | 44.5 ps | 5.0 ps | 16.1 ps | 7.6, 34.7 ps | as above |
+| clock slew at TT | 60 ps | 32.3 ps | 59.4 ps | 37.6, 24.6 ps | as above |
+| static IR drop | 1.0% tile, 2.0% top | 0.47% | 1.57% | 0.55%, 1.54% | as above |
 | die area | 5,442 / 123,280 um2 | 5,441 um2 | 123,278 um2 | same | as above |
-| cell area | | 3,284.4 um2 | not finished | 3,229.5, 3,264.6 um2 | as above |
-| power, bench workload | | 14.51 mW | not finished | 14.24, 255.5 mW | as above |
+| cell area | | 3,284.4 um2 | 3,454.3 um2 | 3,229.5, 3,264.6 um2 | as above |
+| power, bench workload | | 14.51 mW | 261.4 mW | 14.24, 255.5 mW | as above |
 | scan chains, longest | 1,000 flops | 4 of 875 | 67, longest 875 | 1 of 3,484; 6, longest 14,127 | make check-scan-tile, check-scan-top in w20 |
 | full scan load at 100 MHz | | 8.75 us | 8.75 us | 34.84, 141.27 us | as above |
 | spare groups (cells) | 8 (152), 9 (171) | 8 (152) | 9 (171) | none | make tile-check-spares, top-check-spares in w20 |
@@ -74,15 +70,18 @@ What is closed for 2.0:
 
 What is open for 2.0:
 
-* The top's sign-off verdict on `w20` and its recorded figures.
 * SIGNOFF PASS with `--release` at both levels on a build made by one
   uninterrupted `make signoff` from an empty folder on a fresh clone of the
   release commit, and the release records and package.
 * The top views' `cfg_in_valid` pessimism, the comparison of the shift
   views with the levels' own shift timing and the derate of the views'
   clock-to-output arcs (*Known weaknesses*).
-* The top's SLVT share rose from 17.0% to 24.4%, near its 25% limit; the
-  cause was not traced.
+* The top's SLVT share rose from 17.0% to 24.4%, near its 25% limit, and
+  its clock slew from 24.6 to 59.4 ps, against a limit of 60 ps, at the
+  east pass-through band, where a leaf buffer of the `fab_clk` tree stands
+  45 um from its sinks. Neither cause was mended: moving the band's spare
+  group off the `fab_clk` tap left the slew at 58.9 ps and broke hold by
+  9.9 ps, so that change was withdrawn (`runs/release_2_0_1.rst`).
 
 ## Release 1.1 and release 1.0
 
@@ -268,9 +267,8 @@ It runs the model tests, the four-state reset simulation, the tile's flow
 through global placement with its floorplan, scan, slice, spare and
 equivalence checks, the top's equivalence check, and the sign-off command's
 design, bench, coverage, mutant and early checks at both levels of 2.0.
-On a clean clone of commit `3dd876a` with an empty HOME it took 895 s
-(`.ci/run`), where it failed on that commit's top constraints, which the
-next commit mends.
+On a clean clone of commit `8e62d18` with an empty HOME it took 1,005 s
+(`.ci/run`).
 
 `make tile` and `make top` take each level from RTL to GDS and views, and
 `make top-early` takes the top to placement against stand-in views of the
