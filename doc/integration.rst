@@ -423,13 +423,13 @@ Port budgets
      - ``fab_clk``
      - 500 / 0
      - 500 / 0
-   * - Scan, chains 0 to 4
-     - ``scan_en``, ``scan_in[4:0]`` in, ``scan_out[4:0]`` out
+   * - Scan, chains 0 to 65
+     - ``scan_en``, ``scan_in[65:0]`` in, ``scan_out[65:0]`` out
      - ``rx_clk``
      - 400 / 0
      - 400 / 0
-   * - Scan, chain 5
-     - ``scan_in[5]`` in, ``scan_out[5]`` out
+   * - Scan, chain 66
+     - ``scan_in[66]`` in, ``scan_out[66]`` out
      - ``fab_clk``
      - 400 / 0
      - 400 / 0

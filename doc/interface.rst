@@ -123,14 +123,14 @@ Top ports
      - scan shift enable
    * - ``scan_in``
      - in
-     - 6
+     - 67
      - both
      - north
-     - chains 0 to 3: group ``g`` on ``rx_clk``; 4: the top's own
-       ``rx_clk`` registers; 5: ``fab_clk``
+     - chain 16g + 4w + k: chain k of tile w of group g; 64 and 65: the
+       top's own ``rx_clk`` registers; 66: its ``fab_clk`` registers
    * - ``scan_out``
      - out
-     - 6
+     - 67
      - both
      - north
      - tied low in the RTL and rewired when chains are stitched
@@ -250,12 +250,12 @@ Tile ports
      -
    * - ``scan_in``
      - in
-     - 1
+     - 4
      - north
      -
    * - ``scan_out``
      - out
-     - 1
+     - 4
      - north
      - tied low in the RTL
 

@@ -329,12 +329,15 @@ site and none is off::
 Scan
 ----
 
-Every flop is a scan flop (``SDFH``), and all 3,484 form one chain from
-``scan_in`` to ``scan_out``. The chain is stitched by location after the
-first global placement. It runs down the west half of the tile in strips
-2.7 um tall, snaking across each strip, and back up the east half, so both
-ends lie at the north edge beside the scan pins. ``SDFH`` has only an
-inverted output, so the chain inverts at every flop.
+Every flop is a scan flop (``SDFH``). The 3,484 function flops and the 16
+spare flops form four chains of 875, from ``scan_in[k]`` to
+``scan_out[k]``, stitched by location after the first global placement and
+the spare cells. The flops are dealt west to east into four strips of equal
+count, one a chain. Each chain runs down the west half of its strip in rows
+2.7 um tall, snaking across each row, and back up the east half, so both
+ends lie at the north edge beside the scan pins, which stand in pairs in
+the middle column, chain 0 to the west. ``SDFH`` has only an inverted
+output, so a chain inverts at every flop.
 
 Clock tree
 ----------

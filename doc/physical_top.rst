@@ -371,28 +371,30 @@ The top's flops are swapped for scan flops at the floorplan and stitched by
 location after the first global placement. ``SDFH`` has only an inverted
 output, so every chain inverts at each flop.
 
-.. list-table:: Chains (``top_place_3``)
+.. list-table:: Chains (release 2.0, working build ``w20``)
    :header-rows: 1
 
    * - Chain
      - Path
      - Top flops
-   * - 0 to 3
-     - ``scan_in[g]`` through tiles w0 to w3 of group g, as the netlist
-       joins them, then from tile w3's scan output west along the group's
-       band through its flops and ``TARGET`` register to ``scan_out[g]``
-     - 191 each
-   * - 4
-     - ``scan_in[4]``, east along the north band, down the east edge, west
-       along the south band, ``scan_out[4]``
-     - 690
-   * - 5
-     - ``scan_in[5]``, down the west band, across, up the east band,
-       ``scan_out[5]``
-     - 577
+   * - 16g + 4w + k, 0 to 63
+     - ``scan_in[16g+4w+k]``, down the column over the tiles to
+       ``u_tile_g<g>_w<w>``'s ``scan_in[k]``, its chain k, and from its
+       ``scan_out[k]`` back up to ``scan_out[16g+4w+k]``, with a BUFx4
+       repeater in each channel crossed and one in the north band
+     - none (875 in the tile)
+   * - 64, 65
+     - the top's ``rx_clk`` flops dealt west to east into two strips of
+       equal count, each a U from and back to the north edge
+     - 734 each
+   * - 66
+     - ``scan_in[66]``, down the west pass-through band, up the east band,
+       ``scan_out[66]``
+     - 581
 
 The place stage traces every chain back from its scan output and stops if
-a chain is open, passes other tiles, or leaves a scan flop out.
+a chain is open, passes a tile other than its own or any tile at all (64 to
+66), mixes clocks, holds over 1,000 flops, or leaves a scan flop out.
 
 Flow
 ----
