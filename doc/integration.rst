@@ -17,6 +17,15 @@ them the sign-off command gave SIGNOFF PASS for the tile in
 earlier layouts. The release sign-off runs were made on the same build
 (*Maratea-XTC sign-off record*).
 
+Release 2.0 changed the scan ports, the chains and the spare cells, and
+left the outline, bands, supply grid and clock plan as they were. The pin
+table, the port budgets and the sections Scan and Spare cells give the 2.0
+layouts of run ``r4`` (*Sign-off from an empty build 3*). The other figures
+below were measured on release 1.0's layouts and were not measured again
+on 2.0, except that 2.0's sign-off gave a port register skew of 5.0 ps in
+the tile and 16.1 ps at the top, a clock slew of 59.4 ps at the top and an
+IR drop of 1.57% at the top (*Maratea-XTC sign-off record*, Release 2.0).
+
 Outline and pins
 ----------------
 
@@ -41,8 +50,8 @@ Outline and pins
 The chip can route nothing over the block, so every signal must reach the
 block at its pins. Signal pins sit on M5 on the south and north edges and
 on M4 on the west and east edges. The table is made by ``make doc-tables``
-(``flow/reports/doc_tables.py``) from the routed DEF of run ``r2``
-(commit ``d6e8e7c``).
+(``flow/reports/doc_tables.py``) from the routed DEF of release 2.0, run
+``r4`` (commit ``6698696``).
 
 .. list-table:: Signal pins of the routed top (die 226.368 x 544.590 um)
    :header-rows: 1
@@ -71,62 +80,62 @@ on M4 on the west and east edges. The table is made by ``make doc-tables``
      - 16
      - north
      - M5
-     - 93.372 to 109.596
+     - 111.228 to 114.636
    * - ``cfg_in_ready``
      - 1
      - north
      - M5
-     - 89.052
+     - 108.924
    * - ``cfg_in_valid``
      - 1
      - north
      - M5
-     - 87.996
+     - 108.732
    * - ``cfg_out_data``
      - 16
      - north
      - M5
-     - 110.652 to 126.876
+     - 114.828 to 118.236
    * - ``cfg_out_ready``
      - 1
      - north
      - M5
-     - 91.212
+     - 109.404
    * - ``cfg_out_valid``
      - 1
      - north
      - M5
-     - 90.156
+     - 109.164
    * - ``dec_data``
      - 48
      - north
      - M5
-     - 12.060 to 211.308
+     - 11.388 to 212.940
    * - ``dec_valid``
      - 4
      - north
      - M5
-     - 52.668 to 214.668
+     - 53.244 to 215.244
    * - ``rx_rst_n``
      - 1
      - north
      - M5
-     - 86.892
+     - 108.492
    * - ``scan_en``
      - 1
      - north
      - M5
-     - 92.316
+     - 109.596
    * - ``scan_in``
-     - 6
+     - 67
      - north
      - M5
-     - 127.932 to 133.356
+     - 22.620 to 199.596
    * - ``scan_out``
-     - 6
+     - 67
      - north
      - M5
-     - 134.412 to 139.836
+     - 23.100 to 200.124
    * - ``fab_clk``
      - 1
      - west
@@ -151,9 +160,12 @@ on M4 on the west and east edges. The table is made by ``make doc-tables``
 Each tile column takes on the south edge the ADC samples and transmit
 symbols of its wire in all four groups, 128 pins over the column's 44 um,
 so that a sample's input register stands below its tile. The decisions and
-``dec_valid`` bit of group g leave on the north edge above column g. The
-reset, configuration and scan pins lie on the north edge between the middle
-of column 1 and the middle of column 2. The pass-through uses the middle
+``dec_valid`` bit of group g leave on the north edge above column g, on
+its western 12 um and its eastern 16 um. Between them, 12 to 28 um into the
+column, stand the 32 scan ports of the column's four tiles, over the tiles'
+own scan pins. The reset, configuration and ``scan_en`` pins and the scan
+ports of chains 64 to 66 lie on the north edge over the channel between
+columns 1 and 2. The pass-through uses the middle
 280 um of the west and east edges, with ``fab_clk`` and ``fab_rst_n``
 between the two halves of ``pt_in_data``.
 

@@ -1,6 +1,161 @@
 Maratea-XTC sign-off record
 ===========================
 
+Release 2.0
+-----------
+
+Release 2.0 of Maratea-XTC is signed off at both levels. It is a new base
+layout of both levels with the 1.1 function, 4 scan chains of 875 flops in
+each tile and 67 at the top, and spare cells for metal-only fixes. One
+uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+commit ``6698696`` built both levels from an empty folder and ran both
+sign-off runs and the own checks (run ``r4``, *Sign-off from an empty
+build 3*). The record rows had been written by ``--record`` runs on the
+working build ``w20``, whose layouts equal ``r4``'s by SHA-256
+(*Release 2.0, working build 1*). ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - ``tile_2_0_release_1``
+     - ``signoff run signoff/xtc_tile.toml --release -j 6``
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+     - 728 s
+   * - ``top_2_0_release_1``
+     - ``signoff run signoff/xtc_top.toml --release -j 12``
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
+     - 2,720 s
+
+Tile 2.0
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Main figure
+   * - lock, design, size, structure
+     - PASS
+     - locked limits unchanged, 22,899 cells buffers and ties aside
+   * - bench, coverage, gatesim
+     - PASS
+     - 13 of 13 bench items with ``refresh``, lines 100%, branches 98.4%
+   * - mutants
+     - PASS
+     - 29 of 30 caught (96.7%), 20 of 20 in control logic
+   * - equiv, rtl
+     - PASS
+     - spare flops and chains compared with ``scan_en`` low
+   * - slack, electrical, clocks, sdc, constrained, exceptions, crossings,
+       corners
+     - PASS
+     - setup +11.6 ps at SS, hold +8.1 ps at FF, port register skew 5.0 ps,
+       clock slew 32.3 ps at TT
+   * - placement, grid, routing, drc, lvs, parasitics
+     - PASS
+     - 0 router and DRC violations, DRC on 36 of 65 windows
+   * - power, ir
+     - PASS
+     - 14.51 mW, drop 0.47%
+   * - goals, faults, record
+     - PASS
+     - die 5,441 um2, 10 of 10 planted faults caught, 18 of 18 figures
+       within the record's bounds
+   * - frozen, macros, antenna, rebuilt, levels
+     - N/A
+     - nothing to judge
+
+Top 2.0
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Main figure
+   * - lock, design, size, structure
+     - PASS
+     - 13,563 cells of the top's own, buffers and ties aside
+   * - bench, coverage, gatesim
+     - PASS
+     - 14 of 14 bench items, lines 100%, branches 99.1%
+   * - mutants
+     - PASS
+     - 30 of 30 caught, 18 of 20 in control logic (101 and 107 survive, as
+       in 1.0)
+   * - equiv, rtl, crossings
+     - PASS
+     - scan outputs not compared, ``scan_en`` low
+   * - slack, electrical, clocks, sdc, constrained, exceptions, corners
+     - PASS
+     - setup +30.2 ps at SS, hold +10.0 ps at FF, port register skew
+       16.1 ps, clock slew 59.4 ps at TT (limit 60 ps)
+   * - placement, grid, routing, drc, lvs, parasitics, macros, levels
+     - PASS
+     - 0 router and DRC violations, DRC on 253 of 1,265 windows, the tile's
+       release run read as its level
+   * - power, ir
+     - PASS
+     - 261.4 mW, drop 1.57%
+   * - goals, faults, record
+     - PASS
+     - die 123,278 um2, 10 of 10 planted faults caught (the flat timing
+       fault among them), 18 of 18 figures within the record's bounds
+   * - frozen, antenna, rebuilt
+     - N/A
+     - nothing to judge
+
+Own checks of 2.0
+~~~~~~~~~~~~~~~~~
+
+``make own-checks`` ran in ``r4`` within ``make signoff``, and each check
+is also a planted fault of the sign-off configurations
+(``tests/faults``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Spare check, both routed levels
+     - 8 groups of 19 in the tile, 9 at the top, every spare fixed at its
+       placed site, gates tied and open, flops on their clock's free branch,
+       ``scan_en`` and a chain; no register over 20 um from a tile group
+   * - Scan shift
+     - 4 chains of 875 in the tile; 67 chains at the top, longest 875, a
+       load of 8.75 us at 100 MHz
+   * - Tile and top floorplan checks, scan structure, bump feed points
+     - pass; tile utilization 58.2% of the function's cells
+   * - Slice check, routed tile
+     - every slice flop fixed at its planned site
+   * - Four-state reset
+     - every control output known after reset
+   * - Vt mix
+     - SLVT 16.0% of the tile's cells, 24.4% of the top's
+   * - Flat timing
+     - func setup +31.3 ps at SS, hold +8.1 ps at FF; shift passes
+   * - Tile views against flat timing, func and shift
+     - every class within 5 ps or pessimistic
+   * - Top views against the top's own timing, func and shift
+     - 70 of 72 rows within 5 ps, ``cfg_in_valid`` setup pessimistic by
+       up to 19.7 ps (its cause is in *Hand-off package*, Limits)
+
+Not checked in 2.0
+~~~~~~~~~~~~~~~~~~
+
+* DRC ran on a sample of windows at both levels, as in 1.0.
+* The top's clock slew of 59.4 ps at TT leaves 0.6 ps to the limit. It
+  comes from a ``fab_clk`` leaf buffer in the east pass-through band placed
+  45 um from its sinks; its cause is not mended.
+* The spares have not been used by a fix, so the metal-only path of
+  release 2.1 (``[frozen]`` with ``base_layers``) is untried.
+
 Release 1.1
 -----------
 

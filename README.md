@@ -15,73 +15,76 @@ wire, in four rows of four.
 
 ![xtc_top, routed](doc/images/xtc_top.png)
 
-The picture is the routed release 2.0 top of the working build `w20` (tiles
-in pink, the top's M8 and M9 straps in blue, the pass-through bands in
-green); the tile alone is in `doc/images/xtc_tile.png`, from the same
-build. Both are made by `make doc-images` from the flow's pictures.
+The picture is the routed release 2.0 top of run `r4` (tiles in pink, the
+top's M8 and M9 straps in blue, the pass-through bands in green); the tile
+alone is in `doc/images/xtc_tile.png`, from the same run. Both are made by `make doc-images` from the flow's pictures.
 
-## Release 2.0, in progress
+## Release 2.0
 
-Main holds release 2.0, a new base layout of both levels with the 1.1
-function, 67 short scan chains and spare cells for metal-only fixes
-(*Maratea-XTC integration notes*, Scan and Spare cells). It is not yet
-signed off: the signed-off design is release 1.1 at commit `5285a9f`
-(below). `make signoff` on main builds and signs off 2.0.
-
-The figures below come from the working build `w20`, made stage by stage
-on this machine while the flow was written, not by one `make signoff` from
-an empty folder (`runs/release_2_0_1.rst`).
+Release 2.0 is signed off at both levels. It is a new base layout of both
+levels with the 1.1 function, 67 short scan chains and spare cells for
+metal-only fixes (*Maratea-XTC integration notes*, Scan and Spare cells).
+One uninterrupted `make signoff SIGNOFF_FLAGS=--release` on a fresh clone
+of commit `6698696` built both levels from an empty folder and gave SIGNOFF
+PASS with `--release` on the tile (run `tile_2_0_release_1`) and the top
+(run `top_2_0_release_1`), with every own check passing (run `r4`,
+`runs/signoff_empty_3.rst`). `signoff/pending` is empty. The verdicts and
+what was not checked are in *Maratea-XTC sign-off record*, Release 2.0,
+and the RTL changes and their causes in `runs/rtl_freeze.rst`.
 
 | Target | Limit | Tile 2.0 | Top 2.0 | 1.1 (tile, top) | Run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | PASS but `faults` (a fault's message named chain 64, the flop now sits in 65; 9 of 9 on a rerun) | PASS, PASS | tile_2_0_record_1, top_2_0_record_2 |
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS, PASS | tile_2_0_release_1, top_2_0_release_1 |
 | setup WNS, SS, extracted | 0 | +11.6 ps | +30.2 ps | +24.5, +18.5 ps | as above |
 | hold WNS, FF | 0 | +8.1 ps | +10.0 ps | +7.6, +10.5 ps | as above |
 | port register skew | 44.5 ps | 5.0 ps | 16.1 ps | 7.6, 34.7 ps | as above |
 | clock slew at TT | 60 ps | 32.3 ps | 59.4 ps | 37.6, 24.6 ps | as above |
 | static IR drop | 1.0% tile, 2.0% top | 0.47% | 1.57% | 0.55%, 1.54% | as above |
+| router and DRC violations | 0 | 0 | 0 | 0, 0 | as above |
 | die area | 5,442 / 123,280 um2 | 5,441 um2 | 123,278 um2 | same | as above |
+| cells, buffers and ties aside | 48,000 / 30,000 planned | 22,899 | 13,563 | | as above |
 | cell area | | 3,284.4 um2 | 3,454.3 um2 | 3,229.5, 3,264.6 um2 | as above |
 | power, bench workload | | 14.51 mW | 261.4 mW | 14.24, 255.5 mW | as above |
-| scan chains, longest | 1,000 flops | 4 of 875 | 67, longest 875 | 1 of 3,484; 6, longest 14,127 | make check-scan-tile, check-scan-top in w20 |
+| scan chains, longest | 1,000 flops | 4 of 875 | 67, longest 875 | 1 of 3,484; 6, longest 14,127 | make check-scan-tile, check-scan-top in r4 |
 | full scan load at 100 MHz | | 8.75 us | 8.75 us | 34.84, 141.27 us | as above |
-| spare groups (cells) | 8 (152), 9 (171) | 8 (152) | 9 (171) | none | make tile-check-spares, top-check-spares in w20 |
-| register to nearest spare group | 20 um | 18.3 um at placement | | | tile place stage in w20 |
-| tile utilization, function's cells | 58% | 58.2% at floorplan | | 57.9% | make tile-check-floorplan in w20 |
-| SLVT share | 25% | 16.0% | 24.4% | 16.4%, 17.0% | make check-vtmix-tile, check-vtmix-top in w20 |
-| flat timing across the hierarchy | 0 | | setup +31.3 ps SS, hold +8.1 ps FF | +21.1, +7.6 ps | make flat-timing in w20 |
+| spare groups (cells) | 8 (152), 9 (171) | 8 (152) | 9 (171) | none | make tile-check-spares, top-check-spares in r4 |
+| register to nearest spare group | 20 um | 18.3 um at placement, under 20 um routed | | | tile place stage, make tile-check-spares in r4 |
+| tile utilization, function's cells | 58% | 58.2% at floorplan | | 57.9% | make tile-check-floorplan |
+| SLVT share | 25% | 16.0% | 24.4% | 16.4%, 17.0% | make check-vtmix-tile, check-vtmix-top in r4 |
+| flat timing across the hierarchy | 0 | | setup +31.3 ps SS, hold +8.1 ps FF | +21.1, +7.6 ps | make flat-timing in r4 |
+| tile views against flat timing, func and shift | within 5 ps or pessimistic | | pass | pass (func only) | make timing-correlation in r4 |
+| top views against the top's own timing, func and shift | within 5 ps or pessimistic | | 70 of 72, `cfg_in_valid` up to 19.7 ps pessimistic | 35 of 36 (func only) | make top-view-correlation in r4 |
+| receive latency, throughput, pass-through | 12 cycles, 48 bits, 2 cycles | 11, 48, 2 | | same | bench workload |
 
-What is closed for 2.0:
+What changed in 2.0 and what it cost:
 
 * The 1.1 RTL, model and bench changes are the sources, and the only other
-  RTL change is the width of the scan ports (`runs/rtl_freeze.rst`).
-* Both levels run from RTL to GDS and views with 4 tile chains of 875
-  flops and 67 top chains, each tile chain whole between its own pair of
-  top ports, and with 8 spare groups a tile and 9 at the top, fixed at
-  sites found by query after the first global placement.
-* The tile's sign-off run on `w20` gave SIGNOFF PASS (28 checks), and its
-  figures are recorded in `runs/signoff.csv`.
-* Own checks: the spare check and the scan structure checks on both
-  levels, with planted faults (`tests/faults`), the scan shift simulation
-  through all 71 chains, the floorplan, slice, Vt mix, reset and flat
-  timing checks.
-* A dry run (`make -n`) writes nothing, and each stage's stamp holds its
-  kit files and tool versions (`runs/stages_2.rst`).
-
-What is open for 2.0:
-
-* SIGNOFF PASS with `--release` at both levels on a build made by one
-  uninterrupted `make signoff` from an empty folder on a fresh clone of the
-  release commit, and the release records and package.
-* The top views' `cfg_in_valid` pessimism, the comparison of the shift
-  views with the levels' own shift timing and the derate of the views'
-  clock-to-output arcs (*Known weaknesses*).
-* The top's SLVT share rose from 17.0% to 24.4%, near its 25% limit, and
-  its clock slew from 24.6 to 59.4 ps, against a limit of 60 ps, at the
-  east pass-through band, where a leaf buffer of the `fab_clk` tree stands
-  45 um from its sinks. Neither cause was mended: moving the band's spare
-  group off the `fab_clk` tap left the slew at 58.9 ps and broke hold by
-  9.9 ps, so that change was withdrawn (`runs/release_2_0_1.rst`).
+  RTL change is the width of the scan ports.
+* Each tile has 4 chains of 875 flops, stitched by location over four
+  strips, and each of the 64 tile chains runs whole between its own pair of
+  top ports, so one set of tile patterns loads all 16 tiles. The top's own
+  flops form chains 64 to 66. A full load fell from 141.27 to 8.75 us.
+* Spare groups of 19 cells, 8 in each tile and 9 at the top (2,603 cells
+  in the block), are fixed at free sites found by query after the first
+  global placement. They are the block's only cells without function until
+  a fix uses them, and the spare check holds them to their placed sites and
+  connections.
+* The top gained 320 scan repeaters and 171 spares: its own cell area rose
+  5.8% and its power 2.4%. Its setup rose to +30.2 ps, while the tile's
+  fell to +11.6 ps on its transmit symbol inputs. The top's SLVT share rose
+  from 17.0% to 24.4% and its clock slew from 24.6 to 59.4 ps, at a
+  `fab_clk` leaf buffer 45 um from its sinks in the east pass-through band;
+  neither cause was mended (`runs/release_2_0_1.rst`).
+* The tile's synthesized netlist, with the 1.1 change, holds 293 cells more
+  than 1.0's and fills the locked outline to 58.2%.
+* The shift views are compared with each level's own shift timing. The
+  views' delay arcs carry no derate, because the chip derates every
+  instance by its own 5%, and the check fails when the chip does not.
+  `cfg_in_valid`'s pessimism comes from `cfg_in_ready`'s port net also
+  feeding a gate inside the block, which a Liberty input check cannot model
+  (`flow/handoff/README.rst`, Limits).
+* A dry run writes nothing, and each stage's stamp holds its kit files and
+  tool versions (`runs/stages_2.rst`).
 
 ## Release 1.1 and release 1.0
 
