@@ -146,6 +146,21 @@ is also a planted fault of the sign-off configurations
      - 70 of 72 rows within 5 ps, ``cfg_in_valid`` setup pessimistic by
        up to 19.7 ps (its cause is in *Hand-off package*, Limits)
 
+Hand-off package of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN_xtc_tile=tile_2_0_release_1
+HANDOFF_RUN_xtc_top=top_2_0_release_1`` packaged both levels from ``r4`` on
+a clean clone of commit ``b5fbe7f``, which changes no input of the layout,
+without remaking any stage. Every check of the package passed; the port
+checks know the 4 and 67 scan ports::
+
+  port check xtc_tile: PASS (21 ports, 316 bits, clocks rx_clk with USE CLOCK, the LEF and 5 Liberty views)
+  port check xtc_top: PASS (19 ports, 1315 bits, clocks fab_clk rx_clk with USE CLOCK, the LEF and 5 Liberty views)
+  resolved sdc xtc_top func: PASS (setup WNS 30.1511, setup TNS 0.0000, hold WNS 21.4622, propagated fab_clk/1000.000000 rx_clk/889.000000)
+  gds check xtc_top: PASS (xtc_top 226.368 x 544.59 um, 294 cells, none empty, 16 xtc_tile merged)
+  manifest: build/handoff/xtc_top/manifest.json lists 13 files of xtc_top release 2.0, commit b5fbe7f1c581 (clean), sign-off run top_2_0_release_1
+
 Not checked in 2.0
 ~~~~~~~~~~~~~~~~~~
 

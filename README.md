@@ -31,6 +31,8 @@ PASS with `--release` on the tile (run `tile_2_0_release_1`) and the top
 `runs/signoff_empty_3.rst`). `signoff/pending` is empty. The verdicts and
 what was not checked are in *Maratea-XTC sign-off record*, Release 2.0,
 and the RTL changes and their causes in `runs/rtl_freeze.rst`.
+`make handoff` built the 2.0 package of both levels from `r4` at commit
+`b5fbe7f`, with every package check passing.
 
 | Target | Limit | Tile 2.0 | Top 2.0 | 1.1 (tile, top) | Run |
 |---|---|---|---|---|---|
