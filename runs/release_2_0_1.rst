@@ -143,3 +143,23 @@ The tile's worst setup paths are now its transmit symbol inputs into
 register arrival with the input budget of 75% of the period; in 1.1 they
 had 24.5 ps. The tile's synthesized netlist holds 293 cells more than the
 1.0 netlist with the 1.1 change, and fills the locked outline to 58.2%.
+
+Placement and global route
+--------------------------
+
+At the top's placement the congestion map (``place_congestion.png``) put
+the tracks over the tiles, where only M6 and M7 are open, at 70 to 80% use,
+densest over each tile row's exchange band, and the channels and bands
+under 40%. Global route ended with no overflow on any layer (12.0% of all
+resources in use, M6 12.2%, M7 7.9%), and the 64 tile chains' nets run
+over their columns on M7. The tile's global route left 134 gcell edges
+one track over their capacity after repair, in the FIR's part of the north
+band, as 1.0's left 118; detailed routing ended with no violations at both
+levels.
+
+Spares and utilization
+----------------------
+
+At the floorplan the tile's function fills 3,033.3 um2 of its 5,209.4 um2
+core (58.2%). The tile's spares add 19.6 um2, for 58.6% in all. The top's
+spares add 22.0 um2 to its own cells.

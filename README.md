@@ -51,7 +51,7 @@ and the RTL changes and their causes in `runs/rtl_freeze.rst`.
 | full scan load at 100 MHz | | 8.75 us | 8.75 us | 34.84, 141.27 us | as above |
 | spare groups (cells) | 8 (152), 9 (171) | 8 (152) | 9 (171) | none | make tile-check-spares, top-check-spares in r4 |
 | register to nearest spare group | 20 um | 18.3 um at placement, under 20 um routed | | | tile place stage, make tile-check-spares in r4 |
-| tile utilization, function's cells | 58% | 58.2% at floorplan | | 57.9% | make tile-check-floorplan |
+| tile utilization, function's cells | 58% | 58.2% at floorplan, 58.6% with the spares | | 57.9% | make tile-check-floorplan, runs/release_2_0_1.rst |
 | SLVT share | 25% | 16.0% | 24.4% | 16.4%, 17.0% | make check-vtmix-tile, check-vtmix-top in r4 |
 | flat timing across the hierarchy | 0 | | setup +31.3 ps SS, hold +8.1 ps FF | +21.1, +7.6 ps | make flat-timing in r4 |
 | tile views against flat timing, func and shift | within 5 ps or pessimistic | | pass | pass (func only) | make timing-correlation in r4 |
