@@ -245,16 +245,26 @@ None of these fails a check.
   A stage that is redone redoes every stage after it. The checks and the
   hand-off package still go by date. Kit files that the scripts open by
   their own paths (the platform's RC and track scripts) are not hashed.
-* The top's views read `cfg_in_valid`'s setup requirement 15.5 ps
-  pessimistic, for a cause not found, and their clock-to-output arcs carry
-  no derate (`runs/top_views_1.rst`). The shift views were not compared
-  with flat timing, and no view times `scan_en`, which both modes hold
-  constant.
+* The top's views read `cfg_in_valid`'s setup requirement up to 19.7 ps
+  pessimistic, because `cfg_in_ready`'s port net also feeds a gate inside
+  the block and a Liberty input check cannot follow the chip's load on that
+  output; mending it needs a change of the layout. The views' delay arcs
+  carry no derate, which the chip must apply. No view times `scan_en`,
+  which both modes hold constant (`runs/top_views_2.rst`).
 * The layout flow's abstracts still mark `rx_clk` and `fab_clk` as signal
-  pins, so that the 1.0 layouts rebuild exactly. The package's copies give
-  them `USE CLOCK`, and its port check fails on a clock without it.
-* The 1.1 tile's port register skew rose from 6.1 to 7.6 ps with no clock
-  cell or wire changed; the cause was not traced.
+  pins. The package's copies give them `USE CLOCK`, and its port check
+  fails on a clock without it.
+* The top's clock slew at TT is 59.4 ps against the limit of 60 ps, at a
+  `fab_clk` leaf buffer placed 45 um from its sinks in the east
+  pass-through band, and its SLVT share is 24.4% against 25%. Neither
+  cause was mended.
+* The spare cells have not yet been used by a fix, so the metal-only path
+  of a release 2.1 is untried. The ECO scripts of release 1.1 stay as
+  `flow/lib/eco_route_held.tcl` and `flow/lib/def_splice.py`.
+* The flat timing and correlation checks run timer sessions of about
+  6.5 GB side by side. With them, the CI and a top sign-off run on the
+  machine at once, the kernel stopped the sign-off run for memory
+  (`runs/release_2_0_1.rst`); `make signoff` runs the top's sign-off alone.
 * The tile's 20 um spare reach is measured to the centre of each group at
   placement (18.3 um) and by the spare check on the routed tile; the
   free search over the eight positions reached about 17 um, so the
