@@ -282,7 +282,7 @@ It runs the model tests, the four-state reset simulation, the tile's flow
 through global placement with its floorplan, scan, slice, spare and
 equivalence checks, the top's equivalence check, and the sign-off command's
 design, bench, coverage, mutant and early checks at both levels of 2.0.
-On a clean clone of commit `8e62d18` with an empty HOME it took 1,005 s
+On a clean clone of commit `1c9c4e2` with an empty HOME it took 1,080 s
 (`.ci/run`).
 
 `make tile` and `make top` take each level from RTL to GDS and views, and
