@@ -1,16 +1,16 @@
 source flow/lib/common.tcl
 
 # ECO ROUTE WITH HELD WIRES
-# For a metal-only ECO, as release 1.1's tile took: ECO_PLACED_DEF is the edited layout, ECO_NETS a file with one
-# changed net a line, and ECO_ROUTED_DEF the scratch session's result, whose changed nets' wiring
-# flow/lib/def_splice.py puts back into the edited layout.
+# For a metal-only ECO: ECO_PLACED_DEF is the edited layout, ECO_NETS a file with one changed net a line, and
+# ECO_ROUTED_DEF the scratch session's result, whose changed nets' wiring flow/lib/def_splice.py puts back into
+# the edited layout. ECO_TOP_LAYER is the highest routing layer of the level.
 #
 # SCRATCH SESSION
 # The router also moves wires of untouched nets, clock nets included, to make way for new ones. Here every net
 # but the changed ones becomes special, its wires special wires, which the router neither routes nor moves. The
 # session is read from the DEF, because a database read from the .odb would keep the nets' old wire records.
 read_lef $::env(TECH_LEF)
-foreach lef $::env(SC_LEF) {
+foreach lef [concat $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}]] {
   read_lef $lef
 }
 read_def $::env(ECO_PLACED_DEF)
@@ -51,7 +51,9 @@ puts "eco: $held nets held, [llength $changed] nets to route"
 
 # ROUTE
 read_timing_libraries
-set_routing_layers -signal M2-M5 -clock M4-M5
+set top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M5"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 global_route
-detailed_route -output_drc [file rootname $::env(ECO_ROUTED_DEF)]_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1 -no_timing
+detailed_route -output_drc [file rootname $::env(ECO_ROUTED_DEF)]_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer $top_layer -verbose 1 -no_timing
 write_def $::env(ECO_ROUTED_DEF)
