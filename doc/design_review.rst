@@ -224,3 +224,67 @@ script. Three faults were found, and the plan carries their fixes.
        function's cell counts leave them out.
      - the spare check, which expects 19 cells a group, this table and the
        hand-off note (*Maratea-XTC integration notes*, spare cells)
+
+Release 2.1 review
+------------------
+
+The plan for release 2.1 (a metal-only fix on the 2.0 base that adds a tile
+``STATUS`` register and a top ``REVISION`` register, moves the
+``cfg_in_ready`` handshake gate off the port net and tries to win back
+clock slew at the top) was read against the requirements, the plan and the
+2.0 specification and interface before its first script. Five faults were
+found, and the plan carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in the plan
+     - Test or run that covers it
+   * - U1
+     - high
+     - M1 held in the frozen check. Every connection to a spare's M1 pin
+       adds a V1 via whose M1 enclosure counts as an M1 shape, so the
+       frozen check fails at both levels, and a shape-by-shape GDS compare
+       lists M1 as changed.
+     - M1 is not a held layer. ``base_layers`` holds the cells, and the top
+       holds M8 and M9. The mask check merges each layer before its XOR and
+       says whether M1 changed, and only by via enclosures on existing
+       pins.
+     - the 2.1 ``frozen`` check of both levels, and the mask check's layer
+       list and its planted fault
+   * - U2
+     - medium
+     - A reroute of the ``fab_clk`` east leaf to 57 ps assumed a free layer.
+       Over tile column 3 only M6 and M7 are open and M8 is held, so only a
+       wider M6 wire remains, with more load on the same buffer. The goal
+       was never estimated.
+     - The wider M6 leaf is estimated on a scratch copy with extracted RC
+       and the goal set from it. If metal cannot win margin, 59.4 ps stands
+       and the next base mends the leaf.
+     - ``make top-leaf-estimate`` (``runs/fab_clk_leaf_2_1.rst``), which
+       left the net alone, and the top's 2.1 clock slew goal of 59.4 ps
+   * - U3
+     - low
+     - A spare buffer in series on ``cfg_in_ready`` adds a buffer delay to
+       an output arc that chip integration has timed, and spends a spare.
+     - The internal gate's input moves in metal to the register side of the
+       port buffer, with no cell.
+     - the 2.1 top views against the top's own timing on every row,
+       ``cfg_in_valid`` included, with pessimistic rows failing too
+   * - U4
+     - low
+     - The planted fault on group 4's XOR2 would not be caught if 2.1 used
+       that cell, and the faults check would fail.
+     - Planted spare faults sit on spares that 2.1 leaves free.
+     - the 2.1 ``faults`` check of both levels
+   * - U5
+     - low
+     - No digest of the 2.0 layouts was committed, so "the rebuilt base
+       equals 2.0" had no reference.
+     - The 2.0 GDS, netlist, SPEF and DEF digests are recorded first, from
+       the 2.0 build or a rebuild at its release commit, saying which.
+     - ``eco/2.1/base_2_0.sha256`` from the 2.0 release build, and the
+       digest check in the 2.1 release run

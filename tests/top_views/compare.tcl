@@ -47,6 +47,8 @@ proc check_name {direction check} {
     output,setup "clock-to-output max" output,hold "clock-to-output min"} $direction,$check]
 }
 
+# A release whose views must agree on every row sets TOP_VIEWS_AGREE_ALL, and a pessimistic row then fails too.
+set agree_all [expr {[info exists ::env(TOP_VIEWS_AGREE_ALL)] && $::env(TOP_VIEWS_AGREE_ALL) eq "1"}]
 set counts [dict create agree 0 pessimistic 0 optimistic 0]
 set worst_pessimism {0 -}
 set references {}
@@ -127,6 +129,9 @@ foreach mode $modes {
         set verdict agree
       } else {
         set verdict pessimistic
+        if {$agree_all} {
+          lappend faults [format "%s reads %.1f ps pessimistic" $where [expr {-$optimism}]]
+        }
         if {-$optimism > [lindex $worst_pessimism 0]} {
           set worst_pessimism [list [expr {-$optimism}] "$class $name at [scene $mode $corner]"]
         }

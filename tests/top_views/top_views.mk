@@ -10,6 +10,7 @@ TOP_VIEWS_TILE_LEF ?= $(TOP_VIEWS_TILE)/views/xtc_tile.lef
 TOP_VIEWS_CPUS ?= 4-7
 TOP_VIEWS_TIMEOUT ?= 1800
 TOP_VIEWS_TOLERANCE ?= 5
+TOP_VIEWS_AGREE_ALL ?=
 TOP_VIEWS_VIEW_DERATE ?= sdc
 
 # FUNC MODE
@@ -131,4 +132,5 @@ top-view-correlation: $(TOP_VIEWS_SCRIPTS) $(if $(filter shift,$(TOP_VIEWS_MODES
 	$(foreach mode,$(TOP_VIEWS_MODES),$(call top_views_sessions,$(mode))) \
 	echo "sessions took $$(( $$(date +%s) - start )) s"
 	@grep -h "^top \|^view " $(addsuffix /session.log,$(TOP_VIEWS_SESSIONS)) | grep -v "classes\|bits," || true
-	tclsh tests/top_views/compare.tcl $(TOP_VIEWS_DIR) $(TOP_VIEWS_TOLERANCE) $(TOP_VIEWS_MODES)
+	TOP_VIEWS_AGREE_ALL=$(TOP_VIEWS_AGREE_ALL) tclsh tests/top_views/compare.tcl $(TOP_VIEWS_DIR) $(TOP_VIEWS_TOLERANCE) \
+	  $(TOP_VIEWS_MODES)
