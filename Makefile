@@ -12,6 +12,7 @@ include $(filter-out tools/release_2_1.mk,$(wildcard tools/*.mk))
 -include eco/eco.mk
 -include flow/checks/checks_top.mk
 -include flow/checks/spares.mk
+-include flow/checks/masks.mk
 -include flow/checks/checks_2_1.mk
 -include tests/flat_timing/flat_timing.mk
 -include flow/handoff/handoff.mk

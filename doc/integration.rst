@@ -584,6 +584,51 @@ A fix that uses the spares changes only metal and via layers:
 * The sign-off configuration of such a release keeps ``base_layers`` in
   its ``[frozen]`` table, which fails on any cell added, moved or resized.
 
+Two project checks hold such a release to its base. The mask check
+(``make check-masks-tile``, ``make check-masks-top``) merges each GDS layer
+of both releases and XORs them. It lists the layers that changed, which are
+the masks the new part needs, with the pieces and area of each difference,
+in ``build/release_2_1/checks/masks_tile.rpt`` and ``masks_top.rpt``. The
+layers are judged as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers (GDS numbers)
+     - May change
+   * - M2 to M9 (20 to 90), V1 to V8 (21, 25 to 85)
+     - yes, but M8 and M9 at the top, which its ``MASK_TOP_HELD`` holds
+   * - M1 (19/0)
+     - only by via enclosures: every piece of difference must touch the
+       M1 of a 2.0 cell and lie within the M1 overhang of VIA12 (0.002 um,
+       taken from the technology LEF) around a V1 cut, of the fix where M1
+       is added and of 2.0 where it is taken away
+   * - every other drawn layer (wells, fins, gate, gate cut, active,
+       implants, threshold layers, LIG, LISD, V0, V9, cell boundaries, die
+       area), and any layer the table does not name
+     - no
+   * - pin shapes (datatype 251)
+     - no, because the pins are frozen
+   * - texts on any layer
+     - no: the count of each layer under the top, and each cell's own
+       labels, must match
+
+A layer that only one file holds, a top cell or database unit that
+differs, or a file that can't be read fails the check. In ASAP7 a cell's
+pins are M1 shapes, so a new connection to a spare pin can stand its via's
+M1 past the pin's end and the M1 mask changes even though no M1 wire is
+drawn. The report counts those pieces.
+
+The spare check takes the release's list of used spares (``--used``, set
+by ``SPARE_TILE_USED`` and ``SPARE_TOP_USED``). The list is a TSV whose
+header is ``instance`` and ``use``. A listed spare must still stand on its
+site, fixed and with its master, but it must have an input off the tie net
+and a load on its output (a flop a load besides its chain). A listed spare
+that is still tied with an open output means the list is stale, and fails.
+Inputs of a used spare that the fix does not need stay on the tie net. Every
+unlisted spare is held as in 2.0, and its TIELO may tie spares alone. A
+listed name that is no spare fails.
+
 Views and timing
 ----------------
 

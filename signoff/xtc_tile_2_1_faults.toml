@@ -78,3 +78,21 @@ build = "python3 tests/faults/damage_def.py slvt build/xtc_tile_2_1/final.def --
 command = "make check-vtmix-tile-2.1"
 says = "VTMIX FAIL: SLVT 30.0%"
 needs = ["build/xtc_tile_2_1/final.def"]
+
+# SPARES USED BY 2.1
+# A used list that names a spare the fix left tied is stale.
+[[fault]]
+name = "tile_spare_list_stale"
+build = "printf 'spare_g1_2\\tnot used by the fix\\n' >> flow/xtc_tile/spares_2_1.tsv"
+command = "make tile-check-spares-2.1"
+says = "FAULT spare_g1_2 is listed as used but"
+needs = ["build/xtc_tile_2_1/final.def", "build/xtc_tile/place.def"]
+
+# MASKS
+# One kit cell moved a site in the 2.1 GDS changes the base layers that a metal-only release must keep.
+[[fault]]
+name = "tile_mask_cell_moved"
+build = "python3 tests/faults/damage_gds.py move-cell build/xtc_tile_2_1/final.gds"
+command = "make check-masks-tile"
+says = "FAULT base layer"
+needs = ["build/xtc_tile/final.gds", "build/xtc_tile_2_1/final.gds"]

@@ -80,3 +80,21 @@ command = "make flat-timing-2.1 FLAT_TILE_PLACED= FLAT_TOP_PLACED="
 says = "FLAT FAIL: setup slack"
 needs = ["build/xtc_tile_2_1/final.def", "build/xtc_top_2_1/final.def"]
 release = true
+
+# SPARES USED BY 2.1
+# A used list that names a spare the fix left tied is stale.
+[[fault]]
+name = "top_spare_list_stale"
+build = "printf 'spare_g5_2\\tnot used by the fix\\n' >> flow/xtc_top/spares_2_1.tsv"
+command = "make top-check-spares-2.1"
+says = "FAULT spare_g5_2 is listed as used but"
+needs = ["build/xtc_top_2_1/final.def", "build/xtc_top/place.def", "build/xtc_tile_2_1/views/xtc_tile.lef"]
+
+# MASKS
+# An M8 rectangle in the 2.1 GDS changes a layer that the top holds.
+[[fault]]
+name = "top_mask_held_layer"
+build = "python3 tests/faults/damage_gds.py add-rect build/xtc_top_2_1/final.gds --layer 80/0 --size 0.064 2.0"
+command = "make check-masks-top"
+says = "FAULT held layer M8 changed"
+needs = ["build/xtc_top/final.gds", "build/xtc_top_2_1/final.gds"]

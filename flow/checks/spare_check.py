@@ -51,6 +51,28 @@ def read_layout(path, label):
     return design, faults
 
 
+def read_used(path):
+    """Spares that a fix uses, from a list with the header instance and use."""
+    if not Path(path).is_file():
+        return {}, [f"used list {path} missing"]
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["instance", "use"]:
+        return {}, [f"used list {path} does not begin with the header instance<TAB>use"]
+    used = {}
+    faults = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = [field.strip() for field in line.split("\t")]
+        if len(fields) != 2 or not all(fields):
+            faults.append(f"used list {path} line {number} is not an instance and its use: {line.strip()}")
+        elif fields[0] in used:
+            faults.append(f"used list {path} names {fields[0]} twice")
+        else:
+            used[fields[0]] = fields[1]
+    return used, faults
+
+
 def spare_cells(design):
     groups = {}
     for name, component in design.components.items():
@@ -108,6 +130,9 @@ def check_placement(design, groups, reference):
                 if before is None:
                     place = "new"
                     faults.append(f"{component.name} is not in the reference DEF")
+                elif before.master != component.master:
+                    place = "swapped"
+                    faults.append(f"{component.name} is a {component.master}, a {before.master} in the reference DEF")
                 elif (before.x, before.y, before.orient) != (component.x, component.y, component.orient):
                     place = "moved"
                     faults.append(f"{component.name} moved from ({um(design, before.x)}, {um(design, before.y)}) "
@@ -173,18 +198,81 @@ def check_gate(netlist, component, tie_net):
     return faults
 
 
+# USED SPARES
+# A used spare keeps its site and master but joins the fix. Inputs that the fix leaves spare stay on the tie net.
+def check_used_gate(netlist, component, tie_nets):
+    faults = []
+    name = component.name
+    inputs = netlist.pins(name, "INPUT")
+    tied = []
+    for pin in inputs:
+        net = netlist.net_of.get((name, pin))
+        if net is None or not netlist.drivers(net):
+            faults.append(f"{name} {pin} is on {net.name if net else 'no net'}, which nothing drives")
+        elif net.name in tie_nets:
+            tied.append(pin)
+    loaded = []
+    for pin in netlist.pins(name, "OUTPUT"):
+        net = netlist.net_of.get((name, pin))
+        loads = [connection for connection in net.connections if connection != (name, pin)] if net else []
+        if loads:
+            loaded.append(pin)
+            drivers = netlist.drivers(net)
+            if len(drivers) != 1:
+                faults.append(f"{name} {pin} shares net {net.name} with {len(drivers) - 1} other drivers")
+    if len(tied) == len(inputs) and not loaded:
+        return [f"{name} is listed as used but has every input on its tie net and an open output"]
+    if len(tied) == len(inputs):
+        faults.append(f"{name} is listed as used but has every input on its tie net")
+    if not loaded:
+        faults.append(f"{name} is listed as used but its output drives nothing")
+    return faults
+
+
+def foreign_loads(netlist, component, spares):
+    """Cells other than spares that a tie cell drives."""
+    net = netlist.net_of.get((component.name, TIE_PIN))
+    if net is None:
+        return []
+    return sorted(instance for instance, _ in net.connections if instance != component.name and instance not in spares)
+
+
+def functional_loads(netlist, name, pin):
+    """Loads of a flop's output other than its scan chain."""
+    net = netlist.net_of.get((name, pin))
+    if net is None:
+        return []
+    chain, repeaters = netlist.scan_loads(net)
+    return [(instance, load) for instance, load in net.connections
+            if (instance, load) != (name, pin) and (instance, load) not in chain and instance not in repeaters]
+
+
 def clock_text(trace):
     if trace.stop:
         return f"stops: {trace.stop}"
     return f"{trace.port} through {len(trace.cells)} cells"
 
 
-def check_flop(netlist, component, tie_net, clock, scan_enable):
+def check_flop(netlist, component, tie_net, clock, scan_enable, listed=False, tie_nets=()):
     faults = []
     name = component.name
     net = netlist.net_of.get((name, "D"))
-    if net is None or net is not tie_net:
-        faults.append(f"{name} D is on {net.name if net else 'no net'}, not the group's tie net")
+    if not listed:
+        if net is None or net is not tie_net:
+            faults.append(f"{name} D is on {net.name if net else 'no net'}, not the group's tie net")
+    else:
+        output = netlist.flop_output(name)
+        loads = functional_loads(netlist, name, output) if output else []
+        tied = net is not None and net.name in tie_nets
+        if tied and not loads:
+            faults.append(f"{name} is listed as used but has D on its tie net and {output} on its scan chain alone")
+        else:
+            if tied:
+                faults.append(f"{name} is listed as used but has D on its tie net")
+            elif net is None or not netlist.drivers(net):
+                faults.append(f"{name} D is on {net.name if net else 'no net'}, which nothing drives")
+            if not loads:
+                faults.append(f"{name} is listed as used but {output} drives its scan chain alone")
 
     # Shift enable
     enable = netlist.trace_back(name, "SE")
@@ -266,10 +354,10 @@ def chain_positions(netlist):
     return positions
 
 
-def write_table(path, rows):
+def write_table(path, rows, used):
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     header = ["group", "instance", "master", "x_um", "y_um", "orient", "status", "reference", "clock", "chain",
-              "connections"]
+              "connections"] + (["use"] if used else [])
     with open(path, "w") as stream:
         stream.write("\t".join(header) + "\n")
         for row in rows:
@@ -287,6 +375,10 @@ def run(args):
     reference = None
     if args.reference:
         reference, problems = read_layout(args.reference, "reference DEF")
+        faults += problems
+    used = None
+    if args.used:
+        used, problems = read_used(args.used)
         faults += problems
     if faults:
         return notes, faults, None
@@ -306,6 +398,15 @@ def run(args):
     moved = sum(1 for place in places.values() if place != "same")
     notes.append(f"{fixed} of {cells} FIXED" + (f", {moved} off their place in {args.reference}" if reference else ""))
 
+    # Used spares
+    spares = {component.name for group in groups.values() for component in group.values()}
+    tie_nets = {f"spare_g{index}_low" for index in groups}
+    if used is not None:
+        strangers = sorted(name for name in used if name not in spares)
+        for name in strangers:
+            faults.append(f"{name} of the used list is no spare of {args.def_file}")
+        notes.append(f"{len(used) - len(strangers)} spares used by the fix, as {args.used} lists")
+
     group_clocks = dict(item.split("=", 1) for item in args.group_clock)
     positions = chain_positions(netlist)
     rows = []
@@ -317,21 +418,31 @@ def run(args):
         clock = group_clocks.get(f"spare_g{index}", args.clock)
         for suffix in sorted(group, key=lambda suffix: (suffix != "tie", int(suffix) if suffix.isdigit() else 0)):
             component = group[suffix]
+            listed = used is not None and component.name in used
             clock_found = chain = "-"
             if suffix == "tie":
-                pass
+                loads = foreign_loads(netlist, component, spares)
+                if listed and not loads:
+                    faults.append(f"{component.name} is listed as used but ties spares alone")
+                elif used is not None and not listed and loads:
+                    faults.append(f"{component.name} ties {len(loads)} cells that are no spares, such as {loads[0]}")
             elif component.master.startswith("SDF"):
-                trace, problems = check_flop(netlist, component, tie_net, clock, args.scan_enable)
+                trace, problems = check_flop(netlist, component, tie_net, clock, args.scan_enable, listed, tie_nets)
                 faults += problems
                 clock_found = clock_text(trace)
                 chain = positions.get(component.name, "-")
                 if trace.port and not trace.stop:
                     clocks.setdefault(index, set()).add(trace.port)
+            elif listed:
+                faults += check_used_gate(netlist, component, tie_nets)
             else:
                 faults += check_gate(netlist, component, tie_net)
-            rows.append([f"spare_g{index}", component.name, component.master, um(design, component.x),
-                         um(design, component.y), component.orient, component.status, places[component.name],
-                         clock_found, chain, connections(netlist, component.name)])
+            row = [f"spare_g{index}", component.name, component.master, um(design, component.x),
+                   um(design, component.y), component.orient, component.status, places[component.name],
+                   clock_found, chain, connections(netlist, component.name)]
+            if used is not None:
+                row.append(used.get(component.name, "-"))
+            rows.append(row)
         if len(clocks.get(index, ())) > 1:
             faults.append(f"spare_g{index} flops take clocks {' and '.join(sorted(clocks[index]))}")
 
@@ -348,9 +459,9 @@ def run(args):
         if summary:
             notes.append(summary)
     if args.table:
-        write_table(args.table, rows)
+        write_table(args.table, rows, used is not None)
         notes.append(f"table {args.table}")
-    return notes, faults, (groups, cells, by_clock)
+    return notes, faults, (groups, cells, by_clock, len(used or ()))
 
 
 def main():
@@ -364,6 +475,7 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--reach", type=float, help="um from a register to the nearest group's centre")
     parser.add_argument("--table", help="file for the table of spares")
+    parser.add_argument("--used", help="list of the spares that a fix uses, with the header instance and use")
     args = parser.parse_args()
 
     try:
@@ -387,10 +499,11 @@ def main():
     if faults or result is None:
         print(f"SPARE FAIL: {len(faults)} faults in {args.def_file}, the first: {faults[0] if faults else 'none'}")
         return 1
-    groups, cells, by_clock = result
+    groups, cells, by_clock, used = result
     clocks = " and ".join(sorted(by_clock))
     print(f"SPARE PASS: {len(groups)} groups of {cells // len(groups)} cells, FIXED"
-          + (" and unmoved" if args.reference else "") + f", flops on {clocks} and on scan chains in {args.def_file}")
+          + (" and unmoved" if args.reference else "") + f", flops on {clocks} and on scan chains"
+          + (f", {used} used as listed" if args.used else "") + f" in {args.def_file}")
     return 0
 
 

@@ -8,6 +8,11 @@ SPARE_TOP_DEF ?= build/xtc_top/final.def
 SPARE_TOP_PLACED ?= build/xtc_top/place.def
 SPARE_TILE_REACH ?= 20
 
+# A metal-only release names the spares that its fix uses, one list per level, and points the DEFs at its own
+# layouts. The placed DEFs of the base release stay the reference.
+SPARE_TILE_USED ?=
+SPARE_TOP_USED ?=
+
 SPARE_TILE = $(SPARE_CHECK) --lef $(SC_LEF) --groups 8 --clock rx_clk \
 	$(if $(SPARE_TILE_REACH),--reach $(SPARE_TILE_REACH))
 SPARE_TOP = $(SPARE_CHECK) --lef $(SC_LEF) $(TOP_TILE_VIEWS)/xtc_tile.lef --groups 9 --clock rx_clk \
@@ -16,10 +21,12 @@ SPARE_TOP = $(SPARE_CHECK) --lef $(SC_LEF) $(TOP_TILE_VIEWS)/xtc_tile.lef --grou
 .PHONY: tile-check-spares tile-check-spares-placed top-check-spares
 
 tile-check-spares:
-	$(SPARE_TILE) --def $(SPARE_TILE_DEF) --reference $(SPARE_TILE_PLACED) --table $(SPARE_TILE_DEF:.def=_spares.tsv)
+	$(SPARE_TILE) --def $(SPARE_TILE_DEF) --reference $(SPARE_TILE_PLACED) --table $(SPARE_TILE_DEF:.def=_spares.tsv) \
+		$(if $(SPARE_TILE_USED),--used $(SPARE_TILE_USED))
 
 tile-check-spares-placed:
 	$(SPARE_TILE) --def $(SPARE_TILE_PLACED) --table $(SPARE_TILE_PLACED:.def=_spares.tsv)
 
 top-check-spares:
-	$(SPARE_TOP) --def $(SPARE_TOP_DEF) --reference $(SPARE_TOP_PLACED) --table $(SPARE_TOP_DEF:.def=_spares.tsv)
+	$(SPARE_TOP) --def $(SPARE_TOP_DEF) --reference $(SPARE_TOP_PLACED) --table $(SPARE_TOP_DEF:.def=_spares.tsv) \
+		$(if $(SPARE_TOP_USED),--used $(SPARE_TOP_USED))

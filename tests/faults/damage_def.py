@@ -320,6 +320,88 @@ def spare_output(layout, arguments):
     return f"{instance} Y joins net {target}, the D of {register}"
 
 
+# NEW NETS
+def add_net(layout, name, connections):
+    start, end = layout.section("NETS")
+    header = layout.lines[start - 1]
+    count = int(re.search(r"\d+", header).group())
+    layout.lines[start - 1] = header.replace(str(count), str(count + 1), 1)
+    pins = " ".join(f"( {escaped(instance)} {pin} )" for instance, pin in connections)
+    layout.lines.insert(end, f"    - {name} {pins} + USE SIGNAL ;\n")
+
+
+# A fix that takes a spare: its first input moves from the tie net to the D net of the nearest register, and its
+# output drives that register's D. A flop takes the net on D, and the register joins its output net. With
+# --partial the input moves and the output stays open.
+def spare_use(layout, arguments):
+    components = layout.components()
+    nets, net_of, line_of = layout.nets()
+    instance = arguments.cell
+    if instance not in components or not SPARE.match(instance) or instance.endswith("_tie"):
+        stop(f"{instance} is no spare gate or flop of {layout.path}")
+    master = components[instance][0]
+    flop = bool(SCAN_FLOP.match(master))
+    tied = sorted(pin for (name, pin), net in net_of.items() if name == instance and net.endswith("_low"))
+    if not tied:
+        stop(f"{instance} has no input on a tie net")
+    pin = "D" if flop else tied[0]
+    output = "QN" if flop else "Y"
+
+    found = placement(layout, components[instance][1])
+    x, y = int(found.group(2)), int(found.group(3))
+    registers = []
+    for name, (register_master, index) in components.items():
+        if SCAN_FLOP.match(register_master) and not SPARE.match(name) and (name, "D") in net_of:
+            place = placement(layout, index)
+            registers.append((abs(int(place.group(2)) - x) + abs(int(place.group(3)) - y), name))
+    if not registers:
+        stop("no register with a connected D")
+    _, register = min(registers)
+    target = net_of[register, "D"]
+    reconnect(layout, nets, line_of, instance, pin, target)
+    if arguments.partial:
+        return f"{instance} {pin} moved from its tie net to net {target}, the D of {register}, output left open"
+
+    if flop:
+        if (instance, output) not in net_of:
+            stop(f"{instance} {output} is on no net")
+        nets, net_of, line_of = layout.nets()
+        reconnect(layout, nets, line_of, register, "D", net_of[instance, output])
+        return f"{instance} D moved to net {target}, and {register} D to its {output} net {net_of[instance, output]}"
+    nets, net_of, line_of = layout.nets()
+    token = re.compile(rf"\s*\(\s*{re.escape(escaped(register))}\s+D\s*\)")
+    index = line_of[register, "D"]
+    layout.lines[index], count = token.subn("", layout.lines[index], count=1)
+    if not count:
+        stop(f"({register} D) not found on line {index + 1}")
+    net = f"eco_{instance}"
+    add_net(layout, net, [(instance, output), (register, "D")])
+    return f"{instance} {pin} moved from its tie net to net {target}, and {instance} {output} drives {register} D " \
+           f"on new net {net}"
+
+
+# A fix that takes a spare tie: the nearest register's D moves onto the group's tie net.
+def spare_tie_use(layout, arguments):
+    components = layout.components()
+    nets, net_of, line_of = layout.nets()
+    instance = arguments.cell
+    if instance not in components or not instance.endswith("_tie") or (instance, "L") not in net_of:
+        stop(f"{instance} is no connected spare tie of {layout.path}")
+    found = placement(layout, components[instance][1])
+    x, y = int(found.group(2)), int(found.group(3))
+    registers = []
+    for name, (master, index) in components.items():
+        if SCAN_FLOP.match(master) and not SPARE.match(name) and (name, "D") in net_of:
+            place = placement(layout, index)
+            registers.append((abs(int(place.group(2)) - x) + abs(int(place.group(3)) - y), name))
+    if not registers:
+        stop("no register with a connected D")
+    _, register = min(registers)
+    target = net_of[instance, "L"]
+    reconnect(layout, nets, line_of, register, "D", target)
+    return f"{register} D moved to tie net {target}"
+
+
 def spare_gated(layout, arguments):
     components = layout.components()
     nets, net_of, line_of = layout.nets()
@@ -415,6 +497,13 @@ def main():
     command = commands.add_parser("spare-output", help="join a spare gate's output to the nearest register's D net")
     command.add_argument("def_file")
     command.add_argument("--cell", required=True)
+    command = commands.add_parser("spare-use", help="take a spare into the logic before the nearest register")
+    command.add_argument("def_file")
+    command.add_argument("--cell", required=True)
+    command.add_argument("--partial", action="store_true", help="move the input only and leave the output open")
+    command = commands.add_parser("spare-tie-use", help="tie the nearest register's D to a spare tie")
+    command.add_argument("def_file")
+    command.add_argument("--cell", required=True)
     command = commands.add_parser("spare-gated", help="clock the first spare flop from a clock gate")
     command.add_argument("def_file")
     command = commands.add_parser("chain-mixed-clock", help="clock a scan flop from another port's net")
@@ -430,8 +519,9 @@ def main():
 
     layout = Layout(arguments.def_file)
     plant = {"slice-site": slice_site, "pin-edge": pin_edge, "scan-skip": scan_skip, "scan-enable": scan_enable,
-             "slvt": slvt, "spare-move": spare_move, "spare-output": spare_output, "spare-gated": spare_gated,
-             "chain-mixed-clock": chain_mixed_clock, "chain-long": chain_long}[arguments.fault]
+             "slvt": slvt, "spare-move": spare_move, "spare-output": spare_output, "spare-use": spare_use,
+             "spare-tie-use": spare_tie_use, "spare-gated": spare_gated, "chain-mixed-clock": chain_mixed_clock,
+             "chain-long": chain_long}[arguments.fault]
     summary = plant(layout, arguments)
     layout.save()
     print(f"damage_def: {arguments.def_file}: {summary}")
