@@ -160,3 +160,24 @@ $(TOP_2_1)/eco_nets.txt: $(TOP_2_1)/eco_placed.def ;
 
 tile-2.1: $(TILE_2_1)/eco.png
 top-2.1: $(TOP_2_1)/eco.png
+
+# TOUCHED PATHS
+# The worst slack through every changed net, in the 2.0 base and in 2.1, for the ECO note.
+$(TILE_2_1)/eco_paths_%.tsv: $(TILE_2_1)/final.odb $(TILE_2_1)/final_open.spef $(TILE)/final_open.spef \
+    $(call tile_2_1_stamp,eco_paths_%,flow/lib/eco_paths.tcl $(ECO_LAYOUT_SCRIPTS) flow/xtc_top/corners.tcl)
+	PATHS_DB=$(if $(filter before,$*),$(TILE),$(TILE_2_1))/final.odb \
+	PATHS_SPEF=$(if $(filter before,$*),$(TILE),$(TILE_2_1))/final_open.spef PATHS_NETS=$(TILE_2_1)/eco_nets.txt \
+	PATHS_OUT=$@ $(PNR) flow/lib/eco_paths.tcl > $(TILE_2_1)/eco_paths_$*.log 2>&1 \
+	  || { tail -20 $(TILE_2_1)/eco_paths_$*.log; exit 1; }
+
+$(TOP_2_1)/eco_paths_before.tsv: export TILE_SLOW_LIB = $(TILE_DELIVERED)/xtc_tile_ss.lib
+$(TOP_2_1)/eco_paths_before.tsv: export TILE_FAST_LIB = $(TILE_DELIVERED)/xtc_tile_ff.lib
+$(TOP_2_1)/eco_paths_%.tsv: $(TOP_2_1)/final.odb $(TOP_2_1)/final_open.spef $(TOP)/final_open.spef \
+    $(call top_2_1_stamp,eco_paths_%,flow/lib/eco_paths.tcl $(ECO_LAYOUT_SCRIPTS) flow/xtc_top/corners.tcl)
+	PATHS_DB=$(if $(filter before,$*),$(TOP),$(TOP_2_1))/final.odb \
+	PATHS_SPEF=$(if $(filter before,$*),$(TOP),$(TOP_2_1))/final_open.spef PATHS_NETS=$(TOP_2_1)/eco_nets.txt \
+	PATHS_OUT=$@ $(PNR) flow/lib/eco_paths.tcl > $(TOP_2_1)/eco_paths_$*.log 2>&1 \
+	  || { tail -20 $(TOP_2_1)/eco_paths_$*.log; exit 1; }
+
+tile-2.1: $(TILE_2_1)/eco_paths_before.tsv $(TILE_2_1)/eco_paths_after.tsv
+top-2.1: $(TOP_2_1)/eco_paths_before.tsv $(TOP_2_1)/eco_paths_after.tsv

@@ -15,7 +15,7 @@ keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", 
 reason = "the STATUS register is wired from spare gates in metal only, on the released 2.0 base"
 
 # ECO SIZE
-# Eight spare gates with their inputs, the two read data bits and the group's tie net: 17 nets in the ECO script's
+# Seven spare gates with their inputs, the two read data bits and the group's tie net: 16 nets in the ECO script's
 # own count, with some room for the router.
 [[goal]]
 figure = "cells_added"

@@ -206,9 +206,35 @@ def spare_table(level, path):
                       table)
 
 
+# One row a group of a metal-only release: the spares its fix uses and those that remain free.
+def spare_use_table(level, release, path):
+    import csv
+    with open(path) as file:
+        rows = list(csv.DictReader(file, delimiter="\t"))
+    if not rows or "use" not in rows[0]:
+        raise TableError(f"{path} lists no spares with their use")
+    groups = defaultdict(list)
+    for row in rows:
+        groups[row["group"]].append(row)
+    table = []
+    for group in sorted(groups, key=lambda name: int(name.rsplit("g", 1)[1])):
+        cells = [cell for cell in groups[group] if not cell["master"].startswith("TIELO")]
+        used = [cell for cell in cells if cell["use"] != "-"]
+        free = defaultdict(int)
+        for cell in cells:
+            if cell["use"] == "-":
+                free[cell["master"].split("_")[0]] += 1
+        table.append([f"``{group}``",
+                      ", ".join(f"``{cell['instance']}`` ({cell['master'].split('_')[0]})" for cell in used) or "none",
+                      str(len(cells) - len(used)),
+                      ", ".join(f"{count} {master}" for master, count in free.items())])
+    return list_table(f"Spares of {level} after release {release}", ["Group", "Used", "Free", "Free cells"], table)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Tables of the physical notes, from the plan and the layouts.")
-    parser.add_argument("table", choices=["slices", "pins", "spares"])
+    parser.add_argument("table", choices=["slices", "pins", "spares", "spare-use"])
+    parser.add_argument("--release", default="2.1")
     parser.add_argument("--level", default="xtc_tile")
     parser.add_argument("--spares", default="build/xtc_tile/final_spares.tsv")
     parser.add_argument("--plan", default="flow/xtc_tile/slice_plan.tcl")
@@ -221,6 +247,8 @@ def main():
             print(slice_tables(args.plan, args.sites, args.row_height))
         elif args.table == "spares":
             print(spare_table(args.level, args.spares))
+        elif args.table == "spare-use":
+            print(spare_use_table(args.level, args.release, args.spares))
         else:
             print(pin_table(args.def_file))
     except (OSError, TableError) as error:

@@ -25,10 +25,12 @@ set address_high [eco_gate_of NAND2* [list $address3_n $address4_n]]
 set address_low_zero [eco_gate_of AND2* [list $address1_n $address0_n]]
 
 # STATUS SOURCES
-# eq_valid leaves the tile as the inverted QN of the stage 8 valid register.
+# eq_valid leaves the tile as the inverted QN of the stage 8 valid register. The fix takes it behind that inverter,
+# which drives the new wire more strongly than the register's QN would.
 set valid_s8_n [eco_pin_net [eco_register u_ctrl.valid_s8] QN]
 set port_driver [lindex [eco_driver [eco_net eq_valid]] 0]
-lassign [eco_driver [eco_pin_net $port_driver A]] port_inverter port_inverter_master
+set eq_valid [eco_pin_net $port_driver A]
+lassign [eco_driver $eq_valid] port_inverter port_inverter_master
 if {![string match INV* $port_inverter_master] || [eco_pin_net $port_inverter A] ne $valid_s8_n} {
   eco_fail "eq_valid is not the inverted QN of u_ctrl.valid_s8"
 }
@@ -48,7 +50,6 @@ set upper_n [eco_spare $group OR2x2 [list A $address_high B $address2_n] eco_sta
 set lower_n [eco_spare $group NAND2x1 [list A $address_low_zero B $read] eco_status_lower_n \
   "no read, or address bits 1:0 differ from 00"]
 set select [eco_spare $group NOR2x1 [list A $upper_n B $lower_n] eco_status_select "read of address 4"]
-set eq_valid [eco_spare $group INVx1 [list A $valid_s8_n] eco_status_eq_valid "stage 8 valid"]
 set grp_en [eco_spare $group INVx1 [list A $grp_en_n] eco_status_grp_en "registered group enable"]
 set grp_en_read [eco_spare $group AND2x2 [list A $select B $grp_en] eco_status_grp_en_read "group enable on a STATUS read"]
 set rdata0_next [eco_spare $group AO22x1 [list A1 $rdata0_before A2 $rdata0_before B1 $select B2 $eq_valid] \
