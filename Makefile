@@ -129,9 +129,13 @@ signoff-2.0:
 own-checks: $(OWN_CHECKS)
 
 # DOCUMENT PICTURES
-# The README's pictures are scaled from the flow's own.
+# The README's pictures are scaled from the flow's own, those of the 2.1 fix from its pictures with the changed nets
+# highlighted.
 .PHONY: doc-images
-doc-images: build/xtc_top/final.png build/xtc_tile/final.png
+doc-images: build/xtc_top_2_1/final.png build/xtc_tile_2_1/final.png build/xtc_top_2_1/eco.png build/xtc_tile_2_1/eco.png
 	mkdir -p doc/images
-	convert build/xtc_top/final.png -resize 40% doc/images/xtc_top.png
-	convert build/xtc_tile/final.png -resize 30% doc/images/xtc_tile.png
+	convert build/xtc_top_2_1/final.png -resize 40% doc/images/xtc_top.png
+	convert build/xtc_tile_2_1/final.png -resize 30% doc/images/xtc_tile.png
+	convert build/xtc_top_2_1/eco_zoom.png -resize 60% doc/images/xtc_top_2_1_fix.png
+	convert build/xtc_tile_2_1/eco_zoom.png -resize 60% doc/images/xtc_tile_2_1_fix.png
+	convert build/xtc_tile_2_1/eco.png -resize 40% doc/images/xtc_tile_2_1_nets.png

@@ -31,6 +31,22 @@ xtc_tile_1_1,setup_slack_ns,0.024507
 xtc_tile_1_1,synth_cells,22669
 xtc_tile_1_1,timed_endpoints,14186
 xtc_tile_1_1,wire_length_um,139949
+xtc_tile_2_1,bench_cycles,2018
+xtc_tile_2_1,bench_pt_latency_cycles,2
+xtc_tile_2_1,bench_rx_bits_per_cycle,48
+xtc_tile_2_1,bench_rx_latency_cycles,11
+xtc_tile_2_1,cell_area_um2,3284.41
+xtc_tile_2_1,core_area_um2,5209.43
+xtc_tile_2_1,die_area_um2,5441.04
+xtc_tile_2_1,excepted_endpoints,0
+xtc_tile_2_1,exceptions,2
+xtc_tile_2_1,hold_slack_ns,0.00809
+xtc_tile_2_1,period_ns,0.889
+xtc_tile_2_1,power_mw,14.5081
+xtc_tile_2_1,setup_slack_ns,0.011767
+xtc_tile_2_1,synth_cells,22506
+xtc_tile_2_1,timed_endpoints,14224
+xtc_tile_2_1,wire_length_um,143396
 xtc_top,bench_cycles,2018
 xtc_top,bench_pt_latency_cycles,2
 xtc_top,bench_rx_bits_per_cycle,48
