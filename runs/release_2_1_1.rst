@@ -28,9 +28,19 @@ Runs
      - 29 checks passed, frozen 0 cells changed and 17 nets rerouted, clock
        slew 59.374 ps; ``levels`` failed on the tile's trial, ``faults`` on
        the 2.0 reset fault (below), and ``record``
-   * - ``tile_2_1_record_1``, ``top_2_1_record_1``
+   * - ``tile_2_1_record_1``
      - the fix as released, ``eq_valid`` taken behind the port's inverter
-     - see *Sign-off from an empty build 4* for the release runs
+     - SIGNOFF PASS, 29 checks, 12 of 12 faults, figures recorded
+   * - ``top_2_1_record_1``
+     - the same build
+     - 27 checks passed and figures recorded; ``power``, ``ir`` and
+       ``levels`` stopped because the tile's run had been given another
+       folder than the one the configuration reads, and ``faults`` on the
+       reset fault's message (below)
+   * - ``top_2_1_record_2``
+     - the tile's report in its folder, the fault's message changed
+     - ``power``, ``ir``, ``levels``, ``faults`` and ``goals`` alone, with
+       ``--record``
 
 What failed and what followed
 -----------------------------
@@ -113,6 +123,11 @@ What failed and what followed
 
     reset4: dec_valid is 0001 after rx edge 41 with every group disabled
     RESET4 FAIL: 184 unknown or wrong control output samples
+
+  Its first expected message, ``RESET4 FAIL``, also stands in the text of
+  the check's own recipe, which make prints, so the faults check found it
+  without the fault too and failed. The message is now ``unknown or wrong
+  control output samples``, which only the simulation prints.
 
 Figures of the trials against 2.0
 ---------------------------------

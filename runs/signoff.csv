@@ -79,3 +79,19 @@ xtc_top_1_1,setup_slack_ns,0.018518
 xtc_top_1_1,synth_cells,13657
 xtc_top_1_1,timed_endpoints,14790
 xtc_top_1_1,wire_length_um,655513
+xtc_top_2_1,bench_cycles,2018
+xtc_top_2_1,bench_pt_latency_cycles,2
+xtc_top_2_1,bench_rx_bits_per_cycle,48
+xtc_top_2_1,bench_rx_latency_cycles,11
+xtc_top_2_1,cell_area_um2,3454.31
+xtc_top_2_1,core_area_um2,122203
+xtc_top_2_1,die_area_um2,123278
+xtc_top_2_1,excepted_endpoints,0
+xtc_top_2_1,exceptions,2
+xtc_top_2_1,hold_slack_ns,0.009981
+xtc_top_2_1,period_ns,0.889
+xtc_top_2_1,power_mw,261.457
+xtc_top_2_1,setup_slack_ns,0.03005
+xtc_top_2_1,synth_cells,13601
+xtc_top_2_1,timed_endpoints,15044
+xtc_top_2_1,wire_length_um,720465

@@ -61,7 +61,7 @@ needs = ["build/xtc_top_2_1/final.def", "build/xtc_tile_2_1/final.def"]
 name = "group_ctrl0_no_reset"
 patch = "tests/faults/group_ctrl0_no_reset_2_1.patch"
 command = "make check-reset4-2.1"
-says = "RESET4 FAIL"
+says = "unknown or wrong control output samples"
 
 # VT MIX
 [[fault]]
