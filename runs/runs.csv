@@ -38,4 +38,6 @@ top_2_0_release_1,xtc_top,signoff,30.2,0.0,10.0,0,0,3454
 tile_2_1_trial_1,xtc_tile,signoff,11.8,0.0,8.1,,0,3284
 top_2_1_trial_1,xtc_top,signoff,30.1,0.0,10.0,0,0,3454
 tile_2_1_record_1,xtc_tile,signoff,11.8,0.0,8.1,,0,3284
-top_2_1_record_1,xtc_top,signoff,30.1,0.0,10.0,0,0,3454
+top_2_1_record_1,xtc_top,signoff,30.05,0.0,10.0,0,0,3454
+tile_2_1_release_1,xtc_tile,signoff,11.8,0.0,8.1,,0,3284
+top_2_1_release_1,xtc_top,signoff,30.05,0.0,10.0,0,0,3454
