@@ -26,6 +26,14 @@ on 2.0, except that 2.0's sign-off gave a port register skew of 5.0 ps in
 the tile and 16.1 ps at the top, a clock slew of 59.4 ps at the top and an
 IR drop of 1.57% at the top (*Maratea-XTC sign-off record*, Release 2.0).
 
+Release 2.1 is a metal-only fix on the 2.0 layouts (*Release 2.1 ECO*). It
+adds the registers ``STATUS`` and ``REVISION`` and moves one gate of the
+configuration decoder off ``cfg_in_ready``'s port net. The outline, pins,
+cells, clock trees, chains and supply grid are 2.0's, and a 2.1 part needs
+new masks only for the layers listed under Spare cells. The 2.1 views
+replace 2.0's, and their figures are those of run ``r5`` (*Sign-off from an
+empty build 4*).
+
 Outline and pins
 ----------------
 
@@ -629,6 +637,29 @@ Inputs of a used spare that the fix does not need stay on the tie net. Every
 unlisted spare is held as in 2.0, and its TIELO may tie spares alone. A
 listed name that is no spare fails.
 
+Release 2.1 used 7 spares of the tile's register group and 6 of the top's
+two north band groups (*Release 2.1 ECO*). Every other spare stays as 2.0
+left it, and the spare check of 2.1 reads the used ones from
+``flow/xtc_tile/spares_2_1.tsv`` and ``flow/xtc_top/spares_2_1.tsv``. The
+tables below are made by ``make doc-tables`` from the check's listings of
+the 2.1 layouts.
+
+.. include:: spares_use_tables.rst
+
+A 2.1 part takes 2.0's masks but for the layers that the fix changed. The
+mask check (run ``r5``) found the base layers, M1, and every layer above M6
+(top) or M5 (tile) unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - New masks for 2.1
+   * - ``xtc_tile``
+     - M2, M3, M4, M5, V1, V2, V3, V4
+   * - ``xtc_top`` with its tiles, which is the part
+     - M2, M3, M4, M5, M6, V1, V2, V3, V4, V5
+
 Views and timing
 ----------------
 
@@ -777,6 +808,16 @@ its shadow copy in traffic. Only a write that changes the value restarts
 the tile, and its group's decisions then pause for the refill
 (*Maratea-XTC interface*, "Request timing").
 
+From release 2.1 software can see each tile's state. It must read
+``REVISION`` (target 16, address 8) first: a 2.1 part returns ``0x21``, and
+a 2.0 part returns zero there and also at ``STATUS``, so a zero ``STATUS``
+from a 2.0 part says nothing about its tiles. On 2.1, ``STATUS`` (tile
+address 4) reads 3 while a tile runs, 2 while it refills after a restart
+or after its group is enabled, and 0 while its group is disabled. After a
+change of ``SKEW`` or ``PHASE``, software can poll ``STATUS`` for 3 in place
+of waiting out the refill (*Maratea-XTC interface*, "Status and revision",
+in the 2.1 sources).
+
 Coefficients can be read at any time. A read of an adapting integrator
 returns its value at a defined edge. The register map and the request
 timing are in *Maratea-XTC interface*.
@@ -784,7 +825,7 @@ timing are in *Maratea-XTC interface*.
 Known limits
 ------------
 
-None of these fails a check. No timing margin at sign-off is under 5 ps.
+None of these fails a check. No setup or hold margin at sign-off is under 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -800,8 +841,19 @@ None of these fails a check. No timing margin at sign-off is under 5 ps.
        -9, against 8.71 without coupling
      - *Maratea-XTC specification*, MIMO FIR row, and *Maratea-XTC
        reference model*, Results (``python3 -m pytest -s tests/model``)
+   * - ``fab_clk``'s clock slew at the top is close to the sign-off bar,
+       at a leaf buffer 45 um from its sinks in the east pass-through band.
+       No metal change won margin, so 2.1 leaves that leaf as 2.0 has it.
+     - 59.4 ps at TT against 60 ps
+     - ``top_2_1_release_1``, ``runs/fab_clk_leaf_2_1.rst``
+   * - In 2.1, ``cfg_in_ready``'s clock-to-output is slower than 2.0's,
+       because the register's inverter now drives the decoder's handshake
+       gate as well. The 2.1 views carry it.
+     - +16.4 ps at SS (655.5 ps from the clock pin's 458 ps on the open
+       extraction), slack 237.7 ps against the SDC's output delay
+     - *Release 2.1 ECO*, Netlist change
    * - Two control mutants of the top, 101 and 107, and mutant 5 of the
-       tile show at no port
+       tile show at no port. On 2.1 the status run catches 107.
      - top 30 of 30 caught (5 proved equivalent) and 18 of 20 in control
        logic, tile 29 of 30 and 20 of 20
      - ``top_signoff_2``, ``tile_signoff_3``, and *Maratea-XTC

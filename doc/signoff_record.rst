@@ -1,6 +1,192 @@
 Maratea-XTC sign-off record
 ===========================
 
+Release 2.1
+-----------
+
+Release 2.1 of Maratea-XTC is signed off at both levels. It is a
+metal-only fix on the 2.0 base that adds the tile's ``STATUS`` and the top's
+``REVISION`` registers from spare gates and moves ``cfg_in_ready``'s
+handshake gate off the port net (*Release 2.1 ECO*). One uninterrupted
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+``369481b`` rebuilt the 2.0 base from an empty folder, showed it equal to
+release 2.0's digests, made the fix, and ran both sign-off runs and the own
+checks (run ``r5``, *Sign-off from an empty build 4*). The record rows had
+been written by ``--record`` runs on the working build ``w20``, whose 2.1
+layouts equal ``r5``'s by content (*Release 2.1, working build 1*).
+``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - ``tile_2_1_release_1``
+     - ``signoff run signoff/xtc_tile_2_1.toml --release -j 6``
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable
+     - 790 s
+   * - ``top_2_1_release_1``
+     - ``signoff run signoff/xtc_top_2_1.toml --release -j 12``
+     - SIGNOFF PASS, 32 checks passed, 2 not applicable
+     - 2,864 s
+
+Tile 2.1
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Main figure
+   * - lock, design, size, structure
+     - PASS
+     - locked limits unchanged, the patched RTL's reference synthesis
+       22,501 cells buffers and ties aside
+   * - bench, coverage, gatesim
+     - PASS
+     - 14 of 14 bench items with ``status``, lines 100%, branches 98.4%
+   * - mutants
+     - PASS
+     - 29 of 30 caught, 20 of 20 in control logic
+   * - equiv, rtl
+     - PASS
+     - against the patched RTL and its synthesis, ``scan_en`` low
+   * - frozen
+     - PASS
+     - base layers, placement, clock tree, ports, pins, pin order and
+       outline as 2.0's; 0 cells added, removed, resized or moved, 16 nets
+       rerouted
+   * - slack, electrical, clocks, sdc, constrained, exceptions, crossings,
+       corners
+     - PASS
+     - setup +11.8 ps at SS, hold +8.1 ps at FF, port register skew 5.0 ps,
+       clock slew 32.3 ps at TT
+   * - placement, grid, routing, drc, lvs, parasitics
+     - PASS
+     - 0 router and DRC violations, DRC on 36 of 65 windows
+   * - power, ir
+     - PASS
+     - 14.51 mW, drop 0.47%
+   * - goals, faults, record
+     - PASS
+     - 6 of 6 goals, 12 of 12 planted faults caught (the stale used list
+       and the moved cell of the mask check among them), 18 of 18 figures
+       within the record's bounds
+   * - macros, antenna, rebuilt, levels
+     - N/A
+     - nothing to judge
+
+Top 2.1
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Main figure
+   * - lock, design, size, structure
+     - PASS
+     - 13,601 cells of the patched RTL's reference synthesis
+   * - bench, coverage, gatesim
+     - PASS
+     - 15 of 15 bench items with ``status``, lines 100%
+   * - mutants
+     - PASS
+     - 30 of 30 caught, 19 of 20 in control logic (107 now caught, 101
+       survives)
+   * - equiv, rtl, crossings
+     - PASS
+     - against the patched RTL, scan outputs not compared, ``scan_en`` low
+   * - frozen
+     - PASS
+     - as the tile's, with M8 and M9 held; 0 cells changed, 17 nets
+       rerouted
+   * - slack, electrical, clocks, sdc, constrained, exceptions, corners
+     - PASS
+     - setup +30.05 ps at SS, hold +10.0 ps at FF, port register skew
+       16.1 ps, clock slew 59.374 ps at TT (goal 59.4, limit 60 ps)
+   * - placement, grid, routing, drc, lvs, parasitics, macros, levels
+     - PASS
+     - 0 router and DRC violations, DRC on 253 of 1,265 windows, the 2.1
+       tile's release run read as its level
+   * - power, ir
+     - PASS
+     - 261.46 mW, drop 1.57%
+   * - goals, faults, record
+     - PASS
+     - 11 of 11 goals, 12 of 12 planted faults caught (the flat timing
+       fault, the stale used list and the M8 rectangle of the mask check
+       among them), 18 of 18 figures within the record's bounds
+   * - antenna, rebuilt
+     - N/A
+     - nothing to judge
+
+Own checks of 2.1
+~~~~~~~~~~~~~~~~~
+
+``make own-checks-2.1`` ran in ``r5`` within ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - 2.0 base against ``eco/2.1/base_2_0.sha256``
+     - GDS, netlists, SPEFs, DEFs and databases of both levels equal
+       release 2.0's
+   * - Mask check
+     - base layers and M1 unchanged at both levels; tile M2 to M5 and V1 to
+       V4 changed, top M2 to M6 and V1 to V5
+   * - Spare check with the used lists
+     - 7 tile and 6 top spares used as listed, every other spare fixed,
+       tied and open
+   * - Equivalence of the routed 2.1 netlists and the patched RTL
+     - EQUIVALENT at both levels
+   * - Scan shift
+     - all 71 chains, 4 of 875 in the tile and 67 at the top
+   * - Tile and top floorplan checks, slice check, bump feed points
+     - pass
+   * - Four-state reset, patched RTL
+     - every control output known after reset
+   * - Vt mix
+     - SLVT 16.0% of the tile's cells, 24.4% of the top's
+   * - Flat timing
+     - func setup +31.2 ps at SS, hold +8.1 ps at FF; shift passes
+   * - Tile views against flat timing, func and shift
+     - every class within 5 ps or pessimistic
+   * - Top views against the top's own timing, func and shift
+     - 72 of 72 rows within 5 ps, with pessimistic rows failing too
+
+Hand-off package of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-2.1 HANDOFF_RUN_xtc_tile=tile_2_1_release_1
+HANDOFF_RUN_xtc_top=top_2_1_release_1`` packaged both levels from ``r5`` on
+a clean clone of commit ``a88d71b``, which changes no input of the layout,
+without remaking any stage, in 292 s. Every check of the package passed,
+and each abstract keeps 2.0's pins::
+
+  port check xtc_tile: PASS (21 ports, 316 bits, clocks rx_clk with USE CLOCK, the LEF and 5 Liberty views)
+  port check xtc_top: PASS (19 ports, 1315 bits, clocks fab_clk rx_clk with USE CLOCK, the LEF and 5 Liberty views)
+  resolved sdc xtc_top func: PASS (setup WNS 30.0496, setup TNS 0.0000, hold WNS 21.4622, propagated fab_clk/1000.000000 rx_clk/889.000000)
+  gds check xtc_top: PASS (xtc_top 226.368 x 544.59 um, 294 cells, none empty, 16 xtc_tile merged)
+  manifest: build/handoff_2_1/xtc_top/manifest.json lists 13 files of xtc_top release 2.1, commit a88d71b1f01a (clean), sign-off run top_2_1_release_1
+  LEF PINS PASS: xtc_tile, 318 pins and 336 port shapes equal the released abstract's
+  LEF PINS PASS: xtc_top, 1317 pins and 1369 port shapes equal the released abstract's
+
+Not checked in 2.1
+~~~~~~~~~~~~~~~~~~
+
+* DRC ran on a sample of windows at both levels, as in 2.0.
+* The ``fab_clk`` leaf was estimated at TT only, and the fix for its place
+  and for the SLVT share was tried through the tree stage only
+  (``runs/fab_clk_leaf_2_1.rst``).
+* ``STATUS`` value 1 cannot be read and is untested.
+
 Release 2.0
 -----------
 

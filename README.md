@@ -15,9 +15,87 @@ wire, in four rows of four.
 
 ![xtc_top, routed](doc/images/xtc_top.png)
 
-The picture is the routed release 2.0 top of run `r4` (tiles in pink, the
+The picture is the routed release 2.1 top of run `r5` (tiles in pink, the
 top's M8 and M9 straps in blue, the pass-through bands in green); the tile
-alone is in `doc/images/xtc_tile.png`, from the same run. Both are made by `make doc-images` from the flow's pictures.
+alone is in `doc/images/xtc_tile.png`, from the same run. The 2.1 fix is
+drawn with its changed nets highlighted around the spare gates that it
+uses, at the top in `doc/images/xtc_top_2_1_fix.png` and in the tile in
+`doc/images/xtc_tile_2_1_fix.png` and `doc/images/xtc_tile_2_1_nets.png`.
+All are made by `make doc-images` from the flow's pictures.
+
+## Release 2.1
+
+Release 2.1 is a metal-only fix on the signed-off 2.0 base. It adds the
+tile register `STATUS` (address 4: `eq_valid` and the registered `grp_en`)
+and the top register `REVISION` (target 16, address 8: `0x21`), and moves
+the decoder's handshake gate off `cfg_in_ready`'s port net. Every cell of
+2.0 stays where it stands, fill included; the fix uses 7 spare gates of the
+tile's register group and 6 of the top's two north band groups, and new
+wires (*Release 2.1 ECO*). The 2.0 RTL, model, bench and documents stay the
+sources of 2.0, and the 2.1 changes are patches in `eco/2.1` that
+`make eco-source` applies to a copy under `build/release_2_1/src`.
+
+Release 2.1 is signed off at both levels. One uninterrupted
+`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit `369481b`
+with an empty build folder rebuilt the 2.0 base of both levels, showed it
+equal to release 2.0's digests (`eco/2.1/base_2_0.sha256`), made the fix on
+both routed databases and gave SIGNOFF PASS with `--release` on the tile
+(run `tile_2_1_release_1`) and the top (run `top_2_1_release_1`), with every
+own check passing, in 92 minutes (run `r5`, `runs/signoff_empty_4.rst`).
+`signoff/pending` is empty. The verdicts are in *Maratea-XTC sign-off
+record*, Release 2.1, and the fix, its spares, masks and paths in
+*Release 2.1 ECO* (`doc/eco_2_1.rst`). `make handoff-2.1` built the 2.1 package of both
+levels from `r5` at commit `a88d71b`, with every package check passing and
+both abstracts' pins equal to 2.0's.
+
+| Target | Limit or goal | Tile 2.1 | Top 2.1 | 2.0 (tile, top) | Run |
+|---|---|---|---|---|---|
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS, PASS | tile_2_1_release_1, top_2_1_release_1 |
+| setup WNS, SS, extracted | 0 | +11.8 ps | +30.05 ps | +11.6, +30.2 ps | as above |
+| hold WNS, FF | 0 | +8.1 ps | +10.0 ps | +8.1, +10.0 ps | as above |
+| port register skew | 44.5 ps | 5.0 ps | 16.1 ps | 5.0, 16.1 ps | as above |
+| clock slew at TT | 60 ps; goal 59.4 ps at the top | 32.3 ps | 59.4 ps | 32.3, 59.4 ps | as above |
+| static IR drop | 1.0% tile, 2.0% top | 0.47% | 1.57% | 0.47%, 1.57% | as above |
+| router and DRC violations | 0 | 0 | 0 | 0, 0 | as above |
+| cells added, removed, resized, moved | 0 | 0 | 0 | | as above, `frozen` |
+| nets rerouted | at most 24 | 16 | 17 | | as above, `frozen` |
+| masks changed | base layers none | M2 to M5, V1 to V4 | M2 to M6, V1 to V5 | | make check-masks-tile, check-masks-top in r5 |
+| cell area | | 3,284.4 um2 | 3,454.3 um2 | same | as above |
+| power, bench workload | | 14.51 mW | 261.45 mW | 14.51, 261.44 mW | as above |
+| rebuilt 2.0 base against the 2.0 digests | equal | equal | equal | | make check-base-2.0 in r5 |
+| flat timing across the hierarchy | 0 | | setup +31.2 ps SS, hold +8.1 ps FF | +31.3, +8.1 ps | make flat-timing-2.1 in r5 |
+| top views against the top's own timing, func and shift | every row within 5 ps | | 72 of 72 | 70 of 72 (`cfg_in_valid` 19.7 ps pessimistic) | make top-view-correlation-2.1 in r5 |
+
+What changed in 2.1 and what it cost:
+
+* The fix is made of spare gates found by query on the routed 2.0
+  databases, and its 16 and 17 changed nets are routed alone with every
+  other wire held (`flow/lib/spare_eco.tcl`, `flow/lib/eco_route_held.tcl`).
+  No cell was added, removed, resized or moved, and no repair ran.
+* `eq_valid`'s port path in the tile lost 23.1 ps of setup slack to the
+  18 um wire to the register group (30.1 ps left at SS), and
+  `cfg_in_ready`'s clock-to-output at the top rose 16.4 ps at SS, because
+  the register's inverter now drives the handshake gate too. The top's
+  views now agree with its own timing on every row.
+* The `fab_clk` east leaf was left alone: every legal wider or moved M6
+  trunk read 59.6 to 66.3 ps on sign-off's extraction, against 59.4 ps
+  (`runs/fab_clk_leaf_2_1.rst`). That record also traces the leaf's place
+  and the top's SLVT share of 24.4% to their causes, with the fixes that
+  the next base should take.
+* The 2.1 status run of the bench fails on the 2.0 RTL with 149 errors
+  (`runs/status_2_1_bench.rst`) and catches the top's mutant 107, which
+  survived 2.0.
+* A new mask check compares the GDS of two releases layer by layer, and the
+  spare check reads the list of spares that 2.1 uses.
+
+The base and the earlier releases rebuild from their release commits:
+
+| Release | Commit | Rebuild and sign off |
+|---|---|---|
+| 2.1 | `369481b` | `make signoff SIGNOFF_FLAGS=--release` on main |
+| 2.0 | `6698696` | `git checkout 6698696`, then `make signoff SIGNOFF_FLAGS=--release`; on main, `make signoff-2.0` runs 2.0's configurations on the base that `r5` showed equal to 2.0's (that target was not run on main) |
+| 1.1 | `5285a9f` | `git checkout 5285a9f`, then `make signoff SIGNOFF_FLAGS=--release` |
+| 1.0 | `cbc8619` | `git checkout cbc8619`, then `make signoff SIGNOFF_FLAGS=--release`; at `5285a9f`, `make signoff-1.0` gives the same layouts |
 
 ## Release 2.0
 
@@ -245,22 +323,31 @@ None of these fails a check.
   A stage that is redone redoes every stage after it. The checks and the
   hand-off package still go by date. Kit files that the scripts open by
   their own paths (the platform's RC and track scripts) are not hashed.
-* The top's views read `cfg_in_valid`'s setup requirement up to 19.7 ps
-  pessimistic, because `cfg_in_ready`'s port net also feeds a gate inside
-  the block and a Liberty input check cannot follow the chip's load on that
-  output; mending it needs a change of the layout. The views' delay arcs
-  carry no derate, which the chip must apply. No view times `scan_en`,
-  which both modes hold constant (`runs/top_views_2.rst`).
+* The 2.0 top's views read `cfg_in_valid`'s setup requirement up to
+  19.7 ps pessimistic, because `cfg_in_ready`'s port net also fed a gate
+  inside the block. 2.1 moved that gate in metal and its views agree on
+  every row, but `cfg_in_ready`'s clock-to-output rose 16.4 ps at SS, so
+  the plan's expectation of an unchanged port arc did not hold. The views'
+  delay arcs carry no derate, which the chip must apply. No view times
+  `scan_en`, which both modes hold constant (`runs/top_views_2.rst`).
+* In the 2.1 tile, `eq_valid`'s port path lost 23.1 ps of setup slack to
+  the wire to the register group's spares (30.1 ps left at SS).
 * The layout flow's abstracts still mark `rx_clk` and `fab_clk` as signal
   pins. The package's copies give them `USE CLOCK`, and its port check
   fails on a clock without it.
 * The top's clock slew at TT is 59.4 ps against the limit of 60 ps, at a
   `fab_clk` leaf buffer placed 45 um from its sinks in the east
-  pass-through band, and its SLVT share is 24.4% against 25%. Neither
-  cause was mended.
-* The spare cells have not yet been used by a fix, so the metal-only path
-  of a release 2.1 is untried. The ECO scripts of release 1.1 stay as
-  `flow/lib/eco_route_held.tcl` and `flow/lib/def_splice.py`.
+  pass-through band, and its SLVT share is 24.4% against 25% (the plan
+  holds it to 20%). Both causes are traced in `runs/fab_clk_leaf_2_1.rst`
+  (spare flops placed outside the bands, and setup repair at global route
+  swapping Vt on paths that met), with the fixes for the next base. No
+  metal change could win slew margin, so 2.1 leaves both as 2.0 has them;
+  the band fix was tried through the tree stage only.
+* Release 2.1 used 7 of the tile's 152 spares and 6 of the top's 171. Its
+  reference synthesis of the patched tile holds 22,501 cells against 2.0's
+  22,899, because synthesis maps the whole tile again; only the equivalence
+  checks read it. `STATUS` never reads 1, a state of one edge that no read
+  can sample, so that value is untested.
 * The flat timing and correlation checks run timer sessions of about
   6.5 GB side by side. With them, the CI and a top sign-off run on the
   machine at once, the kernel stopped the sign-off run for memory
@@ -282,19 +369,29 @@ It runs the model tests, the four-state reset simulation, the tile's flow
 through global placement with its floorplan, scan, slice, spare and
 equivalence checks, the top's equivalence check, and the sign-off command's
 design, bench, coverage, mutant and early checks at both levels of 2.0.
-On a clean clone of commit `1c9c4e2` with an empty HOME it took 1,080 s
-(`.ci/run`).
+It also applies the 2.1 patches to a copy of the sources, which fails on
+any fuzz or offset, runs the model tests and the benches of both levels on
+that copy, and runs the 2.1 bench on the 2.0 RTL, where the status run
+must fail. On a clean clone of commit `3a810e7` with an empty HOME it took
+1,147 s (`.ci/run`).
 
 `make tile` and `make top` take each level from RTL to GDS and views, and
 `make top-early` takes the top to placement against stand-in views of the
-placed tile. `make signoff` builds both levels, runs the sign-off command on
-both with `signoff/xtc_tile.toml` and `signoff/xtc_top.toml`, then the
-project's own checks (`make own-checks`), and writes each step's time to
+placed tile. `make tile-2.1` and `make top-2.1` make the 2.1 fix on the
+routed 2.0 databases, with its GDS, views and pictures, and
+`make eco-source` the patched copy of the sources. `make signoff` builds
+both levels of 2.0, makes the 2.1 fix, runs the sign-off command on both
+with `signoff/xtc_tile_2_1.toml` and `signoff/xtc_top_2_1.toml`, then the
+project's own checks of 2.1 (`make own-checks-2.1`, the base digests and
+the mask check among them), and writes each step's time to
 `build/signoff/steps.txt`; give it `SIGNOFF_FLAGS=--release` for the
-release bars. `make handoff` builds the hand-off package of both levels
-under `build/handoff/`, given the sign-off runs it comes from
-(`flow/handoff/README.rst`). `make model-long` runs the 120M-word leak test
-of the model.
+release bars. `make signoff-2.0` does the same for 2.0 with its own
+configurations and `make own-checks`. `make handoff-2.1` builds the 2.1
+hand-off package of both levels under `build/handoff_2_1/` and holds its
+abstracts to 2.0's pins, given the sign-off runs it comes from
+(`flow/handoff/README.rst`); `make handoff` builds 2.0's.
+`make top-leaf-estimate` repeats the `fab_clk` leaf estimate, and
+`make model-long` runs the 120M-word leak test of the model.
 
 Each synthesis and layout stage keeps a stamp beside its output in the
 build folder (`build/xtc_tile/grt.stamp`, for example). It holds the
@@ -323,6 +420,7 @@ tool runs each step. The ASAP7 platform is read where it is installed
 | `tests/` | model tests, bench cases and their generator, and the project's own checks |
 | `constraints/` | SDC by level and mode |
 | `designs/`, `signoff/` | sign-off configurations, with the locked limits |
+| `eco/` | the release 2.1 patches, the rules that apply them, and the 2.0 base digests |
 | `flow/` | the layout flow by level and stage, and the layout checks |
 | `tools/` | everything that names a particular tool |
 | `runs/` | the table of runs and their records |
