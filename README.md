@@ -372,8 +372,8 @@ design, bench, coverage, mutant and early checks at both levels of 2.0.
 It also applies the 2.1 patches to a copy of the sources, which fails on
 any fuzz or offset, runs the model tests and the benches of both levels on
 that copy, and runs the 2.1 bench on the 2.0 RTL, where the status run
-must fail. On a clean clone of commit `3a810e7` with an empty HOME it took
-1,147 s (`.ci/run`).
+must fail. On a clean clone of commit `ad7ccd0` with an empty HOME it took
+1,134 s (`.ci/run`).
 
 `make tile` and `make top` take each level from RTL to GDS and views, and
 `make top-early` takes the top to placement against stand-in views of the
