@@ -45,7 +45,7 @@ VTMIX_TILE ?= $(CHECK_TILE_LAYOUT)
 VTMIX_TOP ?= $(CHECK_TOP_LAYOUT)
 
 check-vtmix-tile:
-	python3 tests/vtmix/vt_mix.py $(VTMIX_TILE)
+	python3 tests/vtmix/vt_mix.py --limit $(VTMIX_LIMIT) $(VTMIX_TILE)
 
 check-vtmix-top:
-	python3 tests/vtmix/vt_mix.py $(VTMIX_TOP)
+	python3 tests/vtmix/vt_mix.py --limit $(VTMIX_LIMIT) $(VTMIX_TOP)

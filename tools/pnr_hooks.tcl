@@ -4,6 +4,11 @@ proc tree_skew_bound {skew} {
   return [list -max_skew $skew]
 }
 
+# The tree builder leaves a latency set on a register's clock pin as an ideal time unless told to build it.
+proc pin_latency_as_skew {} {
+  return [list -latency_as_skew]
+}
+
 # PLACEMENT REPAIR
 # Setup repair at placement moves no cells, so the bands keep the cells that the placer gave them.
 proc fixed_cell_repair {} {
@@ -20,6 +25,18 @@ proc failing_path_repair {} {
 # The repair rebuilds cones of logic from the fastest cells unless told not to.
 proc logic_keeping_repair {} {
   return [list -skip_remap]
+}
+
+# Setup repair gives slack beyond its margin away only under -spend_slack, and prices area alone unless a power
+# test is set. Without the test it traded area for SLVT cells, so inputs are taken to toggle at random.
+proc spend_slack_for_power {enable} {
+  if {$enable} {
+    set_opt_config -spend_slack 1
+    set_power_test -vectorless
+  } else {
+    set_power_test -off
+    reset_opt_config -spend_slack
+  }
 }
 
 # HOLD REPAIR TO THE MARGIN
