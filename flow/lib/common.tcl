@@ -73,7 +73,9 @@ proc save_stage {stage} {
 # Setup is repaired first with every cell kept at its threshold voltage and no logic rebuilt, since rebuilt cones
 # come back as SLVT cells. Only if endpoints still fail are other Vts allowed, on the cells of failing paths
 # alone. Paths with slack then give back for power what they hold beyond the recovery margin, which covers the
-# step from global routes to extracted wires.
+# step from global routes to extracted wires. This is a setup repair that spends slack with power priced, because
+# the plain power recovery keeps only changes that save area, so it never moves a cell off SLVT, and it aims some
+# 7 ps past the margin on global routes. It changed no cell at either level.
 proc repair_setup_on_routes {recover_margin args} {
   set_opt_config -keep_sizing_vt 1
   repair_timing -setup -skip_vt_swap {*}[logic_keeping_repair] {*}$args
@@ -81,7 +83,9 @@ proc repair_setup_on_routes {recover_margin args} {
   if {[worst_setup_slack] < 0} {
     repair_timing -setup {*}[failing_path_repair] {*}$args
   }
-  repair_timing -recover_power 100 -setup_margin $recover_margin
+  spend_slack_for_power 1
+  repair_timing -setup -setup_margin $recover_margin {*}[logic_keeping_repair] {*}$args
+  spend_slack_for_power 0
 }
 
 # The worst of the path groups' worst paths
