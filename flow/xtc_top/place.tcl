@@ -63,6 +63,7 @@ report_spare_area spare_
 
 # SCAN CHAINS
 stitch_top_chains
+fix_scan_repeaters
 global_placement -incremental -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # REPAIR

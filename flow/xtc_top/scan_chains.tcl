@@ -69,11 +69,16 @@ proc scan_chain_members {} {
 # Each tile chain's two nets run straight north over the tile's column to the north edge, with a repeater where
 # they cross each channel and one in the north band, since over the tiles only M6 and M7 are open and no cell can
 # stand. The RTL ties the scan outputs low, so each output port leaves its tie for the tile's pin.
-set scan_repeater_cell BUFx4_ASAP7_75t_L
+#
+# The outputs' repeaters are kept from repair, and in functional mode a tile's scan output must reach its port
+# 400 ps ahead of the edge, so they are the largest buffers. With BUFx4 each 130 um stage took 87 ps at SS and
+# the path missed by 32 ps. The inputs' repeaters stay small, because their paths meet setup easily and a fast
+# one only costs hold delay at the tile's pin.
+set scan_repeaters {}
 
-proc scan_repeater {name x y input} {
+proc scan_repeater {name cell x y input} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::scan_repeater_cell]
+  set master [[ord::get_db] findMaster $cell]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
     [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
@@ -81,7 +86,34 @@ proc scan_repeater {name x y input} {
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_net]
   [$inst findITerm Y] connect $output
+  lappend ::scan_repeaters [list $inst $x $y]
   return $output
+}
+
+# REPEATER PLACES
+# Left to the placer, the repeaters drifted into the column channels, up to 170 um off their pin's column, and
+# repair took out some and left the nets to its own buffers. They are legalized where they were put, then fixed
+# and kept from repair.
+proc fix_scan_repeaters {} {
+  global_connect
+  adopt_band_cells
+  detailed_placement
+  set worst 0.0
+  foreach entry $::scan_repeaters {
+    lassign $entry inst x y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    set box [$inst getBBox]
+    set centre_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set centre_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set offset [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    if {$offset > $worst} {
+      set worst $offset
+      set worst_name [$inst getName]
+    }
+  }
+  puts [format "scan: %d repeaters fixed, the farthest %s at %.1f um from its place" \
+    [llength $::scan_repeaters] $worst_name $worst]
 }
 
 proc repeater_rows {group} {
@@ -102,22 +134,24 @@ proc stitch_tile_chains {} {
     set tile [$block findInst $tile_name]
     set input_pin [$tile findITerm "scan_in\[$index\]"]
     set output_pin [$tile findITerm "scan_out\[$index\]"]
-    lassign [$input_pin getAvgXY] found x
-    set x [ord::dbu_to_microns $x]
     set ys [repeater_rows [expr {$chain / 16}]]
 
     # Scan input, from the north edge down to the tile
+    lassign [$input_pin getAvgXY] found x
+    set x [ord::dbu_to_microns $x]
     set net [$input_pin getNet]
     $input_pin disconnect
     set step 0
     foreach y [lreverse $ys] {
-      set net [scan_repeater scan_in_${chain}_repeater_$step $x $y $net]
+      set net [scan_repeater scan_in_${chain}_repeater_$step BUFx4_ASAP7_75t_L $x $y $net]
       incr step
       incr repeaters
     }
     $input_pin connect $net
 
     # Scan output, from the tile up to the north edge
+    lassign [$output_pin getAvgXY] found x
+    set x [ord::dbu_to_microns $x]
     set net [$output_pin getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "${tile_name}_scan_out_$index"]
@@ -125,7 +159,7 @@ proc stitch_tile_chains {} {
     }
     set step 0
     foreach y $ys {
-      set net [scan_repeater scan_out_${chain}_repeater_$step $x $y $net]
+      set net [scan_repeater scan_out_${chain}_repeater_$step BUFx12f_ASAP7_75t_L $x $y $net]
       incr step
       incr repeaters
     }
