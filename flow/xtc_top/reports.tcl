@@ -114,7 +114,11 @@ proc report_clock_arrivals {stage} {
       set worst 0
       set worst_pin ""
       set count 0
+      set band {}
       foreach pin $pins time $times {
+        if {[string match u_input_band.* [get_full_name $pin]]} {
+          lappend band $time
+        }
         if {[dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
           incr count
           if {abs($time - $mean) >= $worst} {
@@ -125,6 +129,10 @@ proc report_clock_arrivals {stage} {
       }
       puts $report [format "%s %s: %d registers from %.1f to %.1f ps, mean %.1f ps; %d port registers, worst %.1f ps off the mean (%s)" \
         $clock $corner [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $count $worst $worst_pin]
+      if {[llength $band]} {
+        puts $report [format "  input band: %d registers, mean %.1f ps" [llength $band] \
+          [expr {[tcl::mathop::+ {*}$band] / [llength $band]}]]
+      }
       if {$clock eq "rx_clk"} {
         set tiles [lmap pin [get_pins u_tile_g*/rx_clk] {format %.1f [pin_arrival $pin $clock $corner]}]
         puts $report "  tile clock pins: $tiles"
