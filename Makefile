@@ -85,6 +85,9 @@ OWN_CHECKS = tile-check-routed top-check-routed tile-check-spares top-check-spar
              top-view-correlation tile-check-leaves top-check-leaves tile-check-port-buffers top-check-port-buffers \
              equiv-tile-routed equiv-top-routed
 
+# Release 3.0's goal on the SLVT share of each level. The check's own bar is the plan's 20%.
+VTMIX_LIMIT ?= 15
+
 # Usage: $(call signoff_step,NAME,COMMAND)
 signoff_step = start=$$(date +%s); $(2); code=$$?; \
 	echo "$(1) $$(( $$(date +%s) - start )) s exit $$code" >> $(SIGNOFF_STEPS); [ $$code -eq 0 ]

@@ -74,3 +74,21 @@ load_ff = 8
 what = "unread_input"
 names = ["reg_wdata[14]"]
 reason = "no tile register has bit 14; the bus keeps the full 15-bit data field of a configuration word"
+
+# RELEASE 3.0 GOALS
+# From the 3.0 trial (tile_3_0_trial_1): clock slew 24.6 ps at TT, 14.27 mW on the bench workload, setup +29.4 ps
+# at SS and hold +6.2 ps at FF.
+[limits]
+clock_slew_ps = 28
+
+[[goal]]
+figure = "power_mw"
+max = 14.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

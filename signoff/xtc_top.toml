@@ -460,3 +460,21 @@ sources.VSS = [
 what = "constant_output"
 names = ["cfg_out_data[15]"]
 reason = "a reply word has bit 15 clear, which tells it from a header in the packet format"
+
+# RELEASE 3.0 GOALS
+# From the 3.0 trial (top_3_0_trial_1): clock slew 29.2 ps at TT, 254.39 mW on the bench workload, setup +23.9 ps
+# at SS and hold +9.0 ps at FF.
+[limits]
+clock_slew_ps = 32
+
+[[goal]]
+figure = "power_mw"
+max = 258
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-SLVT_LIMIT_PERCENT = 20.0
+SLVT_LIMIT_PERCENT = 20.0  # the physical plan's budget
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(SL|L|R|SRAM)$")
@@ -22,6 +22,7 @@ def masters(path):
 def main():
     parser = argparse.ArgumentParser(description="Count cells by threshold voltage and hold SLVT to its share.")
     parser.add_argument("netlist", type=Path, help="Verilog netlist (.v) or DEF (.def)")
+    parser.add_argument("--limit", type=float, default=SLVT_LIMIT_PERCENT, help="SLVT share allowed, in percent")
     args = parser.parse_args()
 
     if not args.netlist.is_file():
@@ -47,8 +48,8 @@ def main():
     share = {flavour: 100.0 * counts[flavour] / total for flavour in FLAVOURS.values()}
     detail = ", ".join(f"{flavour} {counts[flavour]}" for flavour in FLAVOURS.values() if counts[flavour])
     print(f"vtmix: {args.netlist}: {total} cells ({detail}), {physical} physical cells and {others} macros left out")
-    verdict = "PASS" if share["SLVT"] <= SLVT_LIMIT_PERCENT else "FAIL"
-    print(f"VTMIX {verdict}: SLVT {share['SLVT']:.1f}% of {total} cells, limit {SLVT_LIMIT_PERCENT:.0f}%")
+    verdict = "PASS" if share["SLVT"] <= args.limit else "FAIL"
+    print(f"VTMIX {verdict}: SLVT {share['SLVT']:.1f}% of {total} cells, limit {args.limit:g}%")
     return 0 if verdict == "PASS" else 1
 
 
