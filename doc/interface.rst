@@ -406,6 +406,12 @@ Requests that meet
      - cannot occur: ``cfg_in_ready`` is low until the reply is taken
    * - ``cfg_out_ready`` held low
      - the reply is held; ``cfg_in_ready`` stays low; nothing is lost
+   * - ``rx_rst_n`` while a reply is due or held by ``cfg_out_ready``
+     - at the edge where only the first retiming flop is low, one edge
+       after ``rx_rst_n`` is first sampled low, the reply may show with
+       its value or not at all; from the next edge ``cfg_out_valid`` is
+       low and a reply not taken is lost, so software reads again after
+       the reset
    * - ``rx_rst_n`` between a header and its data word
      - the decoder waits for a header after the reset; the data word,
        if it arrives, is dropped

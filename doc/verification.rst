@@ -43,11 +43,12 @@ clear on the first or the second reset flop, and whether a group disable
 clears them or only the tiles' bits. The model carries the four readings,
 and ``dec_valid`` must follow one of them at every edge.
 
-Nor do they say whether a reply that is due, or held by ``cfg_out_ready``,
-at the edge where only the first reset flop is low still shows. The RTL
-resets the reply from the second flop, so such a reply stays valid for
-that one cycle. The model accepts the reply with its value or no reply at
-that edge, and requires ``cfg_out_valid`` low from the next edge.
+A reply that is due, or held by ``cfg_out_ready``, at the edge where only
+the first reset flop is low may show or not, as the interface notes allow
+since release 3.0. The RTL resets the reply from the second flop, so such a
+reply stays valid for that one cycle. The model accepts the reply with its
+value or no reply at that edge, and requires ``cfg_out_valid`` low from the
+next edge.
 
 Every failure prints a ``MISMATCH`` line with the edge, the expected and
 the observed value and the section of the document that sets the rule.
