@@ -4,11 +4,6 @@ proc tree_skew_bound {skew} {
   return [list -max_skew $skew]
 }
 
-# The tree builder leaves a latency set on a register's clock pin as an ideal time unless told to build it.
-proc pin_latency_as_skew {} {
-  return [list -latency_as_skew]
-}
-
 # PLACEMENT REPAIR
 # Setup repair at placement moves no cells, so the bands keep the cells that the placer gave them.
 proc fixed_cell_repair {} {
