@@ -23,8 +23,10 @@ metal-release-checks: check-base check-masks-tile check-masks-top tile-check-spa
 # PLANTED FAULTS
 # The three checks are run on the routed layouts of the build as their own base, clean and then with one fault each,
 # because a new base has no metal-only release to run them on. Every clean run must pass, and every faulty run must
-# fail and print its text.
+# fail and print its text. With METAL_BASE_DIGESTS given, the digest check reads that list in place of one written
+# from the build, so a released base is shown equal to its committed digests.
 METAL_FAULTS = build/metal_release/faults
+METAL_FAULT_DIGESTS = $(if $(strip $(METAL_BASE_DIGESTS)),$(METAL_BASE_DIGESTS),$(METAL_FAULTS)/base.sha256)
 
 # Usage: $(call metal_fault,NAME,COMMAND,TEXT)
 define metal_fault
@@ -46,14 +48,15 @@ stale_text = FAULT spare_g1_2 is listed as used but
 metal-release-faults:
 	rm -rf $(METAL_FAULTS)
 	mkdir -p $(METAL_FAULTS)
-	python3 flow/checks/base_digests.py --build build --write $(METAL_FAULTS)/base.sha256
-	$(call metal_clean,base,python3 flow/checks/base_digests.py --build build --check $(METAL_FAULTS)/base.sha256 \
-	  --base "this build")
+	$(if $(strip $(METAL_BASE_DIGESTS)),,python3 flow/checks/base_digests.py --build build \
+	  --write $(METAL_FAULTS)/base.sha256)
+	$(call metal_clean,base,python3 flow/checks/base_digests.py --build build --check $(METAL_FAULT_DIGESTS) \
+	  --base "$(METAL_BASE_NAME)")
 	awk -v OFS="  " 'NR == 3 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } 1' \
-	  $(METAL_FAULTS)/base.sha256 > $(METAL_FAULTS)/base_changed.sha256
-	! cmp -s $(METAL_FAULTS)/base.sha256 $(METAL_FAULTS)/base_changed.sha256
+	  $(METAL_FAULT_DIGESTS) > $(METAL_FAULTS)/base_changed.sha256
+	! cmp -s $(METAL_FAULT_DIGESTS) $(METAL_FAULTS)/base_changed.sha256
 	$(call metal_fault,base_changed,python3 flow/checks/base_digests.py --build build \
-	  --check $(METAL_FAULTS)/base_changed.sha256 --base "this build",differs from the released base)
+	  --check $(METAL_FAULTS)/base_changed.sha256 --base "$(METAL_BASE_NAME)",differs from the released base)
 	python3 tests/faults/damage_gds.py move-cell build/xtc_tile/final.gds --out $(METAL_FAULTS)/xtc_tile_moved.gds
 	python3 tests/faults/damage_gds.py add-rect --layer 80/0 --size 0.064 2.0 build/xtc_top/final.gds \
 	  --out $(METAL_FAULTS)/xtc_top_m8.gds
