@@ -78,24 +78,12 @@ set_wire_rc -clock -layer M5
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set max_skew 40
 
-# INPUT REGISTERS
-# Inputs count from the mean register arrival with a minimum delay of 0. The input band's registers sit in the
-# south band and the pass-through's first stage in the west band, far from the register that sign-off takes for
-# the mean, so the derates on their own branch of the tree count against their hold beside any skew. In the trial
-# the hold repair put 1,600 delay cells on the receive inputs and 400 on the pass-through inputs. These registers
-# are therefore clocked ahead of the tree, inside the port register window, and the data paths out of them, which
-# had 10 ps of hold and more in the trial, take that time instead.
-set input_band_lead 30
-set input_band_pins [get_pins -of_objects [get_cells {u_input_band.adc_sample_q* u_input_band.tx_symbol_q*}] \
-  -filter "name == CLK"]
-set_clock_latency [expr {-$input_band_lead}] $input_band_pins
-set west_stage_lead 20
-set west_stage_pins [get_pins -of_objects [get_cells u_passthrough.west_stage*] -filter "name == CLK"]
-set_clock_latency [expr {-$west_stage_lead}] $west_stage_pins
-
+# A leaf of the decoder's target3 registers, spread over 86 um of the north band, gave a slew of 34 ps at its
+# farthest register, so no cluster of sinks spans more than 40 um.
+set max_cluster_span 40
 set bands [lift_bands]
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L {*}[tree_skew_bound $max_skew] \
-  {*}[pin_latency_as_skew]
+  -sink_clustering_max_diameter $max_cluster_span
 restore_bands $bands
 centre_far_leaves 8.0
 detailed_placement
@@ -210,7 +198,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # REPAIR
-# Setup repair adds no buffers, as at placement.
+# Most hold misses are inputs, whose minimum delay of 0 counts from the mean arrival, against registers whose
+# own branch of the tree carries the derates apart from the register that sign-off takes for the mean. Setup
+# repair adds no buffers, as at placement.
 set hold_margin 5
 repair_design
 adopt_band_cells
