@@ -70,10 +70,9 @@ proc scan_chain_members {} {
 # they cross each channel and one in the north band, since over the tiles only M6 and M7 are open and no cell can
 # stand. The RTL ties the scan outputs low, so each output port leaves its tie for the tile's pin.
 #
-# The outputs' repeaters are kept from repair, and in functional mode a tile's scan output must reach its port
-# 400 ps ahead of the edge, so they are the largest buffers. With BUFx4 each 130 um stage took 87 ps at SS and
-# the path missed by 32 ps. The inputs' repeaters stay small, because their paths meet setup easily and a fast
-# one only costs hold delay at the tile's pin.
+# The repeaters are kept from repair, and in functional mode a scan output must reach its port, and a scan input
+# its tile, with 400 ps of the period left outside, so they are the largest buffers. With BUFx4 each 130 um stage
+# took 87 ps at SS, and scan_out[3] missed by 32 ps and scan_in[14] by 10 ps.
 set scan_repeaters {}
 
 proc scan_repeater {name cell x y input} {
@@ -143,7 +142,7 @@ proc stitch_tile_chains {} {
     $input_pin disconnect
     set step 0
     foreach y [lreverse $ys] {
-      set net [scan_repeater scan_in_${chain}_repeater_$step BUFx4_ASAP7_75t_L $x $y $net]
+      set net [scan_repeater scan_in_${chain}_repeater_$step BUFx12f_ASAP7_75t_L $x $y $net]
       incr step
       incr repeaters
     }
