@@ -75,7 +75,9 @@ proc save_stage {stage} {
 # alone. Paths with slack then give back for power what they hold beyond the recovery margin, which covers the
 # step from global routes to extracted wires. This is a setup repair that spends slack with power priced, because
 # the plain power recovery keeps only changes that save area, so it never moves a cell off SLVT, and it aims some
-# 7 ps past the margin on global routes. It changed no cell at either level.
+# 7 ps past the margin on global routes. It changed no cell at either level. The repair also aims 1% of the
+# period past its margin, and below that aim it speeds paths up with SLVT cells again, so the margin is lowered
+# to the slack that the first passes reached less that 1%.
 proc repair_setup_on_routes {recover_margin args} {
   set_opt_config -keep_sizing_vt 1
   repair_timing -setup -skip_vt_swap {*}[logic_keeping_repair] {*}$args
@@ -83,8 +85,11 @@ proc repair_setup_on_routes {recover_margin args} {
   if {[worst_setup_slack] < 0} {
     repair_timing -setup {*}[failing_path_repair] {*}$args
   }
+  set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
+  set margin [expr {min($recover_margin, [worst_setup_slack] - 0.01 * $period)}]
+  puts [format "recovery: margin %.1f ps" $margin]
   spend_slack_for_power 1
-  repair_timing -setup -setup_margin $recover_margin {*}[logic_keeping_repair] {*}$args
+  repair_timing -setup -setup_margin $margin {*}[logic_keeping_repair] {*}$args
   spend_slack_for_power 0
 }
 
