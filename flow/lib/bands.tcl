@@ -132,6 +132,17 @@ proc centre_far_leaves {limit} {
         continue
       }
     }
+    # A leaf outside every band joins the band that holds its new place, or legalizing takes it out again.
+    if {$region eq "NULL"} {
+      foreach band_region [$block getRegions] {
+        set band [band_box $band_region]
+        if {$centre_x >= [$band xMin] && $centre_x < [$band xMax] && $centre_y >= [$band yMin] &&
+            $centre_y < [$band yMax]} {
+          $band_region addInst $inst
+          break
+        }
+      }
+    }
     $inst setLocation [expr {$centre_x - [$box dx] / 2}] [expr {$centre_y - [$box dy] / 2}]
     incr moved
   }
