@@ -3,18 +3,18 @@ xtc_tile,bench_cycles,2018
 xtc_tile,bench_pt_latency_cycles,2
 xtc_tile,bench_rx_bits_per_cycle,48
 xtc_tile,bench_rx_latency_cycles,11
-xtc_tile,cell_area_um2,3274
+xtc_tile,cell_area_um2,3273.24
 xtc_tile,core_area_um2,5209.43
 xtc_tile,die_area_um2,5441.04
 xtc_tile,excepted_endpoints,0
 xtc_tile,exceptions,2
-xtc_tile,hold_slack_ns,0.006219
+xtc_tile,hold_slack_ns,0.006144
 xtc_tile,period_ns,0.889
-xtc_tile,power_mw,14.2686
-xtc_tile,setup_slack_ns,0.029368
+xtc_tile,power_mw,14.2298
+xtc_tile,setup_slack_ns,0.028172
 xtc_tile,synth_cells,22506
 xtc_tile,timed_endpoints,14224
-xtc_tile,wire_length_um,142537
+xtc_tile,wire_length_um,142493
 xtc_tile_1_1,bench_cycles,2018
 xtc_tile_1_1,bench_pt_latency_cycles,2
 xtc_tile_1_1,bench_rx_bits_per_cycle,48
@@ -51,18 +51,18 @@ xtc_top,bench_cycles,2018
 xtc_top,bench_pt_latency_cycles,2
 xtc_top,bench_rx_bits_per_cycle,48
 xtc_top,bench_rx_latency_cycles,11
-xtc_top,cell_area_um2,3119.13
+xtc_top,cell_area_um2,3470.7
 xtc_top,core_area_um2,122203
 xtc_top,die_area_um2,123278
 xtc_top,excepted_endpoints,0
 xtc_top,exceptions,2
-xtc_top,hold_slack_ns,0.009027
+xtc_top,hold_slack_ns,0.00926
 xtc_top,period_ns,0.889
-xtc_top,power_mw,254.391
-xtc_top,setup_slack_ns,0.023948
-xtc_top,synth_cells,13586
+xtc_top,power_mw,256.37
+xtc_top,setup_slack_ns,0.025965
+xtc_top,synth_cells,13664
 xtc_top,timed_endpoints,15044
-xtc_top,wire_length_um,674948
+xtc_top,wire_length_um,708710
 xtc_top_1_1,bench_cycles,2018
 xtc_top_1_1,bench_pt_latency_cycles,2
 xtc_top_1_1,bench_rx_bits_per_cycle,48
