@@ -24,6 +24,24 @@ box untimed as in CI), gave the same equivalence verdicts. The bench of
 that commit had no reset sweep yet, so only its status run read
 ``REVISION``.
 
+Run from the release commit
+---------------------------
+
+The comparison was made once more from the 3.0 release commit ``1476b5d``,
+in a clone whose build folder (``r6``) holds layouts equal by content to
+those of the release build ``r7``::
+
+    taskset -c 2-7 make compare-2.1 THREADS=4
+
+It exited 0 after 245 s with the same verdicts as below: the tile is
+EQUIVALENT to both 2.1 copies (10 s and 11 s), the top is EQUIVALENT to the
+``0x30`` copy (3 s) and NOT-EQUIVALENT to 2.1 as released (54 s), failing at
+``cfg_out_data[0]`` with ``u_cfg_decoder.top_rdata[0]`` and ``[4]`` as the
+failing points. The bench passed on the ``0x30`` copy, and failed on the
+released 2.1 copy in ``status`` (10 errors) and ``reset_rx`` (87), and on
+the 2.0 copy in ``status`` (149), ``reset_rx`` (94) and ``config`` (1), each
+on a read of ``REVISION`` or of the tile's ``STATUS``.
+
 What it read
 ------------
 
