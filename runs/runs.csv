@@ -43,3 +43,5 @@ tile_2_1_release_1,xtc_tile,signoff,11.8,0.0,8.1,,0,3284
 top_2_1_release_1,xtc_top,signoff,30.05,0.0,10.0,0,0,3454
 tile_3_0_trial_1,xtc_tile,signoff,29.4,0.0,6.2,,0,3274
 top_3_0_trial_1,xtc_top,signoff,23.9,0.0,9.0,0,0,3119
+tile_3_0_release_1,xtc_tile,signoff,28.2,0.0,6.1,,0,3273
+top_3_0_release_1,xtc_top,signoff,26.0,0.0,9.3,0,0,3471

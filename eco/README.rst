@@ -1,0 +1,23 @@
+Metal-only release bases
+========================
+
+A metal-only release is held to the layouts of its base (*Maratea-XTC
+architecture*, "Release 3.0: a new base with clock slew and Vt margin").
+This folder holds the digest list of each base, written at the base's
+release and read by ``make check-base`` and ``make metal-release-faults``
+through ``METAL_BASE_DIGESTS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Base
+     - Written by
+   * - ``base_3_0.sha256``
+     - release 3.0, release build ``r7``
+     - ``python3 flow/checks/base_digests.py --build build --write
+       eco/base_3_0.sha256`` on that build
+
+The list is generated: it is never edited by hand. Release 2.0's list,
+the base of 2.1, stands at 2.1's release commit ``369481b`` as
+``eco/2.1/base_2_0.sha256``.
