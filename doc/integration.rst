@@ -34,6 +34,35 @@ new masks only for the layers listed under Spare cells. The 2.1 views
 replace 2.0's, and their figures are those of run ``r5`` (*Sign-off from an
 empty build 4*).
 
+Release 3.0 is a new base of both levels with the 2.1 function in its RTL
+(*Release 3.0*). Its package replaces 2.1's. For the chip the changes are:
+
+* ``REVISION`` (target 16, address 8) reads ``0x30``. Software tells a 3.0
+  part from a 2.1 part (``0x21``) and a 2.0 part (0) by it, and reads it
+  before ``STATUS`` as before.
+* The top's abstract is unchanged. ``lef_pins_same.py`` found its 1,317
+  pins and 1,369 port shapes, and the macro's size, equal to those of the
+  2.1 package's abstract. The outline, supply straps, port budgets and SDC
+  of both modes are unchanged.
+* Every other view is new, because every cell, clock tree and wire below
+  the straps was placed and routed anew: GDS, netlist, SPEF and the timing
+  models at SS, TT and FF, and the shift views. A 3.0 part takes new masks
+  for the cell and wiring layers; the mask compare against 2.1 was not
+  run.
+* The tile's abstract, which the package holds only for checks across the
+  hierarchy, differs from 2.1's in 142 pins: the exchange pins
+  (``xchg_i``, ``xchg_e_o``, ``xchg_w_o``) on its west and east edges stand
+  0.048 to 0.288 um lower. The 3.0 trial's abstract has them where 3.0 has
+  them. The cause was not traced; the top's routing reaches them where
+  they stand.
+* The figures of run ``r7`` (*Maratea-XTC sign-off record*, Release 3.0):
+  clock slew at TT 24.5 ps (2.1: 59.4 ps), port register skew 11.5 ps
+  (16.1 ps), power 256.37 mW on the bench workload (261.46 mW), static IR
+  drop 1.53% (1.57%), SLVT 10.7% of the top's cells (24.4%).
+
+The other figures below were measured on earlier releases, as each says,
+and were not measured again on 3.0 unless the list above gives them.
+
 Outline and pins
 ----------------
 

@@ -1,30 +1,87 @@
 Maratea-XTC sign-off record
 ===========================
 
-Release 3.0 trial
------------------
+Release 3.0
+-----------
 
-Release 3.0 is not signed off. Its first step ran the sign-off command
-without the release bars on a trial layout of both levels (build ``t30``,
-*3.0 trial layout*). Both runs renewed the record rows of ``xtc_tile`` and
-``xtc_top`` with ``--record``, which had held 2.0's figures.
+Release 3.0 of Maratea-XTC is signed off at both levels. It is a new base
+of both levels with the 2.1 function in its RTL (*Release 3.0*). One
+uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+commit ``1476b5d``, with ``build/`` linked to the empty folder
+``/var/cache/xtc-build-r7``, built both levels from RTL to GDS and views,
+ran both sign-off runs and the design checks, and exited 0 after 4,992 s
+(run ``r7``). The record rows had been written by ``--record`` runs on
+build ``r6``, whose layouts equal ``r7``'s by content, because the command
+refuses ``--record`` in a release run. ``signoff/pending`` is empty, and
+every goal of the configurations is met.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
+     - Command
      - Verdict
      - Time
-   * - ``tile_3_0_trial_1``
-     - SIGNOFF PASS, 28 checks passed, 6 not applicable, faults 12 of 12
-     - 758 s
-   * - ``top_3_0_trial_1``
-     - SIGNOFF PASS, 30 checks passed, 4 not applicable, faults 11 of 11
-     - 1,839 s
+   * - ``tile_3_0_release_1``
+     - ``signoff run signoff/xtc_tile.toml --release -j 6``
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+     - 980 s
+   * - ``top_3_0_release_1``
+     - ``signoff run signoff/xtc_top.toml --release -j 12``
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
+     - 2,675 s
 
-The release bars, the top's flat timing fault and a run from an empty
-build folder are left to the second step, as are the goals, which the
-trial's record proposes. ``signoff/pending`` is empty.
+From the tile's run (check lines of its log, items of its report)::
+
+    PASS  slack        30 of 30 items passed, 280 s
+          output_setup/func/SS: 0.028172 ns (at least 0), eq_data[12]$_DFF_P_/QN to eq_data[12]
+          setup/func/SS: 0.031445 ns (at least 0), u_lms.y_line_old[3][2][1]$_DFF_P_/QN to u_lms.upd_s12[7][0]$_DFF_P_/D
+    PASS  clocks       10 of 10 items passed, 503 s
+          slew/func/TT: 24.113 ps (at most 28), u_lms.y_line_old[0][1][7]$_DFF_P_/CLK; 0 of 3500 pins over
+    PASS  ir           2 of 2 items passed, 785 s
+          drop/VSS: 0.20643 % (at most 1), 1.45 mV at load_slew8039 (43.119, 19.98)
+    PASS  goals        4 of 4 items passed, 0 s
+          power_mw: 14.23 (at most 14.5)
+          setup_slack_ns: 0.028172 (at least 0.01)
+          hold_slack_ns: 0.006144 (at least 0.005)
+    PASS  mutants      2 of 2 items passed, 788 s
+          all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside); see /var/cache/xtc-build-r7/signoff/xtc_tile/mutants/mutants.csv
+          control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    PASS  faults       12 of 12 items passed, 78 s
+    SIGNOFF PASS xtc_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+
+From the top's run::
+
+    PASS  slack        36 of 36 items passed, 263 s
+          setup/func/SS: 0.025965 ns (at least 0), u_tile_g2_w3/eq_data[1] to u_group_g2.sub_sum[0][0][10]$_DFF_P_/D
+          hold/func/SS: 0.019611 ns (at least 0), pt_in_data[198] to u_passthrough.west_stage[198]$_DFF_P_/D
+    PASS  clocks       16 of 16 items passed, 420 s
+          slew/func/TT: 24.455 ps (at most 32), u_passthrough.west_stage[95]$_DFF_P_/CLK; 0 of 2049 pins over
+          port_skew/func/FF/rx_clk: 0.011497 ns (at most 0.04445), u_input_band.adc_sample_q[50]$_DFF_P_/CLK at 0.253, mean 0.2645; 0 of 611 port registers over
+    PASS  ir           2 of 2 items passed, 696 s
+          drop/VSS: 1.5333 % (at most 2), 10.7 mV at u_tile_g0_w3 (193.548, 71.862)
+    PASS  goals        8 of 8 items passed, 0 s
+          power_mw: 256.37 (at most 258)
+          setup_slack_ns: 0.025965 (at least 0.01)
+          hold_slack_ns: 0.00926 (at least 0.005)
+    PASS  mutants      2 of 2 items passed, 1212 s
+          control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see /var/cache/xtc-build-r7/signoff/xtc_top/mutants/mutants.csv
+    PASS  faults       12 of 12 items passed, 1351 s
+    SIGNOFF PASS xtc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The layout is the work of the flow fixes of the second step, each traced
+and shown before and after in *Release 3.0*: scan repeaters fixed on their
+pin column, power recovered on global routes by a power-priced repair,
+sink clusters of 40 um at most, and far leaves joining their sinks' band.
+
+Release 3.0 trial
+~~~~~~~~~~~~~~~~~
+
+The first step ran the sign-off command without the release bars on a
+trial layout of both levels (build ``t30``, *3.0 trial layout*):
+``tile_3_0_trial_1`` gave SIGNOFF PASS with 28 checks in 758 s and
+``top_3_0_trial_1`` SIGNOFF PASS with 30 checks in 1,839 s. Its figures
+set the goals above.
 
 Release 2.1
 -----------

@@ -15,90 +15,98 @@ wire, in four rows of four.
 
 ![xtc_top, routed](doc/images/xtc_top_3_0.png)
 
-The picture is the routed top of the 3.0 trial, build `t30` (tiles in
-pink, the top's M8 and M9 straps in blue, the pass-through bands in
-green); the tile alone is in `doc/images/xtc_tile_3_0.png`, and the top's
-clock leaf buffers (red) with their registers (yellow) in
+The picture is the routed top of release 3.0, from its release build `r7`
+(tiles in pink, the top's M8 and M9 straps in blue, the pass-through bands
+in green); the tile alone is in `doc/images/xtc_tile_3_0.png`, and the
+top's clock leaf buffers (red) with their registers (yellow) in
 `doc/images/xtc_top_3_0_leaves.png`, from the same build. The pictures of
 release 2.1, from its release build `r5`, are `doc/images/xtc_top.png`,
 `doc/images/xtc_tile.png` and the fix in `doc/images/xtc_top_2_1_fix.png`,
 `doc/images/xtc_tile_2_1_fix.png` and `doc/images/xtc_tile_2_1_nets.png`.
 `make doc-images` makes the 3.0 pictures from the flow's own.
 
-## Release 3.0, in progress
+## Release 3.0
 
-Release 2.1 is the last signed-off release. Main holds release 3.0, a new
-base of both levels that carries the 2.1 function in its RTL and mends the
-top's clock slew and SLVT share, which 2.0's layout had left with no margin
-(*Maratea-XTC architecture*, "Release 3.0: a new base with clock slew and
-Vt margin"). `REVISION` reads `0x30`. 3.0 is done in two steps. The first,
-on main now, holds the sources, the flow fixes and a trial layout; the
-testbench is complete for 3.0 and is not to change in the second step,
-which sets goals from the trial's figures, closes the layout and releases
-it.
+Release 3.0 is the last signed-off release. It is a new base layout of
+both levels with the 2.1 function in its RTL (`REVISION` reads `0x30`),
+which mends the top's clock slew and SLVT share that 2.0's layout had left
+with no margin (*Maratea-XTC architecture*, "Release 3.0: a new base with
+clock slew and Vt margin"). Interfaces, clocks, modes, outline, bands, pins,
+scan chains and spare groups are 2.0's.
 
-The trial (build `t30`, layouts from commit `f4e2e0a`,
-`runs/release_3_0_trial_1.rst`) gave SIGNOFF PASS without the release bars
-on both levels (runs `tile_3_0_trial_1` and `top_3_0_trial_1`), and every
-design check passed. `signoff/pending` is empty. On main, `make signoff`
-means 3.0, and any miss stands in `signoff/pending` with its figure.
+One uninterrupted `make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+commit `1476b5d`, with `build/` linked to an empty folder, built both levels
+from RTL, gave SIGNOFF PASS with the release bars on the tile (run
+`tile_3_0_release_1`, 980 s) and the top (run `top_3_0_release_1`,
+2,675 s), and passed every design check, in 4,992 s (build `r7`,
+`runs/release_3_0_1.rst`). The sign-off command refuses `--record` in a
+release run, so the record rows were written first by `--record` runs on
+build `r6`, whose layouts equal `r7`'s by content. `signoff/pending` is
+empty. The goals were set from the trial (`runs/release_3_0_trial_1.rst`)
+in the sign-off configurations and the Vt check before the release run.
 
-| Figure | Limit | Tile 3.0 trial | Top 3.0 trial | 2.1 (tile, top) | Run |
-|---|---|---|---|---|---|
-| sign-off verdict, without the release bars | SIGNOFF PASS | PASS | PASS | PASS, PASS with the release bars | tile_3_0_trial_1, top_3_0_trial_1 |
-| setup WNS, SS | 0 | +29.4 ps | +23.9 ps | +11.8, +30.05 ps | as above |
-| hold WNS, FF | 0 | +6.2 ps | +9.0 ps | +8.1, +10.0 ps | as above |
-| port register skew | 44.5 ps | 5.1 ps | 13.9 ps | 5.0, 16.1 ps | as above |
-| clock slew at TT | 60 ps | 24.6 ps | 29.2 ps | 32.3, 59.4 ps | as above |
-| farthest clock leaf from its sinks | 10 um | 2.0 um | 6.2 um | 22.2, 53.8 um | make tile-check-leaves, top-check-leaves in t30 and r5 |
-| SLVT share | 20% plan, 25% specification | 12.7% | 13.8% | 16.0%, 24.4% | make check-vtmix-tile, check-vtmix-top in t30 |
-| static IR drop | 1.0% tile, 2.0% top | 0.21% | 1.54% | 0.47%, 1.57% | tile_3_0_trial_1, top_3_0_trial_1 |
-| power, bench workload | | 14.27 mW | 254.39 mW | 14.51, 261.46 mW | as above |
-| router and DRC violations | 0 | 0 | 0 | 0, 0 | as above |
-| top views against the top's own timing | every row within 5 ps | | 72 of 72 | 72 of 72 | make top-view-correlation in t30 |
-| flat timing across the hierarchy | 0 | | setup +24.6 ps SS, hold +6.2 ps FF | +31.2, +8.1 ps | make flat-timing in t30 |
+| Target | Limit or goal | Tile 3.0 | Top 3.0 | Trial (tile, top) | 2.1 (tile, top) | Run |
+|---|---|---|---|---|---|---|
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS, PASS without the bars | PASS, PASS | tile_3_0_release_1, top_3_0_release_1 |
+| setup WNS, SS | 0; goal +10 ps | +28.2 ps | +26.0 ps | +29.4, +23.9 ps | +11.8, +30.05 ps | as above |
+| hold WNS, FF | 0; goal +5 ps | +6.1 ps | +9.3 ps | +6.2, +9.0 ps | +8.1, +10.0 ps | as above |
+| port register skew | 44.5 ps | 5.0 ps | 11.5 ps | 5.1, 13.9 ps | 5.0, 16.1 ps | as above |
+| clock slew at TT | 60 ps; goals 28 ps tile, 32 ps top | 24.1 ps | 24.5 ps | 24.6, 29.2 ps | 32.3, 59.4 ps | as above |
+| power, bench workload | goals 14.5 mW, 258 mW | 14.23 mW | 256.37 mW | 14.27, 254.39 mW | 14.51, 261.46 mW | as above |
+| static IR drop | 1.0% tile, 2.0% top | 0.21% | 1.53% | 0.21%, 1.54% | 0.47%, 1.57% | as above |
+| router and DRC violations (DRC sampled) | 0 | 0 | 0 | 0, 0 | 0, 0 | as above |
+| SLVT share | 20% plan; goal 15% | 10.5% | 10.7% | 12.7%, 13.8% | 16.0%, 24.4% | make check-vtmix-tile, check-vtmix-top in r7 |
+| farthest clock leaf from its sinks | 10 um | 2.0 um | 6.4 um | 2.0, 6.2 um | 22.2, 53.8 um | make tile-check-leaves, top-check-leaves in r7 |
+| flat timing across the hierarchy | 0; goal +5 ps hold | | +26.9 ps SS, +6.2 ps FF | +24.6, +6.2 ps | +31.2, +8.1 ps | make flat-timing in r7 |
+| top views against the top's own timing | every row within 5 ps | | 72 of 72 | 72 of 72 | 72 of 72 | make top-view-correlation in r7 |
+| cells placed, taps and fill aside | | 24,810 | 27,226 | 24,810, 24,709 | 25,095, 27,703 | as above |
+| hold cells at the top | | | 2,469 | 3,045 | | runs/release_3_0_1.rst |
 
-Closed in this step:
+Closed in release 3.0:
 
-* The 2.1 function is in `rtl/`, `model/`, `tb/` and the documents, and
-  main holds the 3.0 sources only. `make compare-2.1` reads release 2.1
-  from its release commit once: the 3.0 netlists are equivalent to the 2.1
-  RTL with `REVISION` at `0x30`, the top is not equivalent to 2.1 as
-  released on `REVISION`'s two differing bits only, and the 3.0 bench
-  fails on the 2.1 and 2.0 RTL (`runs/compare_2_1.rst`).
-* Every bench run passes at both levels with mutants and coverage. Tile
-  mutant 5 and top mutant 101 survive again, traced to sequences that the
-  interface's reset rules exclude (`runs/mutants_3_0.rst`).
-* Spare cells in a band are members of its region, the clock tree is built
-  with the bands lifted, and a leaf check holds every leaf within 10 um of
-  its sinks. The top's `rx_clk` skew rise, which the band fix alone gave,
-  is traced and mended.
-* Output ports at the top are buffered on their port pin alone, and a port
-  buffer check fails a buffer that drives another load (design review V3).
-* Setup repair on global routes keeps Vt and swaps it only if endpoints
-  still fail. At the top it started at -18.6 ps on 15 endpoints (2.0:
-  -53.9 ps on 108) and swapped no Vt. Each stage reports its SLVT share,
-  and the Vt check holds 20%.
-* The tile's setup loss on `tx_symbol` is traced to hold padding and an
-  upsized input buffer, and mended.
-* The own checks are split (design review V2): `make own-checks` runs the
-  design checks of a new base, and the metal-release checks stay for the
-  next metal-only release, with their planted faults in
-  `make metal-release-faults`.
+* The 2.1 function is in the sources, and `make compare-2.1`, run again
+  from the release commit, gives the 3.0 netlists equal to the 2.1 RTL with
+  `REVISION` at `0x30`, the top unequal to 2.1 as released on `REVISION`'s
+  two differing bits only, and the bench failing on the 2.1 and 2.0 RTL
+  (`runs/compare_2_1.rst`).
+* Clock leaves stand within 10 um of their registers at both levels, and
+  the top's clock slew is 24.5 ps (59.4 ps in 2.1). Sink clusters are held
+  to 40 um, and a far leaf moved to its registers joins their band.
+* The SLVT share is 10.5% and 10.7%. Repair on global routes keeps Vt
+  first, and power is then recovered by a repair that spends slack with
+  power priced; the plain recovery had changed no cell
+  (`runs/release_3_0_1.rst`, Power recovery).
+* The scan chains' repeaters stand on their pin column, fixed and kept from
+  repair, where the trial's had drifted up to 424 um.
+* The top's hold cells are traced to the input ports, whose budget counts
+  from the mean arrival against registers with the derates on their own
+  branch, and fell from 3,045 to 2,469. Clocking the input registers ahead
+  of the tree was tried and withdrawn, because it cost setup.
+* The tile's IR drop of 0.21% against 2.1's 0.47% is traced to the clock
+  buffers that 2.1's tree packed onto one rail; the grid is unchanged.
+* The interface notes state that a reply due or held at the first edge of
+  a receive reset may show or not.
+* The 3.0 layouts' digests are in `eco/base_3_0.sha256`, and
+  `make metal-release-faults` against them passes clean and fails on every
+  planted fault. `make handoff` gives the 3.0 package
+  (`doc/integration.rst` says what changed for the chip from 2.1).
 
-Open for the second step: the goals proposed in the trial's record (top
-clock slew at most 32 ps, SLVT at most 15% at each level, power at most
-14.5 and 258 mW, setup at least +10 ps and hold at least +5 ps at both
-levels), the release run from an empty build folder with `--release`, the
-hand-off package, and the digests of the 3.0 layouts for a later
-metal-only fix.
+The releases rebuild from their release commits:
+
+| Release | Commit | Rebuild and sign off |
+|---|---|---|
+| 3.0 | `1476b5d` | `git checkout 1476b5d`, then `make signoff SIGNOFF_FLAGS=--release` |
+| 2.1 | `369481b` | `git checkout 369481b`, then `make signoff SIGNOFF_FLAGS=--release` |
+| 2.0 | `6698696` | `git checkout 6698696`, then `make signoff SIGNOFF_FLAGS=--release`; at `369481b`, `make signoff-2.0` runs 2.0's configurations on the base that `r5` showed equal to 2.0's (that target was not run) |
+| 1.1 | `5285a9f` | `git checkout 5285a9f`, then `make signoff SIGNOFF_FLAGS=--release` |
+| 1.0 | `cbc8619` | `git checkout cbc8619`, then `make signoff SIGNOFF_FLAGS=--release`; at `5285a9f`, `make signoff-1.0` gives the same layouts |
 
 ## Release 2.1
 
-Release 2.1 is the last signed-off release. Its figures below come from
-its release build `r5`, and it rebuilds from its release commit `369481b`
-(see the table at the end of this section); the paths and targets named in
-this section are those of that commit.
+Release 2.1 was signed off before 3.0. Its figures below come from its
+release build `r5`, and it rebuilds from its release commit `369481b` (see
+the table under Release 3.0); the paths and targets named in this section
+are those of that commit.
 
 Release 2.1 is a metal-only fix on the signed-off 2.0 base. It adds the
 tile register `STATUS` (address 4: `eq_valid` and the registered `grp_en`)
@@ -162,15 +170,6 @@ What changed in 2.1 and what it cost:
   survived 2.0.
 * A new mask check compares the GDS of two releases layer by layer, and the
   spare check reads the list of spares that 2.1 uses.
-
-The base and the earlier releases rebuild from their release commits:
-
-| Release | Commit | Rebuild and sign off |
-|---|---|---|
-| 2.1 | `369481b` | `git checkout 369481b`, then `make signoff SIGNOFF_FLAGS=--release` |
-| 2.0 | `6698696` | `git checkout 6698696`, then `make signoff SIGNOFF_FLAGS=--release`; at `369481b`, `make signoff-2.0` runs 2.0's configurations on the base that `r5` showed equal to 2.0's (that target was not run) |
-| 1.1 | `5285a9f` | `git checkout 5285a9f`, then `make signoff SIGNOFF_FLAGS=--release` |
-| 1.0 | `cbc8619` | `git checkout cbc8619`, then `make signoff SIGNOFF_FLAGS=--release`; at `5285a9f`, `make signoff-1.0` gives the same layouts |
 
 ## Release 2.0
 
@@ -392,9 +391,6 @@ None of these fails a check.
   tile (5). Neither shows at a port in any sequence that keeps the
   interface's 16-cycle minimum reset; mutant 5 shows only after resets of
   1 and 2 cycles (`runs/mutants_3_0.rst`).
-* Whether a reply that is due at the first edge of a receive reset still
-  shows is left open by the documents. The bench's model allows it at that
-  edge only, and requires it gone from the next (`runs/mutants_3_0.rst`).
 * The cross taps cover far-end coupling at lags 0 and 1 only, as the
   specification states (review finding R7).
 * The synthesis and layout stages go by the content of their committed
@@ -411,18 +407,22 @@ None of these fails a check.
 * The layout flow's abstracts still mark `rx_clk` and `fab_clk` as signal
   pins. The package's copies give them `USE CLOCK`, and its port check
   fails on a clock without it.
-* Release 2.1 keeps the top's clock slew of 59.4 ps at TT against 60 ps
-  and its SLVT share of 24.4% (`runs/fab_clk_leaf_2_1.rst`). The 3.0 trial
-  reads 29.2 ps and 13.8%, but 3.0 is not released yet.
-* In the 3.0 trial, power recovery after the repair on global routes
-  changed no cell at either level, so the lower SLVT shares come from the
-  repair's first pass keeping every cell's Vt. The tile's hold at FF fell
-  from +8.1 to +6.2 ps, because its hold repair now stops at its margin.
-  The top's error-sign cone and its scan output repeaters, which fail
-  before the repair on global routes, are traced but not mended
-  (`runs/release_3_0_trial_1.rst`).
-* The trial's top sign-off was started by hand beside the design checks,
-  not by `make signoff`, to save half an hour.
+* The top carries 2,469 hold cells, two thirds of them on its input
+  ports, whose minimum delay of 0 counts from the mean register arrival
+  while the derates act on the input registers' own branch of the tree.
+  Clocking those registers ahead of the tree cut them to 2,423 but cost
+  35 ps of tree skew and the top's setup, and was withdrawn.
+* The top's power is 256.37 mW against its 258 mW goal. Its own logic
+  grew by 2.0 mW over the trial with the cones that placement repair
+  rebuilt, which was not traced further.
+* The tile's hold at FF is +6.1 ps and flat hold across the hierarchy
+  +6.2 ps, little above the +5 ps goal, because the tile's hold repair
+  stops at its margin.
+* The tile's IR figure of 0.21% reflects its tree, not a better grid: the
+  grid's weak points (rail ends past the last strap) are unchanged.
+* Each release run is compared with record rows written by an earlier
+  `--record` run on a build of equal content, since the sign-off command
+  refuses `--record` in a release run.
 * `STATUS` never reads 1, a state of one edge that no read can sample, so
   that value is untested.
 * The flat timing and correlation checks run timer sessions of about
