@@ -359,8 +359,11 @@ lies between two bands is pushed into one of them and its branch runs
 across the tiles and back. A 3.0 trial of the spare fix alone put the target
 registers of group 0 and the north band's port registers over 30 ps late.
 A leaf that still stands more than 8 um from the registers it drives is
-moved to their centre, and ``make top-check-leaves`` fails any leaf more
-than 10 um from the centre of its sinks. Spare cells that stand in a band
+moved to their centre, joining the band that holds it, and
+``make top-check-leaves`` fails any leaf more than 10 um from the centre of
+its sinks. No cluster of sinks spans more than 40 um, since one leaf of
+the decoder's ``target3`` registers, spread over 86 um of the north band,
+gave 34 ps of slew at its farthest register. Spare cells that stand in a band
 are members of its region. In 2.0 the spare flops stood outside every
 band, and the builder then put no leaf of their clock into a band, up to
 45 um from its registers.
@@ -394,8 +397,9 @@ output, so every chain inverts at each flop.
    * - 16g + 4w + k, 0 to 63
      - ``scan_in[16g+4w+k]``, down the column over the tiles to
        ``u_tile_g<g>_w<w>``'s ``scan_in[k]``, its chain k, and from its
-       ``scan_out[k]`` back up to ``scan_out[16g+4w+k]``, with a BUFx4
-       repeater in each channel crossed and one in the north band
+       ``scan_out[k]`` back up to ``scan_out[16g+4w+k]``, with a BUFx12f
+       repeater in each channel crossed and one in the north band, on the
+       pin's column, fixed and kept from repair
      - none (875 in the tile)
    * - 64, 65
      - the top's ``rx_clk`` flops dealt west to east into two strips of
