@@ -317,8 +317,9 @@ found, and the plan carries their fixes.
        pending, and the comparison with 2.1 reads the 2.1 release commit
        once.
      - ``make ci`` on a clean clone of the first 3.0 landing; the 3.0
-       trial's ``make signoff`` (*3.0 trial layout*); ``make compare-2.1``
-       (*Comparison of the 3.0 sources with release 2.1*)
+       trial's ``make signoff`` (*3.0 trial layout*); ``make compare-2.1``,
+       run again from the 3.0 release commit (*Comparison of the 3.0
+       sources with release 2.1*); the 3.0 release run (*Release 3.0*)
    * - V2
      - medium
      - Running every 2.1 own check on 3.0 includes the 2.0 digest check,
@@ -327,9 +328,10 @@ found, and the plan carries their fixes.
      - The own checks are split into design checks, run on 3.0 with no
        spare used, and metal-release checks, run only for a metal-only
        release against its base's digests.
-     - ``make own-checks`` on the 3.0 trial; ``make metal-release-faults``,
-       where each metal-release check passes clean and fails on its
-       planted fault (*3.0 trial layout*)
+     - ``make own-checks`` on the 3.0 trial and in the 3.0 release run;
+       ``make metal-release-faults``, where each metal-release check passes
+       clean and fails on its planted fault, in the release against the
+       committed 3.0 digests (*3.0 trial layout*, *Release 3.0*)
    * - V3
      - medium
      - The ``cfg_in_ready`` fix was put in the RTL, which must stay
@@ -340,6 +342,6 @@ found, and the plan carries their fixes.
      - A flow step buffers each output port on its port pin only, so the
        gate stays on the register's side, and an own query fails any
        output port buffer that drives another load.
-     - ``make top-check-port-buffers`` on the routed trial top and its
-       planted fault ``top_port_buffer_load``; ``make
-       top-view-correlation`` on the trial, all 72 rows
+     - ``make top-check-port-buffers`` on the routed trial and release
+       tops and its planted fault ``top_port_buffer_load``; ``make
+       top-view-correlation`` on the trial and the release, all 72 rows
