@@ -24,11 +24,19 @@ build/xtc_tile/synth.v: $(SYNTH_DIR)/xtc_tile/synth.v $(call content_stamp,build
 # default.
 SYNTH_VARIABLES = SYNTH_VERSION LIB_FILES TECH_LEF SC_LEF
 
-$(SYNTH_DIR)/xtc_tile/synth.v: \
-    $(call content_stamp,$(SYNTH_DIR)/xtc_tile/synth,designs/xtc_tile.json $(TILE_FILES) constraints/xtc_tile_func.sdc tools/synth.tcl,\
-      TILE_UNITS $(SYNTH_VARIABLES))
+# The tile is synthesized for TILE_SYNTH_PERIOD (the Makefile's), through a copy of its SDC in which only the line
+# that sets the period differs. The copy fails if that line is not found.
+$(SYNTH_DIR)/xtc_tile/func.sdc: $(call content_stamp,$(SYNTH_DIR)/xtc_tile/func_sdc,constraints/xtc_tile_func.sdc,TILE_SYNTH_PERIOD)
 	mkdir -p $(@D)
-	SYNTH_TOP=xtc_tile SYNTH_OUT=$(@D) SYNTH_SDC=constraints/xtc_tile_func.sdc \
+	sed 's/^set period [0-9.]*$$/set period $(TILE_SYNTH_PERIOD)/' constraints/xtc_tile_func.sdc > $@
+	[ "$$(grep -c '^set period $(TILE_SYNTH_PERIOD)$$' $@)" = 1 ] \
+	  || { echo "synthesis: no single period line in constraints/xtc_tile_func.sdc"; rm -f $@; exit 1; }
+
+$(SYNTH_DIR)/xtc_tile/synth.v: $(SYNTH_DIR)/xtc_tile/func.sdc \
+    $(call content_stamp,$(SYNTH_DIR)/xtc_tile/synth,designs/xtc_tile.json $(TILE_FILES) constraints/xtc_tile_func.sdc tools/synth.tcl,\
+      TILE_UNITS TILE_SYNTH_PERIOD $(SYNTH_VARIABLES))
+	mkdir -p $(@D)
+	SYNTH_TOP=xtc_tile SYNTH_OUT=$(@D) SYNTH_SDC=$(SYNTH_DIR)/xtc_tile/func.sdc \
 	SYNTH_RESETS=rx_rst_n SYNTH_UNITS="$(TILE_UNITS)" SYNTH_BOXES= SYNTH_BOX_LIBS= SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl $(TILE_FILES) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
