@@ -1,5 +1,12 @@
 THREADS ?= 4
 
+# SYNTHESIS PERIOD
+# The tile is synthesized for release 3.0's period of 889 ps, which gives 3.0's netlist and area: at 800 ps its
+# floorplan area left the floorplan check's window of 58.5% (59.37%, runs/release_3_0_1250_trial_1.rst). The speed
+# grade's 800 ps comes from sizing and Vt in the layout (Maratea-XTC architecture, "Release 3.0-1250: the 1.25 GHz
+# speed grade"). The top is synthesized at the SDC's own period.
+TILE_SYNTH_PERIOD ?= 889
+
 .PHONY: all ci early-tile early-top design-tile design-top
 
 all: synth-tile synth-top
@@ -83,10 +90,18 @@ SIGNOFF_STEPS = build/signoff/steps.txt
 OWN_CHECKS = tile-check-routed top-check-routed tile-check-spares top-check-spares top-check-feeds check-reset4 \
              check-scan-tile check-scan-top check-vtmix-tile check-vtmix-top flat-timing timing-correlation \
              top-view-correlation tile-check-leaves top-check-leaves tile-check-port-buffers top-check-port-buffers \
-             equiv-tile-routed equiv-top-routed
+             equiv-tile-routed equiv-top-routed top-check-hold-cells
 
-# Release 3.0's goal on the SLVT share of each level. The check's own bar is the plan's 20%.
-VTMIX_LIMIT ?= 15
+# The top's hold cells: release 3.0's 2,469 plus 10%, the 3.0-1250 speed grade's goal.
+TOP_HOLD_CELLS_LIMIT ?= 2716
+
+.PHONY: top-check-hold-cells
+top-check-hold-cells:
+	python3 flow/checks/hold_cells.py --def $(CHECK_TOP_LAYOUT) --limit $(TOP_HOLD_CELLS_LIMIT)
+
+# The SLVT share allowed at each level: the plan's 20%, which is also the 3.0-1250 speed grade's goal (release
+# 3.0's goal of 15% does not carry over).
+VTMIX_LIMIT ?= 20
 
 # Usage: $(call signoff_step,NAME,COMMAND)
 signoff_step = start=$$(date +%s); $(2); code=$$?; \
@@ -117,6 +132,17 @@ signoff:
 	$(call signoff_levels,xtc_tile,xtc_top,tile,top,own-checks)
 
 own-checks: $(OWN_CHECKS)
+
+# UNITS AGAINST RELEASE 3.0
+# The speed grade changes only the units listed here; every other RTL unit of both levels equals release 3.0's, as
+# read from its release commit.
+RELEASE_3_0_COMMIT = 1476b5dff90aa406d00c264ad28ed758515951cb
+SPEED_GRADE_CHANGED_UNITS ?=
+
+.PHONY: units-3.0
+units-3.0:
+	python3 flow/checks/units_against.py --commit $(RELEASE_3_0_COMMIT) --label "release 3.0" \
+	  --changed "$(SPEED_GRADE_CHANGED_UNITS)" $(TILE_FILES) $(TOP_FILES)
 
 # DOCUMENT PICTURES
 # The README's pictures are scaled from the flow's own, and the top's clock leaves are drawn by top-picture-leaves.

@@ -1,5 +1,7 @@
 # CLOCK
-set period 889
+# The compute clock's period, in ps, for the 3.0-1250 speed grade (1.25 GHz). Everything below that follows the
+# period reads this variable.
+set period 800
 create_clock -name rx_clk -period $period [get_ports rx_clk]
 set_clock_uncertainty -setup 27 [get_clocks rx_clk]
 set_clock_uncertainty -hold 8 [get_clocks rx_clk]

@@ -75,19 +75,25 @@ what = "unread_input"
 names = ["reg_wdata[14]"]
 reason = "no tile register has bit 14; the bus keeps the full 15-bit data field of a configuration word"
 
-# RELEASE 3.0 GOALS
-# From the 3.0 trial (tile_3_0_trial_1): clock slew 24.6 ps at TT, 14.27 mW on the bench workload, setup +29.4 ps
-# at SS and hold +6.2 ps at FF.
+# RELEASE 3.0-1250 GOALS
+# The speed grade's goals (Maratea-XTC architecture, "Release 3.0-1250: the 1.25 GHz speed grade"). The period is
+# the grade's 800 ps; the locked limits keep 889 ps as the longest period allowed. Setup and hold keep at least
+# 5 ps at SS and FF. Clock slew keeps release 3.0's goal of 28 ps. Power is release 3.0's 14.23 mW
+# (tile_3_0_release_1) scaled by 889/800 for the faster clock, plus 2.5%.
 [limits]
 clock_slew_ps = 28
 
 [[goal]]
+figure = "period_ns"
+max = 0.8
+
+[[goal]]
 figure = "power_mw"
-max = 14.5
+max = 16.2
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.010
+min = 0.005
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -91,7 +91,7 @@ needs = ["build/xtc_tile/final.def"]
 # VT MIX
 [[fault]]
 name = "tile_slvt_over_limit"
-build = "python3 tests/faults/damage_def.py slvt build/xtc_tile/final.def --share 0.17"
+build = "python3 tests/faults/damage_def.py slvt build/xtc_tile/final.def --share 0.22"
 command = "make check-vtmix-tile"
-says = "VTMIX FAIL: SLVT 17.0%"
+says = "VTMIX FAIL: SLVT 22.0%"
 needs = ["build/xtc_tile/final.def"]

@@ -461,19 +461,25 @@ what = "constant_output"
 names = ["cfg_out_data[15]"]
 reason = "a reply word has bit 15 clear, which tells it from a header in the packet format"
 
-# RELEASE 3.0 GOALS
-# From the 3.0 trial (top_3_0_trial_1): clock slew 29.2 ps at TT, 254.39 mW on the bench workload, setup +23.9 ps
-# at SS and hold +9.0 ps at FF.
+# RELEASE 3.0-1250 GOALS
+# The speed grade's goals (Maratea-XTC architecture, "Release 3.0-1250: the 1.25 GHz speed grade"). The period is
+# the grade's 800 ps; the locked limits keep 889 ps as the longest period allowed. Setup and hold keep at least
+# 5 ps at SS and FF. Clock slew keeps release 3.0's goal of 32 ps. Power is release 3.0's 256.37 mW
+# (top_3_0_release_1) scaled by 889/800 for the faster clock, plus 2.5%.
 [limits]
 clock_slew_ps = 32
 
 [[goal]]
+figure = "period_ns"
+max = 0.8
+
+[[goal]]
 figure = "power_mw"
-max = 258
+max = 292
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.010
+min = 0.005
 
 [[goal]]
 figure = "hold_slack_ns"

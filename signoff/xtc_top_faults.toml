@@ -82,9 +82,9 @@ says = "dec_valid is 0001 after rx edge 34"
 # VT MIX
 [[fault]]
 name = "top_slvt_over_limit"
-build = "python3 tests/faults/damage_def.py slvt build/xtc_top/final.def --share 0.17"
+build = "python3 tests/faults/damage_def.py slvt build/xtc_top/final.def --share 0.22"
 command = "make check-vtmix-top"
-says = "VTMIX FAIL: SLVT 17.0%"
+says = "VTMIX FAIL: SLVT 22.0%"
 needs = ["build/xtc_top/final.def"]
 
 # FLAT TIMING
