@@ -38,6 +38,8 @@ proc set_cell_choice {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DFFASRHQN* ICGx*DC_* *_ASAP7_75t_R *_ASAP7_75t_SRAM}
 }
 
+source flow/lib/classes.tcl
+
 # STAGES
 proc result_path {name} {
   return [file join $::env(RESULTS_DIR) $name]
@@ -82,8 +84,14 @@ proc repair_setup_on_routes {recover_margin args} {
   set_opt_config -keep_sizing_vt 1
   repair_timing -setup -skip_vt_swap {*}[logic_keeping_repair] {*}$args
   reset_opt_config -keep_sizing_vt
+  if {[info exists ::classes_stage]} {
+    stage_classes $::classes_stage "after sizing at its Vt"
+  }
   if {[worst_setup_slack] < 0} {
     repair_timing -setup {*}[failing_path_repair] {*}$args
+  }
+  if {[info exists ::classes_stage]} {
+    stage_classes $::classes_stage "after repair with other Vts"
   }
   set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
   set margin [expr {min($recover_margin, [worst_setup_slack] - 0.01 * $period)}]

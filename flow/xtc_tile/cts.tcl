@@ -31,6 +31,7 @@ report_worst_slack -min -digits 1
 set hold_margin 6
 repair_design
 adopt_band_cells
+stage_classes cts "before repair"
 repair_timing -setup
 adopt_band_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -38,6 +39,7 @@ adopt_band_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement
+stage_classes cts "after repair"
 
 report_stage cts
 report_corners cts

@@ -19,6 +19,8 @@ set hold_margin 6
 set recover_margin 10
 global_route -start_incremental
 repair_design
+stage_classes grt "before repair"
+set ::classes_stage grt
 repair_setup_on_routes $recover_margin
 repair_timing -hold -hold_margin $hold_margin {*}[margin_hold_repair]
 adopt_band_cells
@@ -26,6 +28,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [result_path grt_congestion_repair.rpt]
 check_placement
 estimate_parasitics -global_routing
+stage_classes grt "after repair"
 
 report_stage grt
 report_corners grt

@@ -153,6 +153,7 @@ adopt_band_cells
 estimate_parasitics -placement
 repair_design
 adopt_band_cells
+stage_classes place "before repair"
 repair_timing -setup {*}[fixed_cell_repair]
 adopt_band_cells
 
@@ -160,6 +161,7 @@ adopt_band_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement
+stage_classes place "after repair"
 
 check_stage_integrity place
 report_stage place

@@ -204,6 +204,7 @@ foreach bterm [$block getBTerms] {
 set hold_margin 5
 repair_design
 adopt_band_cells
+stage_classes cts "before repair"
 repair_timing -setup -skip_buffering
 adopt_band_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -211,6 +212,7 @@ adopt_band_cells
 detailed_placement
 check_placement
 estimate_parasitics -placement
+stage_classes cts "after repair"
 
 report_stage cts
 report_corners cts

@@ -24,7 +24,9 @@ report_tns -min -digits 1
 # Local wires of the group logic run on M2 to M4, which the placement estimate prices as M6 and M7.
 set hold_margin 5
 set recover_margin 10
+stage_classes global_route "before repair"
 global_route -start_incremental
+set ::classes_stage global_route
 repair_setup_on_routes $recover_margin -skip_buffering {*}[fixed_cell_repair]
 repair_timing -hold -hold_margin $hold_margin
 adopt_band_cells
@@ -33,6 +35,7 @@ check_placement
 global_route -end_incremental -allow_congestion -verbose
 
 estimate_parasitics -global_routing
+stage_classes global_route "after repair"
 report_stage global_route
 report_corners global_route
 report_top_timing global_route

@@ -72,6 +72,7 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 estimate_parasitics -placement
 repair_design
 adopt_band_cells
+stage_classes place "before repair"
 repair_timing -setup -skip_cell_moves -skip_buffering
 adopt_band_cells
 # Restructured logic can leave a slew limit broken, so the limits are repaired once more.
@@ -83,6 +84,7 @@ detailed_placement
 check_placement
 check_top_chains
 estimate_parasitics -placement
+stage_classes place "after repair"
 
 report_stage place
 

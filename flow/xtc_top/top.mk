@@ -45,7 +45,7 @@ top-tile-interim: $(TILE_INTERIM)/xtc_tile.lef $(TILE_INTERIM)/xtc_tile_ss.lib
 TOP_LAYOUT_VARIABLES = $(LAYOUT_VARIABLES) TILE_SLOW_LIB TILE_FAST_LIB TILE_TYPICAL_LIB
 
 # Usage: $(call top_stamp,STAGE,FILES)
-top_stamp = $(call content_stamp,$(TOP)/$(1),flow/xtc_top/$(1).tcl flow/lib/common.tcl constraints/xtc_top_func.sdc $(2),\
+top_stamp = $(call content_stamp,$(TOP)/$(1),flow/xtc_top/$(1).tcl flow/lib/common.tcl flow/lib/classes.tcl constraints/xtc_top_func.sdc $(2),\
   $(TOP_LAYOUT_VARIABLES))
 
 $(TOP)/setup.odb: $(TOP_NETLIST) $(TOP_TILE_VIEWS)/xtc_tile.lef $(TOP_TILE_VIEWS)/xtc_tile_ss.lib $(call top_stamp,setup)

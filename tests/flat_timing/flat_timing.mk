@@ -19,7 +19,13 @@ FLAT_TILE_PLACED ?= build/xtc_tile/place.def
 FLAT_TOP_PLACED ?= build/xtc_top/place.def
 FLAT_ESTIMATE_STAGE ?= cts
 
-FLAT_SCRIPTS = $(addprefix tests/flat_timing/,common.tcl extract.tcl view_timing.tcl flat_timing.tcl summary.tcl)
+# Flat hold at FF keeps at least this much slack, in ps: the 3.0-1250 speed grade's goal.
+FLAT_HOLD_GOAL ?= 5
+
+FLAT_SCRIPTS = $(addprefix tests/flat_timing/,common.tcl extract.tcl view_timing.tcl flat_timing.tcl summary.tcl pin_budgets.tcl)
+
+# The tile's pin budgets are derived from the flat paths of the func session at SS, when this names a file.
+FLAT_PIN_BUDGETS ?=
 
 .PHONY: flat-timing flat-timing-estimate timing-correlation
 
@@ -62,6 +68,7 @@ define flat_sessions
 	        taskset -c $(FLAT_CPUS) openroad -threads 1 -no_splash -exit tests/flat_timing/view_timing.tcl \
 	        > $$dir/views/session.log 2>&1; \
 	      FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$dir FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_PARASITICS=$(5) \
+	        FLAT_HOLD_GOAL=$(FLAT_HOLD_GOAL) FLAT_PIN_BUDGETS=$(FLAT_PIN_BUDGETS) \
 	        FLAT_VIEW_RESULT=$$dir/views/result.tcl \
 	        FLAT_TILE_DEF=$(3) FLAT_TOP_DEF=$(4) FLAT_TILE_PLACED=$(FLAT_TILE_PLACED) FLAT_TOP_PLACED=$(FLAT_TOP_PLACED) \
 	        FLAT_TILE_NETLIST=$(1)/xtc_tile.v FLAT_TOP_NETLIST=$(1)/xtc_top.v \
@@ -106,6 +113,16 @@ $(FLAT_DIR)/estimate/xtc_top.spef: $(wildcard $(abspath $(FLAT_TOP_ESTIMATE_DEF)
 flat-timing-estimate: $(FLAT_DIR)/estimate/xtc_tile.spef $(FLAT_DIR)/estimate/xtc_top.spef $(FLAT_SCRIPTS) $(FLAT_LIBS_ss) \
   $(FLAT_LIBS_ff)
 	$(call flat_scenes,$(FLAT_DIR)/estimate,$(FLAT_TILE_ESTIMATE_DEF),$(FLAT_TOP_ESTIMATE_DEF),estimate)
+
+# TILE PIN BUDGETS
+# What each tile pin's outside path takes, from the flat timing of both levels at global route with wires
+# estimated from placement (tests/flat_timing/pin_budgets.tcl). Its result line fails as the estimate's does.
+.PHONY: tile-pin-budgets
+tile-pin-budgets:
+	-$(MAKE) flat-timing-estimate FLAT_TILE_ESTIMATE_DEF=build/xtc_tile/grt.def FLAT_TOP_ESTIMATE_DEF=build/xtc_top/global_route.def \
+	  FLAT_PIN_BUDGETS=$(FLAT_DIR)/estimate/pin_budgets.tsv
+	grep -h "pin budget" $(FLAT_DIR)/estimate/func_ss/sta.log
+	test -s $(FLAT_DIR)/estimate/pin_budgets.tsv
 
 # TIMING CORRELATION
 # The top with the tile's Liberty against flat timing, class by class, at SS and FF in each mode of CORR_MODES. The

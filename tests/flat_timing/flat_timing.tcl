@@ -10,8 +10,8 @@ set result [dict create mode $mode corner $corner parasitics $::env(FLAT_PARASIT
 # INPUTS
 # A netlist or SPEF older than its DEF, and a routed DEF older than the placement of its level, are left from an
 # earlier run and count as missing.
-require_env {FLAT_LIBS FLAT_SDC FLAT_VIEW_RESULT FLAT_TILE_DEF FLAT_TOP_DEF FLAT_TILE_NETLIST FLAT_TOP_NETLIST FLAT_TILE_SPEF
-  FLAT_TOP_SPEF}
+require_env {FLAT_HOLD_GOAL FLAT_LIBS FLAT_SDC FLAT_VIEW_RESULT FLAT_TILE_DEF FLAT_TOP_DEF FLAT_TILE_NETLIST FLAT_TOP_NETLIST
+  FLAT_TILE_SPEF FLAT_TOP_SPEF}
 require_files [concat $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_VIEW_RESULT)]
 foreach level {TILE TOP} {
   set def $::env(FLAT_${level}_DEF)
@@ -183,6 +183,11 @@ dict for {class checks} [dict get $views class] {
   }
 }
 
+# TILE PIN BUDGETS
+if {[info exists ::env(FLAT_PIN_BUDGETS)] && $::env(FLAT_PIN_BUDGETS) ne "" && $mode eq "func" && $corner eq "ss"} {
+  source [file join [file dirname [info script]] pin_budgets.tcl]
+}
+
 # VIOLATORS
 report_check_types -violators -digits 1 > [file join $out_dir violators.rpt]
 
@@ -203,6 +208,11 @@ foreach check {setup hold} {
   if {$slack ne "none" && $slack < 0} {
     dict lappend result faults "$check slack $slack ps"
   }
+}
+# The speed grade's goal keeps flat hold at FF some picoseconds above zero (FLAT_HOLD_GOAL, in ps).
+set hold [dict get $result worst hold]
+if {$corner eq "ff" && $hold ne "none" && $hold >= 0 && $hold < $::env(FLAT_HOLD_GOAL)} {
+  dict lappend result faults "hold slack $hold ps, under the goal of $::env(FLAT_HOLD_GOAL) ps"
 }
 save_result
 exit [expr {[llength [dict get $result faults]] > 0}]
