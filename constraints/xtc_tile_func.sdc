@@ -23,39 +23,63 @@ set_load 8 [all_inputs]
 set_load 8 [all_outputs]
 
 # PORT BUDGETS
-# The tile keeps a quarter of the period on each side of its pins and the top gets the rest.
+# What the top takes outside each group of pins, in ps, counted from the mean clock arrival at the tile's
+# registers. They were derived once, in the 3.0-1250 trial, from the routed tile alone at 600 ps for every group
+# and from flat timing of both routed levels at 800 ps, the worst of the 16 tiles (tests/flat_timing/
+# derive_budgets.py): tile and top share each group's flat slack or shortfall, the tile takes all of it on the
+# scan ports, and the tile keeps its own 5 ps goal. Maratea-XTC physical plan, "Pin budgets of the 3.0-1250
+# speed grade", gives the figures. The tile's signoff configuration holds the same constants.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival rx_clk]
-set port_delay [expr {0.75 * $period}]
+set budget(adc_sample) 515
+set budget(tx_symbol) 560
+set budget(xchg_i) 540
+set budget(xchg_e_o) 535
+set budget(xchg_w_o) 535
+set budget(eq) 605
+set budget(err) 445
+set budget(reg_in) 565
+set budget(reg_out) 635
+set budget(rx_rst_n) 570
+set budget(grp_en) 560
+set budget(scan_in) 635
+set budget(scan_out) 655
 
 # ADC SAMPLES AND TRANSMIT SYMBOLS
-set_input_delay {*}$outside -max $port_delay [get_ports {adc_sample[*] tx_symbol[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {adc_sample[*] tx_symbol[*]}]
+set_input_delay {*}$outside -max $budget(adc_sample) [get_ports {adc_sample[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {adc_sample[*]}]
+set_input_delay {*}$outside -max $budget(tx_symbol) [get_ports {tx_symbol[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {tx_symbol[*]}]
 
 # EXCHANGE
-set_input_delay {*}$outside -max $port_delay [get_ports {xchg_i[*]}]
+set_input_delay {*}$outside -max $budget(xchg_i) [get_ports {xchg_i[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {xchg_i[*]}]
-set_output_delay {*}$outside -max $port_delay [get_ports {xchg_e_o[*] xchg_w_o[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {xchg_e_o[*] xchg_w_o[*]}]
+set_output_delay {*}$outside -max $budget(xchg_e_o) [get_ports {xchg_e_o[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {xchg_e_o[*]}]
+set_output_delay {*}$outside -max $budget(xchg_w_o) [get_ports {xchg_w_o[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {xchg_w_o[*]}]
 
 # EQUALIZER OUTPUT AND ERROR SIGNS
-set_output_delay {*}$outside -max $port_delay [get_ports {eq_data[*] eq_valid}]
+set_output_delay {*}$outside -max $budget(eq) [get_ports {eq_data[*] eq_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {eq_data[*] eq_valid}]
-set_input_delay {*}$outside -max $port_delay [get_ports {err_sign[*] err_valid}]
+set_input_delay {*}$outside -max $budget(err) [get_ports {err_sign[*] err_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {err_sign[*] err_valid}]
 
 # REGISTER BUS
-set_input_delay {*}$outside -max $port_delay [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -max $budget(reg_in) [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {reg_valid reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay {*}$outside -max $port_delay [get_ports {reg_rvalid reg_rdata[*]}]
+set_output_delay {*}$outside -max $budget(reg_out) [get_ports {reg_rvalid reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_rvalid reg_rdata[*]}]
 
 # RESET AND GROUP ENABLE
-set_input_delay {*}$outside -max $port_delay [get_ports {rx_rst_n grp_en}]
-set_input_delay {*}$outside -min 0 [get_ports {rx_rst_n grp_en}]
+set_input_delay {*}$outside -max $budget(rx_rst_n) [get_ports rx_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rx_rst_n]
+set_input_delay {*}$outside -max $budget(grp_en) [get_ports grp_en]
+set_input_delay {*}$outside -min 0 [get_ports grp_en]
 
 # SCAN
-set_input_delay {*}$outside -max $port_delay [get_ports {scan_en scan_in}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$outside -max $port_delay [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+# scan_en is held by case analysis in this mode; it keeps the scan inputs' budget.
+set_input_delay {*}$outside -max $budget(scan_in) [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $budget(scan_out) [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

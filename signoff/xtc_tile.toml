@@ -22,36 +22,79 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after synthesis"
 
-# RESET
+# PORT BUDGETS
+# In func mode each group of pins has the constant budget of the tile's SDC: what the top takes outside, derived
+# once in the 3.0-1250 trial from flat timing of both routed levels (Maratea-XTC physical plan, "Pin budgets of
+# the 3.0-1250 speed grade"). In shift mode every port keeps 2 ns.
+[[timing.port]]
+name = ["adc_sample[*]"]
+modes = ["func"]
+input_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = ["tx_symbol[*]"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["xchg_i[*]"]
+modes = ["func"]
+input_ns = [0.0, 0.540]
+
+[[timing.port]]
+name = ["xchg_e_o[*]"]
+modes = ["func"]
+output_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = ["xchg_w_o[*]"]
+modes = ["func"]
+output_ns = [0.0, 0.535]
+
+[[timing.port]]
+name = ["eq_*"]
+modes = ["func"]
+output_ns = [0.0, 0.605]
+
+[[timing.port]]
+name = ["err_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["reg_valid", "reg_write", "reg_addr[*]", "reg_wdata[*]"]
+modes = ["func"]
+input_ns = [0.0, 0.565]
+
+[[timing.port]]
+name = ["reg_rvalid", "reg_rdata[*]"]
+modes = ["func"]
+output_ns = [0.0, 0.635]
+
 [[timing.port]]
 name = ["rx_rst_n"]
 modes = ["func"]
-input_pct = [0, 75]
+input_ns = [0.0, 0.570]
+
+[[timing.port]]
+name = ["grp_en"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["scan_en", "scan_in[*]"]
+modes = ["func"]
+input_ns = [0.0, 0.635]
+
+[[timing.port]]
+name = ["scan_out[*]"]
+modes = ["func"]
+output_ns = [0.0, 0.655]
 
 [[timing.port]]
 name = ["rx_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
-
-# SCAN PORTS
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_pct = [0, 75]
-output_pct = [0, 75]
-
-[[timing.port]]
-name = ["scan_*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# DATA AND REGISTER PORTS
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_pct = [0, 75]
-output_pct = [0, 75]
 
 [[timing.port]]
 name = ["*"]

@@ -26,6 +26,7 @@ FLAT_SCRIPTS = $(addprefix tests/flat_timing/,common.tcl extract.tcl view_timing
 
 # The tile's pin budgets are derived from the flat paths of the func session at SS, when this names a file.
 FLAT_PIN_BUDGETS ?=
+tile-pin-budgets: FLAT_PIN_BUDGETS = $(BUDGET_DIR)/pin_budgets.tsv
 
 .PHONY: flat-timing flat-timing-estimate timing-correlation
 
@@ -115,14 +116,21 @@ flat-timing-estimate: $(FLAT_DIR)/estimate/xtc_tile.spef $(FLAT_DIR)/estimate/xt
 	$(call flat_scenes,$(FLAT_DIR)/estimate,$(FLAT_TILE_ESTIMATE_DEF),$(FLAT_TOP_ESTIMATE_DEF),estimate)
 
 # TILE PIN BUDGETS
-# What each tile pin's outside path takes, from the flat timing of both levels at global route with wires
-# estimated from placement (tests/flat_timing/pin_budgets.tcl). Its result line fails as the estimate's does.
+# What each tile pin's outside path takes, from the flat timing of both levels in func mode alone
+# (tests/flat_timing/pin_budgets.tcl). BUDGET_PARASITICS is extract for routed layouts, or estimate for placed ones,
+# whose wires are estimated from placement.
+BUDGET_TILE_DEF ?= build/xtc_tile/final.def
+BUDGET_TOP_DEF ?= build/xtc_top/final.def
+BUDGET_PARASITICS ?= extract
+BUDGET_DIR = $(FLAT_DIR)/budgets_$(BUDGET_PARASITICS)
+
 .PHONY: tile-pin-budgets
-tile-pin-budgets:
-	-$(MAKE) flat-timing-estimate FLAT_TILE_ESTIMATE_DEF=build/xtc_tile/grt.def FLAT_TOP_ESTIMATE_DEF=build/xtc_top/global_route.def \
-	  FLAT_PIN_BUDGETS=$(FLAT_DIR)/estimate/pin_budgets.tsv
-	grep -h "pin budget" $(FLAT_DIR)/estimate/func_ss/sta.log
-	test -s $(FLAT_DIR)/estimate/pin_budgets.tsv
+tile-pin-budgets: $(FLAT_LIBS_ss) $(FLAT_LIBS_ff)
+	$(call flat_extract,xtc_tile,$(BUDGET_TILE_DEF),,$(BUDGET_PARASITICS),$(BUDGET_DIR))
+	$(call flat_extract,xtc_top,$(BUDGET_TOP_DEF),$(FLAT_MACRO_LEF),$(BUDGET_PARASITICS),$(BUDGET_DIR))
+	$(call flat_sessions,$(BUDGET_DIR),$(BUDGET_DIR),$(BUDGET_TILE_DEF),$(BUDGET_TOP_DEF),$(BUDGET_PARASITICS),func)
+	grep -h "pin budget" $(BUDGET_DIR)/func_ss/sta.log
+	test -s $(BUDGET_DIR)/pin_budgets.tsv
 
 # TIMING CORRELATION
 # The top with the tile's Liberty against flat timing, class by class, at SS and FF in each mode of CORR_MODES. The

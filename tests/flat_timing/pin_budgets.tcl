@@ -11,7 +11,7 @@
 proc tile_clock_mean {tile} {
   set sum 0.0
   set count 0
-  foreach pin [get_pins -quiet -hierarchical $tile/*/CLK] {
+  foreach pin [get_pins -quiet $tile/*/CLK] {
     set arrival [sta::pin_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
       continue
