@@ -1,7 +1,7 @@
 THREADS ?= 4
 
 # SYNTHESIS PERIOD
-# The tile is synthesized for release 3.0's period of 889 ps, which gives 3.0's netlist and area: at 800 ps its
+# The tile is synthesized for release 3.0's period of 889 ps, which keeps 3.0's area: at 800 ps its
 # floorplan area left the floorplan check's window of 58.5% (59.37%, runs/release_3_0_1250_trial_1.rst). The speed
 # grade's 800 ps comes from sizing and Vt in the layout (Maratea-XTC architecture, "Release 3.0-1250: the 1.25 GHz
 # speed grade"). The top is synthesized at the SDC's own period.

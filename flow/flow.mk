@@ -39,7 +39,7 @@ build/xtc_tile/%: export ADDITIONAL_LIBS =
 .PHONY: tile-check-floorplan tile-check-slices tile-check-routed tile-check-port-buffers
 
 # Usage: $(call tile_stamp,STAGE,FILES)
-tile_stamp = $(call content_stamp,$(TILE)/$(1),flow/xtc_tile/$(1).tcl flow/lib/common.tcl flow/lib/classes.tcl constraints/xtc_tile_func.sdc $(2),\
+tile_stamp = $(call content_stamp,$(TILE)/$(1),flow/xtc_tile/$(1).tcl flow/lib/common.tcl flow/lib/classes.tcl flow/lib/vt.tcl constraints/xtc_tile_func.sdc $(2),\
   $(LAYOUT_VARIABLES))
 
 $(TILE)/setup.odb: $(TILE)/synth.v $(call tile_stamp,setup)

@@ -39,6 +39,7 @@ proc set_cell_choice {} {
 }
 
 source flow/lib/classes.tcl
+source flow/lib/vt.tcl
 
 # STAGES
 proc result_path {name} {
@@ -95,6 +96,12 @@ proc repair_setup_on_routes {recover_margin args} {
   }
   set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
   set margin [expr {min($recover_margin, [worst_setup_slack] - 0.01 * $period)}]
+  # Where an end that no repair can change misses, such as a port path through kept cells, the margin would
+  # follow it down, and the recovery would hand every other path's slack away to that depth. A level may hold the
+  # margin up with ::recover_least_margin.
+  if {[info exists ::recover_least_margin]} {
+    set margin [expr {max($margin, $::recover_least_margin)}]
+  }
   puts [format "recovery: margin %.1f ps" $margin]
   spend_slack_for_power 1
   repair_timing -setup -setup_margin $margin {*}[logic_keeping_repair] {*}$args

@@ -17,6 +17,10 @@ report_worst_slack -min -digits 1
 # REPAIR
 set hold_margin 6
 set recover_margin 10
+# In the 3.0-1250 trial the tile's stage 8 port paths, through a fixed slice register and a kept port buffer,
+# read -13.4 ps here and took the margin to -21.4 ps; the recovery then left 153 ends failing. On global routes
+# the router's timer reads the tile's worst paths about 8 ps worse than sign-off.
+set ::recover_least_margin -3
 global_route -start_incremental
 repair_design
 stage_classes grt "before repair"

@@ -2,6 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/bands.tcl
 source flow/lib/eco.tcl
 source flow/xtc_top/corners.tcl
+source $::env(PNR_HOOKS)
 
 load_top_stage route
 set report [result_path eco.rpt]
@@ -21,7 +22,7 @@ if {[eco_electrical_violations eco]} {
   repair_design
 }
 repair_timing -setup -skip_cell_moves -skip_buffering
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[margin_hold_repair]
 set changes [eco_changes $before [eco_snapshot]]
 eco_write_changes [result_path eco_changes.tsv] $changes
 

@@ -24,11 +24,15 @@ report_tns -min -digits 1
 # Local wires of the group logic run on M2 to M4, which the placement estimate prices as M6 and M7.
 set hold_margin 5
 set recover_margin 10
+set vt_min_slack 15
 stage_classes global_route "before repair"
 global_route -start_incremental
 set ::classes_stage global_route
 repair_setup_on_routes $recover_margin -skip_buffering {*}[fixed_cell_repair]
-repair_timing -hold -hold_margin $hold_margin
+recover_slvt $vt_min_slack
+# Only ends that miss the margin are padded. Padding every end to the margin took 1,181 hold cells for 83 ends
+# that missed it in the 3.0-1250 trial.
+repair_timing -hold -hold_margin $hold_margin {*}[margin_hold_repair]
 adopt_band_cells
 detailed_placement
 check_placement

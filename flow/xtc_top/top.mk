@@ -45,7 +45,7 @@ top-tile-interim: $(TILE_INTERIM)/xtc_tile.lef $(TILE_INTERIM)/xtc_tile_ss.lib
 TOP_LAYOUT_VARIABLES = $(LAYOUT_VARIABLES) TILE_SLOW_LIB TILE_FAST_LIB TILE_TYPICAL_LIB
 
 # Usage: $(call top_stamp,STAGE,FILES)
-top_stamp = $(call content_stamp,$(TOP)/$(1),flow/xtc_top/$(1).tcl flow/lib/common.tcl flow/lib/classes.tcl constraints/xtc_top_func.sdc $(2),\
+top_stamp = $(call content_stamp,$(TOP)/$(1),flow/xtc_top/$(1).tcl flow/lib/common.tcl flow/lib/classes.tcl flow/lib/vt.tcl constraints/xtc_top_func.sdc $(2),\
   $(TOP_LAYOUT_VARIABLES))
 
 $(TOP)/setup.odb: $(TOP_NETLIST) $(TOP_TILE_VIEWS)/xtc_tile.lef $(TOP_TILE_VIEWS)/xtc_tile_ss.lib $(call top_stamp,setup)
@@ -80,7 +80,7 @@ $(TOP)/%_open.spef: $(TOP)/%.def $(TOP_TILE_VIEWS)/xtc_tile.lef \
 	$(call open_extract,$<,$@,$(TOP_TILE_VIEWS)/xtc_tile.lef)
 
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/route_open.spef $(TOP_CORNERS) \
-    $(call top_stamp,eco,flow/lib/bands.tcl flow/lib/eco.tcl $(TOP_CORNER_SCRIPTS))
+    $(call top_stamp,eco,flow/lib/bands.tcl flow/lib/eco.tcl $(TOP_CORNER_SCRIPTS) $(PNR_HOOKS))
 	$(call flow_stage,xtc_top,eco)
 
 $(TOP)/final.odb: $(TOP)/eco.odb $(TOP_CORNERS) $(call top_stamp,final,$(TOP_CORNER_SCRIPTS))
