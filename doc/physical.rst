@@ -443,104 +443,70 @@ Budgets
 Pin budgets of the 3.0-1250 speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the 3.0-1250 speed grade (800 ps) the tile's port budgets are no
-longer 75% of the period outside every pin but one constant per pin group,
-in ps from the mean clock arrival at the tile's registers, in
-``constraints/xtc_tile_func.sdc`` and ``signoff/xtc_tile.toml`` alike. One
-tile master serves all 16 instances and is signed off before the top is
-laid out, so the budgets cannot follow the top within a run; they were
-derived once, in the speed grade's trial (``runs/release_3_0_1250_trial_1.rst``),
-from two tables of that trial's routed layouts:
+From the 3.0-1250 speed grade (800 ps) the tile's port budgets are one
+constant per pin group, in ps from the mean clock arrival at the tile's
+registers, in ``constraints/xtc_tile_func.sdc`` and
+``signoff/xtc_tile.toml`` alike. One tile master serves all 16 instances
+and is signed off before the top is laid out, so the budgets cannot follow
+the top within a run; they were derived once, in the speed grade's trial
+(``runs/release_3_0_1250_trial_1.rst``), from two tables of trial 2's
+routed layouts, which had 600 ps (75% of the period) on every group:
 
 - the flat timing of both levels (``make tile-pin-budgets``,
   ``tests/flat_timing/pin_budgets.tcl``): the slack of the worst path
   through every pin of the 16 tiles;
-- the routed tile alone at its budget of 600 ps
-  (``tests/flat_timing/tile_group_slack.tcl``): the worst slack of each
-  group's port paths.
+- the routed tile alone (``tests/flat_timing/tile_group_slack.tcl``): the
+  worst slack of each group's port paths.
 
-``tests/flat_timing/derive_budgets.py`` sets each group's budget X from the
-tile's slack t and the worst flat slack s over the 16 tiles:
-
-- shared: X = 600 + t - s/2, so that tile and top share the flat slack or
-  the shortfall equally;
-- exchange pins, whose paths run from tile to tile: X = 600 + t - s/4, each
-  tile taking a quarter;
-- scan ports, whose outside paths hold only the top's fixed repeaters: X =
-  600 + t - s + 10, the tile taking the whole shortfall and leaving the top
-  10 ps;
-- except on the scan ports, X is held to 600 + t - 5, so that the tile keeps
-  its own 5 ps goal on a path that it need not shorten. This bounds the
-  ``eq`` group, whose paths leave a fixed slice register through a kept
-  port buffer.
-
-Budgets are rounded up to 5 ps.
+``tests/flat_timing/derive_budgets.py`` keeps 600 ps on a group whose flat
+paths keep 10 ps of slack in all 16 tiles. On a group short of that, the
+tile takes the shortfall: X = 600 + t + 10 - s, with t the tile's own slack
+and s the worst flat slack, rounded up to 5 ps, so that the tile must
+shorten the path and the top keeps 10 ps. Where the tile cannot shorten
+the path, X is held to 600 + t - 5, so that the tile keeps its own 5 ps
+goal: the stage 8 outputs leave a fixed slice register through a kept port
+buffer. No budget is loosened, because the tile's power recovery spends
+the slack that a budget leaves it: in the trial, budgets loosened by half
+of each group's flat slack let the tile's ``reg_rdata`` arcs grow, and the
+top then missed ``reg_rdata[0]`` into ``u_reg_bus.read_data[0]`` by 5.9 ps
+(trial 6).
 
 .. list-table:: Pin budgets (trial 2 of ``t1250``)
    :header-rows: 1
 
    * - Group
-     - Pins
      - Tile slack at 600 ps
      - Worst flat slack
      - Budget outside
-   * - ``adc_sample``
-     - in
-     - +27.7 ps
-     - +229.7 ps
-     - 515 ps
-   * - ``tx_symbol``
-     - in
-     - +28.4 ps
-     - +144.1 ps
-     - 560 ps
-   * - ``xchg_i``
-     - in
-     - +24.4 ps
-     - +341.3 ps
-     - 540 ps
-   * - ``xchg_e_o``, ``xchg_w_o``
-     - out
-     - +17.5, +22.3 ps
-     - +341.3, +360.3 ps
-     - 535 ps
-   * - ``eq_data``, ``eq_valid``
-     - out
-     - +12.1 ps
-     - +5.4 ps
-     - 605 ps
+   * - ``adc_sample``, ``tx_symbol``
+     - +27.7, +28.4 ps
+     - +229.7, +144.1 ps
+     - 600 ps
+   * - ``xchg_i``, ``xchg_e_o``, ``xchg_w_o``
+     - +24.4, +17.5, +22.3 ps
+     - +341.3, +341.3, +360.3 ps
+     - 600 ps
    * - ``err_sign``, ``err_valid``
-     - in
      - +27.0 ps
      - +369.1 ps
-     - 445 ps
-   * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - in
-     - +42.3 ps
-     - +155.4 ps
-     - 565 ps
-   * - ``reg_rvalid``, ``reg_rdata``
-     - out
-     - +58.1 ps
-     - +48.1 ps
-     - 635 ps
-   * - ``rx_rst_n``
-     - in
-     - +44.9 ps
-     - +149.8 ps
-     - 570 ps
-   * - ``grp_en``
-     - in
-     - +46.3 ps
-     - +173.1 ps
-     - 560 ps
+     - 600 ps
+   * - register bus inputs, ``reg_rvalid`` and ``reg_rdata``
+     - +42.3, +58.1 ps
+     - +155.4, +48.1 ps
+     - 600 ps
+   * - ``rx_rst_n``, ``grp_en``
+     - +44.9, +46.3 ps
+     - +149.8, +173.1 ps
+     - 600 ps
    * - ``scan_en``, ``scan_in``
-     - in
      - +38.4 ps
      - +16.9 ps
-     - 635 ps
+     - 600 ps
+   * - ``eq_data``, ``eq_valid``
+     - +12.1 ps
+     - +5.4 ps
+     - 605 ps, held to the tile's goal
    * - ``scan_out``
-     - out
      - +40.2 ps
      - -4.3 ps
      - 655 ps

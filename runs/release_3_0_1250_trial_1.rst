@@ -330,19 +330,19 @@ The tile's port budget was 75% of the period outside every pin. The plan
 has it derived once, here, per pin group (design review S5). Two tables
 from trial 2's routed layouts feed it:
 
-- ``tests/flat_timing/pin_budgets.tcl``, in the flat timing of both levels,
-  gives for every pin of the 16 tiles the slack of the worst path through
-  it;
+- ``tests/flat_timing/pin_budgets.tcl``, in the flat timing of both levels
+  (``make tile-pin-budgets``), gives for every pin of the 16 tiles the
+  slack of the worst path through it (``trial2/pin_budgets_routed.tsv`` in
+  the build);
 - ``tests/flat_timing/tile_group_slack.tcl`` gives the routed tile's own
-  worst slack per group at the budget of 600 ps that it was laid out with.
+  worst slack per group at the budget of 600 ps that it was laid out with
+  (``trial2/tile_group_slack.tsv``).
 
-``tests/flat_timing/derive_budgets.py`` then sets each group's budget from
-the tile's slack t and the worst flat slack s over the 16 tiles. Tile and
-top share s (X = 600 + t - s/2); on the exchange pins, whose paths run
-between two tiles, each tile takes a quarter; on the scan ports the top's
-path holds only fixed repeaters, so the tile takes all of it and leaves the
-top 10 ps (X = 600 + t - s + 10); and no budget is set so tight that the
-tile would lose its own 5 ps goal on a path that it need not shorten.
+``tests/flat_timing/derive_budgets.py`` keeps 600 ps on every group whose
+flat paths keep 10 ps in all 16 tiles; on a group short of that, the tile
+takes the shortfall (600 + t + 10 - s, t the tile's slack, s the worst
+flat slack), held to the tile's own 5 ps goal where it cannot shorten the
+path. Only two groups change:
 
 .. list-table::
    :header-rows: 1
@@ -350,78 +350,29 @@ tile would lose its own 5 ps goal on a path that it need not shorten.
    * - Group
      - Tile slack at 600 ps
      - Worst flat slack
-     - Rule
      - Budget outside
-   * - ``adc_sample``
-     - +27.7 ps
-     - +229.7 ps
-     - shared
-     - 515 ps
-   * - ``tx_symbol``
-     - +28.4 ps
-     - +144.1 ps
-     - shared
-     - 560 ps
-   * - ``xchg_i``
-     - +24.4 ps
-     - +341.3 ps
-     - quarter
-     - 540 ps
-   * - ``xchg_e_o``
-     - +17.5 ps
-     - +341.3 ps
-     - quarter
-     - 535 ps
-   * - ``xchg_w_o``
-     - +22.3 ps
-     - +360.3 ps
-     - quarter
-     - 535 ps
-   * - ``eq_data``, ``eq_valid``
-     - +12.1 ps
-     - +5.4 ps
-     - shared, held to the tile's goal
-     - 605 ps
-   * - ``err_sign``, ``err_valid``
-     - +27.0 ps
-     - +369.1 ps
-     - shared
-     - 445 ps
-   * - register bus inputs
-     - +42.3 ps
-     - +155.4 ps
-     - shared
-     - 565 ps
-   * - ``reg_rvalid``, ``reg_rdata``
-     - +58.1 ps
-     - +48.1 ps
-     - shared
-     - 635 ps
-   * - ``rx_rst_n``
-     - +44.9 ps
-     - +149.8 ps
-     - shared
-     - 570 ps
-   * - ``grp_en``
-     - +46.3 ps
-     - +173.1 ps
-     - shared
-     - 560 ps
-   * - ``scan_en``, ``scan_in``
-     - +38.4 ps
-     - +16.9 ps
-     - tile takes all
-     - 635 ps
    * - ``scan_out``
      - +40.2 ps
-     - -4.3 ps
-     - tile takes all
+     - -4.3 ps (``u_tile_g0_w1/scan_out[3]``)
      - 655 ps
+   * - ``eq_data``, ``eq_valid``
+     - +12.1 ps
+     - +5.4 ps (``u_tile_g3_w0/eq_data[10]``)
+     - 605 ps, held to the tile's goal: the stage 8 outputs leave a fixed
+       slice register through a kept port buffer
 
-The budgets stand as constants in ``constraints/xtc_tile_func.sdc`` and in
-``signoff/xtc_tile.toml``. The derivation's inputs are kept in the build
-(``trial2/pin_budgets_routed.tsv``, ``trial2/tile_group_slack.tsv``); the
-plan asks for flat paths at global route, but the flat check can only
+The other groups' flat slack is +16.9 ps (``scan_in``) to +369.1 ps
+(``err_sign``); the physical plan's table (*Maratea-XTC physical plan*,
+"Pin budgets of the 3.0-1250 speed grade") lists all thirteen. Two earlier
+derivations were laid out and withdrawn (``runs/release_3_0_1250_closure_1.rst``):
+one that also loosened every group by half its flat slack, and one that
+gave the tile all of the scan inputs' slack. The first let the tile spend
+the slack and cost the top 5.9 ps on ``reg_rdata``; the second left the
+tile's scan inputs between setup at +0.5 ps and hold at +0.9 ps. When the
+derivation's tile table is empty it fails ("BUDGETS FAIL: groups in one
+table only").
+
+The plan asks for flat paths at global route. The flat check can only
 estimate a placed layout's wires from placement, and on the top's long M7
 scan and register nets that read up to 180 ps worse than the routed
 layout (``reg_rdata``: -132.1 ps estimated, +48.1 ps routed), so the

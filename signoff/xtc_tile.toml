@@ -29,27 +29,27 @@ reason = "scan flops and chains are put in by the layout flow after synthesis"
 [[timing.port]]
 name = ["adc_sample[*]"]
 modes = ["func"]
-input_ns = [0.0, 0.515]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["tx_symbol[*]"]
 modes = ["func"]
-input_ns = [0.0, 0.560]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["xchg_i[*]"]
 modes = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["xchg_e_o[*]"]
 modes = ["func"]
-output_ns = [0.0, 0.535]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["xchg_w_o[*]"]
 modes = ["func"]
-output_ns = [0.0, 0.535]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["eq_*"]
@@ -59,32 +59,32 @@ output_ns = [0.0, 0.605]
 [[timing.port]]
 name = ["err_*"]
 modes = ["func"]
-input_ns = [0.0, 0.445]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["reg_valid", "reg_write", "reg_addr[*]", "reg_wdata[*]"]
 modes = ["func"]
-input_ns = [0.0, 0.565]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["reg_rvalid", "reg_rdata[*]"]
 modes = ["func"]
-output_ns = [0.0, 0.635]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["rx_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.570]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["grp_en"]
 modes = ["func"]
-input_ns = [0.0, 0.560]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["scan_en", "scan_in[*]"]
 modes = ["func"]
-input_ns = [0.0, 0.635]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["scan_out[*]"]

@@ -3,25 +3,25 @@
 
 Inputs: the flat timing's pin table (tests/flat_timing/pin_budgets.tcl: slack of the worst path through each pin
 of the 16 tiles) and the tile-alone table (tests/flat_timing/tile_group_slack.tcl: worst slack of each group's
-port paths at the budget the trial ran with). For each group, with X0 that budget, t the tile-alone slack and s
-the worst flat slack over the 16 tiles:
+port paths at the budget X0 that the trial ran with). For each group, with t the tile-alone slack and s the worst
+flat slack over the 16 tiles:
 
-    X = X0 + t - s / 2        the tile and the top share the flat slack, or the shortfall, equally;
-    X = X0 + t - s / 4        the exchange pins, whose paths run between two tiles, so that each tile takes a
-                              quarter and half stays on the wire between them;
-    X = X0 + t - s + margin   the scan ports, whose outside paths hold only the top's fixed repeaters, so that
-                              the tile takes the whole shortfall and leaves the top the margin;
+    s >= margin:  X = X0                   the group keeps its budget
+    s <  margin:  X = X0 + t + margin - s  the tile takes the shortfall, so that the top keeps the margin
 
-rounded up to 5 ps. Except on the scan ports, X is at most X0 + t - goal, so that the tile keeps its own setup
-goal on paths that it need not shorten. The tile then meets its own budget with t - (X - X0) of slack.
+rounded up to 5 ps. A group whose paths the tile cannot shorten (FIXED_INSIDE: the stage 8 outputs leave a fixed
+slice register through a kept port buffer) is held to X0 + t - goal, rounded down, so that the tile keeps its own
+setup goal there, and its flat slack stays as it was.
+
+A looser budget is never derived: the tile's power recovery spends the slack that a budget leaves it, and in the
+trial a group loosened by half its flat slack cost the top that much and more.
 """
 import argparse
 import csv
 import math
 import sys
 
-FIXED_OUTSIDE = {"scan_in", "scan_out"}
-BETWEEN_TILES = {"xchg_i", "xchg_e_o", "xchg_w_o"}
+FIXED_INSIDE = {"eq"}
 
 
 def main():
@@ -29,7 +29,7 @@ def main():
     parser.add_argument("--pins", required=True, help="flat timing's pin table")
     parser.add_argument("--groups", required=True, help="tile-alone slack by group")
     parser.add_argument("--base", type=float, required=True, help="the budget the trial ran with, in ps")
-    parser.add_argument("--margin", type=float, default=10.0, help="the top's margin on the scan ports, in ps")
+    parser.add_argument("--margin", type=float, default=10.0, help="flat slack the top keeps, in ps")
     parser.add_argument("--goal", type=float, default=5.0, help="the tile's own setup goal, in ps")
     args = parser.parse_args()
 
@@ -49,24 +49,20 @@ def main():
     if missing:
         print(f"BUDGETS FAIL: groups in one table only: {', '.join(missing)}")
         return 1
-    print("group\tdirection\ttile_slack_ps\tflat_slack_ps\tworst_pin\trule\tbudget_ps\ttile_margin_ps")
+    print("group\tdirection\ttile_slack_ps\tflat_slack_ps\tworst_pin\trule\tbudget_ps")
     for group in sorted(tile):
         direction, t = tile[group]
         s, pin = flat[group]
-        if group in FIXED_OUTSIDE:
-            raw = args.base + t - s + args.margin
-            rule = "tile-takes-all"
-        elif group in BETWEEN_TILES:
-            raw = args.base + t - s / 4
-            rule = "quarter"
+        if s >= args.margin:
+            budget, rule = args.base, "kept"
+        elif group in FIXED_INSIDE:
+            budget = min(5 * math.ceil((args.base + t + args.margin - s) / 5 - 1e-9),
+                         5 * math.floor((args.base + t - args.goal) / 5 + 1e-9))
+            rule = "shortfall, held to the tile's goal"
         else:
-            raw = args.base + t - s / 2
-            rule = "shared"
-        budget = 5 * math.ceil(raw / 5 - 1e-9)
-        if group not in FIXED_OUTSIDE and budget > args.base + t - args.goal:
-            budget = 5 * math.floor((args.base + t - args.goal) / 5 + 1e-9)
-            rule += ",goal-cap"
-        print(f"{group}\t{direction}\t{t:.1f}\t{s:.1f}\t{pin}\t{rule}\t{budget}\t{t - (budget - args.base):.1f}")
+            budget = 5 * math.ceil((args.base + t + args.margin - s) / 5 - 1e-9)
+            rule = "shortfall to the tile"
+        print(f"{group}\t{direction}\t{t:.1f}\t{s:.1f}\t{pin}\t{rule}\t{budget:.0f}")
     return 0
 
 
