@@ -13,13 +13,16 @@ eco_report $report "before repair"
 set before [eco_snapshot]
 
 # REPAIR
-# The margins are those of routing, so a layout that closed there gets no new cells.
+# Hold keeps the margin of routing. Setup is repaired to 10 ps, twice the speed grade's goal, on the same
+# extraction as sign-off's: the changed nets are routed again after the repair, and at 5 ps that cost the worst
+# path of the 3.0-1250 trial 5 ps at sign-off (+0.4 ps).
 set hold_margin 6
+set setup_margin 10
 global_route -start_incremental
 if {[eco_electrical_violations eco]} {
   repair_design
 }
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[margin_hold_repair]
 set changes [eco_changes $before [eco_snapshot]]
 eco_write_changes [result_path eco_changes.tsv] $changes

@@ -14,14 +14,17 @@ eco_report $report "before repair"
 set before [eco_snapshot]
 
 # REPAIR
-# Hold is repaired to 10 ps here, against 5 ps in the earlier stages. Flat timing read the top's worst hold paths
-# up to 2 ps worse than sign-off with the tiles' views, and those paths end within 4 ps of zero without this.
-set hold_margin 10
+# Hold is repaired to 8 ps here, against 5 ps in the earlier stages: the 5 ps goal and the 2 ps by which flat
+# timing read the top's worst hold paths worse than sign-off with the tiles' views, rounded up. At 10 ps, in the
+# 3.0-1250 trial, a hold cell of 83 ps at SS on scan_in[53] took that path's setup to -6.5 ps at sign-off.
+set hold_margin 8
+# Setup is repaired to the 5 ps of the speed grade's goal.
+set setup_margin 5
 global_route -start_incremental
 if {[eco_electrical_violations eco]} {
   repair_design
 }
-repair_timing -setup -skip_cell_moves -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_buffering
 repair_timing -hold -hold_margin $hold_margin {*}[margin_hold_repair]
 set changes [eco_changes $before [eco_snapshot]]
 eco_write_changes [result_path eco_changes.tsv] $changes

@@ -24,7 +24,7 @@ report_tns -min -digits 1
 # Local wires of the group logic run on M2 to M4, which the placement estimate prices as M6 and M7.
 set hold_margin 5
 set recover_margin 10
-set vt_min_slack 15
+set vt_min_slack 20
 stage_classes global_route "before repair"
 global_route -start_incremental
 set ::classes_stage global_route
