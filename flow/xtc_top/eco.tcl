@@ -18,8 +18,9 @@ set before [eco_snapshot]
 # timing read the top's worst hold paths worse than sign-off with the tiles' views, rounded up. At 10 ps, in the
 # 3.0-1250 trial, a hold cell of 83 ps at SS on scan_in[53] took that path's setup to -6.5 ps at sign-off.
 set hold_margin 8
-# Setup is repaired to the 5 ps of the speed grade's goal.
-set setup_margin 5
+# Setup is repaired to 12 ps, the speed grade's goal of 5 ps and the 7 ps by which routing the changed nets again
+# and the final extraction moved the worst paths of the 3.0-1250 trial.
+set setup_margin 12
 global_route -start_incremental
 if {[eco_electrical_violations eco]} {
   repair_design
