@@ -345,3 +345,77 @@ found, and the plan carries their fixes.
      - ``make top-check-port-buffers`` on the routed trial and release
        tops and its planted fault ``top_port_buffer_load``; ``make
        top-view-correlation`` on the trial and the release, all 72 rows
+
+Release 3.0-1250 review
+-----------------------
+
+The plan for the 3.0-1250 speed grade (release 3.0's function at 800 ps)
+was read against the requirements, the plan, the 3.0 release record and the
+project's constraints, configurations, bench and flow. Five faults were
+found, and the plan carries their fixes. The last column says what has run
+so far; the speed grade is not released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix in the plan
+     - Test or run that covers it
+   * - S1
+     - high
+     - The tile's outline has 0.5% of area headroom (the floorplan check's
+       window ends at 58.5%), and synthesis at 800 ps would push the
+       floorplan area out of it.
+     - Synthesis keeps 3.0's area; speed comes from sizing and Vt after
+       placement and from RTL that moves logic without adding it.
+     - The trial's floorplan check: 59.37% when the tile was synthesized
+       at 800 ps, 57.84% when synthesized for 889 ps
+       (``TILE_SYNTH_PERIOD``), 57.90% with the derived budgets
+       (*3.0-1250 trial at 800 ps*)
+   * - S2
+     - medium
+     - A second ``+period_ns=0.800`` bench argument leaves no run at the
+       design file's period, and without it the workload runs at 889 ps
+       against the SDC's 800 ps.
+     - ``rx_clk``'s ``period_ns`` and ``target_ns`` are 0.800 in both
+       design files; no bench argument sets the period.
+     - Both design files at 0.8 ns and the bench's ``plusargs`` unchanged;
+       the tile's power check ran the workload at 800 ps (16.14 mW,
+       *3.0-1250 closure at 800 ps*). The bench check at both levels has
+       not yet run in a full sign-off at 800 ps.
+   * - S3
+     - medium
+     - 3.0's SLVT goal of 15% and the plan's 20% disagree, the planted Vt
+       faults (17%) would pass at 20%, and the period fault patches a line
+       that no longer exists once the period is a variable.
+     - One bar of 20%, planted faults at 22%, the period fault rewritten
+       against the variable in the same commit as the SDC change.
+     - ``VTMIX_LIMIT`` 20, both Vt faults at 22% and
+       ``tests/faults/rx_clk_period_cut.patch`` patching ``set rx_period``
+       (commit of the SDC change); the ``faults`` check has not yet run at
+       800 ps
+   * - S4
+     - medium
+     - The plan's examples of RTL moves gain nothing; the worst classes are
+       the top's ``err_sign`` cone and the tile's coefficients into the FIR
+       products and LMS update sum.
+     - Both named as RTL candidates, with the ``TARGET`` hazard stated.
+     - The trial's classes: ``err_sign`` -275.1 ps at placement and
+       -42.1 ps at global route before repair, won by Vt; the tile's
+       classes won by sizing. No RTL change was called for
+       (*3.0-1250 trial at 800 ps*); ``make units-3.0`` passes
+   * - S5
+     - low
+     - The tile's pin budget cannot be derived from the top's global route
+       inside the release build.
+     - Budgets derived once in the trial, from the worst of the 16
+       instances, committed as constants per pin group in the tile's SDC
+       and configuration.
+     - ``make tile-pin-budgets``, ``tests/flat_timing/derive_budgets.py``
+       and the constants in ``constraints/xtc_tile_func.sdc`` and
+       ``signoff/xtc_tile.toml`` (*Maratea-XTC physical plan*, "Pin
+       budgets of the 3.0-1250 speed grade"); derived from the routed
+       layouts, not at global route, for the reason that the physical plan
+       gives

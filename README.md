@@ -25,9 +25,58 @@ release 2.1, from its release build `r5`, are `doc/images/xtc_top.png`,
 `doc/images/xtc_tile_2_1_fix.png` and `doc/images/xtc_tile_2_1_nets.png`.
 `make doc-images` makes the 3.0 pictures from the flow's own.
 
+## Speed grade 3.0-1250 (in progress)
+
+The main branch now holds the 3.0-1250 speed grade: release 3.0's function
+closed at 800 ps (1.25 GHz) for a 60 Gb/s port (*Maratea-XTC
+architecture*, "Release 3.0-1250: the 1.25 GHz speed grade"). It is not
+released, and release 3.0 stays the last signed-off release, rebuilt from
+its release commit (table below). The RTL, the bench and the test cases
+are 3.0's (`make units-3.0` shows every RTL unit equal to 3.0's commit).
+
+What changed for the speed grade:
+
+* Each functional SDC sets `rx_clk`'s period from one variable (800 ps),
+  and both design files give `rx_clk` 0.800 ns, so the bench and power run
+  at 800 ps. The goals are in `signoff/xtc_tile.toml` and
+  `signoff/xtc_top.toml`: period at most 0.800 ns, setup and hold at least
+  5 ps, clock slew 28 and 32 ps, power 16.2 and 292 mW. The design checks
+  hold SLVT to 20% (`VTMIX_LIMIT`), the top's hold cells to 2,716
+  (`make top-check-hold-cells`) and flat hold at FF to +5 ps
+  (`FLAT_HOLD_GOAL`).
+* The tile is synthesized for 889 ps, since at 800 ps its floorplan area
+  was 59.37%, outside the floorplan check's window of 58.5%
+  (`TILE_SYNTH_PERIOD`).
+* The tile's port budgets are constants per pin group, derived once from
+  the trial's routed layouts: 600 ps outside on every group but the scan
+  outputs (655 ps) and the stage 8 outputs (605 ps)
+  (*Maratea-XTC physical plan*, "Pin budgets of the 3.0-1250 speed
+  grade").
+* The layout flow takes SLVT cells with 20 ps of slack back to LVT after
+  the repair on global routes, pads only the hold ends that miss their
+  margin at the top, holds the tile's power recovery margin at -12 ps, and
+  repairs setup in the ECO stages to 10 ps (tile) and 12 ps (top) on
+  sign-off's extraction.
+
+Where it stands (`runs/release_3_0_1250_trial_1.rst`,
+`runs/release_3_0_1250_closure_1.rst`):
+
+| Goal | Tile | Top | Run |
+|---|---|---|---|
+| setup WNS at SS, at least +5 ps | +11.7 ps | +1.6 ps, missed (`eq_data` into `sub_sum`) | closure trials 10 and 12 |
+| hold WNS at FF, at least +5 ps | +6.8 ps | +6.9 ps | as above |
+| power, bench workload, at most 16.2 and 292 mW | 16.14 mW | not measured | trial 10 |
+| SLVT share, at most 20% | 14.0% | 5% to 8% | trials 10 to 12 |
+| top hold cells, at most 2,716 | | 1,723 | trial 12 |
+| clock slew at TT, at most 28 and 32 ps | 25.1 ps | 27.8 ps | trials 7 and 9 |
+| floorplan utilization, at most 58.5% | 57.84% | | trial 2 |
+
+The full sign-off command has not yet passed on the speed grade's layouts;
+see the closure record for what has run.
+
 ## Release 3.0
 
-Release 3.0 is the last signed-off release. It is a new base layout of
+Release 3.0 is the last signed-off release, at 1.125 GHz. It is a new base layout of
 both levels with the 2.1 function in its RTL (`REVISION` reads `0x30`),
 which mends the top's clock slew and SLVT share that 2.0's layout had left
 with no margin (*Maratea-XTC architecture*, "Release 3.0: a new base with
