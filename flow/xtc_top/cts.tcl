@@ -47,8 +47,12 @@ set rx_centre [clock_buffer rx_clk_centre $centre_x $centre_y $trunk]
 # and east, and up and down those to the crossings above rows 0 and 2, one tap for each quadrant. Rows 0 and 1,
 # the south band and the channels above both rows belong to the south quadrants. Without the taps the tree
 # builder ran a 260 um wire from the centre back to the south band, which came out 50 ps slower on the global
-# routes. The registers' side starts one buffer behind the centre, to which the tiles' H-tree is joined.
+# routes. The registers' side starts two buffers behind the centre, to which the tiles' H-tree is joined.
+# The second buffer lets the top's registers see the clock one stage later, which brings them to the tiles'
+# registers: at 800 ps the tiles' insertion of about 177 ps at SS left their registers after the top's mean, and
+# the paths from the tiles' stage 8 outputs into the group logic missed the 5 ps goal (3.0-1250 closure).
 set registers [clock_buffer rx_clk_registers $centre_x $centre_y $rx_centre]
+set registers [clock_buffer rx_clk_registers_lag $centre_x $centre_y $registers]
 set west [clock_buffer rx_clk_west $west_x $centre_y $registers]
 set east [clock_buffer rx_clk_east $east_x $centre_y $registers]
 split_loads $rx_registers $centre_x [ord::dbu_to_microns [[tile_box 2 0] yMin]] [list \
