@@ -74,9 +74,9 @@ ci-signoff:
 	$(MAKE) early-top
 
 # FULL SIGN-OFF
-# Main holds release 3.0 in progress: both levels are built from RTL to GDS and views, and the sign-off command runs
-# on both, with the project's design checks on the layouts. Releases 2.1, 2.0, 1.1 and 1.0 are rebuilt from their
-# release commits (see the README). The tile's sign-off runs beside the top's layout and the own checks, on cores
+# Main holds the 3.0-1250 speed grade (800 ps): both levels are built from RTL to GDS and views, and the sign-off
+# command runs on both, with the project's design checks on the layouts. Releases 3.0, 2.1, 2.0, 1.1 and 1.0 are
+# rebuilt from their release commits (see the README). The tile's sign-off runs beside the top's layout and the own checks, on cores
 # of its own. The top's sign-off runs alone, because a run beside the flat timing check's sessions ran out of
 # memory. Every step runs, each step's time and exit code go to build/signoff/steps.txt, and the target fails at
 # the end if any step failed.
@@ -146,9 +146,11 @@ units-3.0:
 
 # DOCUMENT PICTURES
 # The README's pictures are scaled from the flow's own, and the top's clock leaves are drawn by top-picture-leaves.
+# DOC_IMAGE_TAG names the release in the files' names.
+DOC_IMAGE_TAG ?= 3_0_1250
 .PHONY: doc-images
 doc-images: build/xtc_top/final.png build/xtc_tile/final.png build/xtc_top/leaves.png
 	mkdir -p doc/images
-	convert build/xtc_top/final.png -resize 40% doc/images/xtc_top_3_0.png
-	convert build/xtc_tile/final.png -resize 30% doc/images/xtc_tile_3_0.png
-	cp build/xtc_top/leaves.png doc/images/xtc_top_3_0_leaves.png
+	convert build/xtc_top/final.png -resize 40% doc/images/xtc_top_$(DOC_IMAGE_TAG).png
+	convert build/xtc_tile/final.png -resize 30% doc/images/xtc_tile_$(DOC_IMAGE_TAG).png
+	cp build/xtc_top/leaves.png doc/images/xtc_top_$(DOC_IMAGE_TAG)_leaves.png
