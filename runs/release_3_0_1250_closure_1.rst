@@ -8,11 +8,9 @@ change. Each run below is a layout of both levels or of one, judged by the
 router's reports and by ``signoff run ... --only
 slack,clocks,electrical,power,goals`` (tile) or ``--only
 slack,clocks,electrical`` (top), which take 5 to 9 minutes. Builds:
-``t1250`` (trials 3 to 7), ``t8`` (trials 8 and 9) and ``t10`` (trials 10
-to 12), each a copy of the one before with the changed stages made again.
-
-No release run was started: at the end of this round the tile meets every
-goal and the top misses setup.
+``t1250`` (trials 3 to 7), ``t8`` (trials 8 and 9), ``t10`` (trials 10
+to 12) and ``t13`` (trials 13 to 15), each a copy of the one before with
+the changed stages made again.
 
 Runs
 ----
@@ -79,7 +77,23 @@ Runs
    * - 12
      - the top's ECO repairs setup to 12 ps
      -
-     - see below
+     - every slack check passes; setup +1.6 ps (``u_tile_g0_w0/eq_data[20]``
+       into ``u_group_g0.sub_sum``), hold +6.9 ps; 1,723 hold cells
+   * - 13
+     - the stage 8 outputs' budget at 620 ps, to make the tile shorten them
+     - setup -4.6 ps on the stage 8 outputs: the tile cannot shorten them;
+       withdrawn
+     -
+   * - 14
+     - the top synthesized with late derates of 10% (5% over the layout's)
+     -
+     - setup -0.2 ps on the same class; withdrawn
+   * - 15
+     - one more clock buffer on the top registers' side (below)
+     -
+     - slack and clocks pass: setup +8.2 ps (``scan_in[56]`` into
+       ``u_tile_g3_w2``), hold +5.3 ps, clock slew 25.5 ps, port register
+       skew 14.8 ps; 1,661 hold cells; SLVT 4.2%
 
 What was found
 --------------
@@ -108,21 +122,31 @@ What was found
 - **ECO margins.** The ECO repairs on sign-off's extraction, but the changed
   nets are routed again after it, which cost the tile's worst path 5 ps
   (trial 7). The tile's ECO now repairs setup to 10 ps.
+- **The tiles' clock behind the top's.** The top's path from a tile's
+  ``eq_data`` pin into ``sub_sum`` took 515 ps (two wire buffers, the
+  four-operand add with its carry chain), and the tile's arc 333 ps, of
+  which about 177 ps is the tile's own insertion at SS. The H-tree leads
+  the registers' tree by about 165 ps, as planned for 3.0's tile, so the
+  tiles' registers saw the clock after the top's mean. One more buffer at
+  the head of the registers' side (``rx_clk_registers_lag``) moved the
+  top's registers by one stage: the stage 8 class went from +1.6 ps to
+  over +8.2 ps, and the paths into the tiles, which had 144 ps or more of
+  flat slack, gave up the same.
 - **The top's scan inputs to the north row of tiles.** ``scan_in`` reaches
   a tile of row 3 through one repeater. The top's hold repair at the tree
   stage put an ``HB4`` (133 ps at SS) and later an ``HB1`` (90 ps) on the
   way, and in the routed top the path kept 81.4 ps of hold slack at FF
   while it missed setup at SS by 8.9 ps (router's timer, trial 11). Hold
   cells put in before routing are never taken out when later stages no
-  longer need them. This is open.
+  longer need them. The ECO's setup margin of 12 ps (trial 12) sized or
+  took out such cells where setup needed it, and the stage's worst path is
+  now such a scan input at +8.2 ps (trial 15).
 
-Open at the end of the round
-----------------------------
+Where the round ended
+---------------------
 
-- Top setup: trial 9 passed every slack check at +2.0 ps against the goal
-  of +5 ps (``eq_data`` into ``sub_sum``); trial 11, on the tile that meets
-  its goals, missed ``scan_in[58]`` by 16.6 ps.
-- No level has been through the full sign-off command at 800 ps: the
-  function checks (bench, gates, coverage, mutants at 800 ps), DRC, LVS,
-  IR drop, power of the top and the design checks have not run on the
-  speed grade's layouts.
+Trial 10's tile and trial 15's top meet every timing goal that the quick
+runs judge. Their flow is commit ``7edf956``; a build from an empty folder
+at that commit (``ra``) gave layouts equal to trials 10 and 15 by content,
+and its ``--record`` runs are in the release record
+(``runs/release_3_0_1250_1.rst``).
