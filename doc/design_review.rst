@@ -353,7 +353,7 @@ The plan for the 3.0-1250 speed grade (release 3.0's function at 800 ps)
 was read against the requirements, the plan, the 3.0 release record and the
 project's constraints, configurations, bench and flow. Five faults were
 found, and the plan carries their fixes. The last column says what has run
-so far; the speed grade is not released.
+and where.
 
 .. list-table::
    :header-rows: 1
@@ -382,9 +382,9 @@ so far; the speed grade is not released.
      - ``rx_clk``'s ``period_ns`` and ``target_ns`` are 0.800 in both
        design files; no bench argument sets the period.
      - Both design files at 0.8 ns and the bench's ``plusargs`` unchanged;
-       the tile's power check ran the workload at 800 ps (16.14 mW,
-       *3.0-1250 closure at 800 ps*). The bench check at both levels has
-       not yet run in a full sign-off at 800 ps.
+       the bench and power checks of both levels at 800 ps in the record
+       runs (``ra``) and the first release run (*Release 3.0-1250, first
+       release run*): 16.14 mW and 288.69 mW.
    * - S3
      - medium
      - 3.0's SLVT goal of 15% and the plan's 20% disagree, the planted Vt
@@ -394,8 +394,9 @@ so far; the speed grade is not released.
        against the variable in the same commit as the SDC change.
      - ``VTMIX_LIMIT`` 20, both Vt faults at 22% and
        ``tests/faults/rx_clk_period_cut.patch`` patching ``set rx_period``
-       (commit of the SDC change); the ``faults`` check has not yet run at
-       800 ps
+       (commit of the SDC change); the ``faults`` check passed at both
+       levels in the record runs and the first release run, the period fault
+       included at the release bars (*Release 3.0-1250, first release run*)
    * - S4
      - medium
      - The plan's examples of RTL moves gain nothing; the worst classes are

@@ -60,8 +60,42 @@ Release 3.0 is a new base of both levels with the 2.1 function in its RTL
   (16.1 ps), power 256.37 mW on the bench workload (261.46 mW), static IR
   drop 1.53% (1.57%), SLVT 10.7% of the top's cells (24.4%).
 
+The 3.0-1250 speed grade is release 3.0's function at 800 ps (1.25 GHz), a
+new base of both levels. It is not yet released: its first release run
+failed one design check (*Release 3.0-1250, first release run*), and no
+package has been made. Its figures below are those of that run's layouts
+(build ``rb``), for planning. For the chip the changes would be:
+
+* ``rx_clk`` runs at 1.25 GHz (800 ps) in ``func`` mode; ``fab_clk``
+  (1.0 GHz), the pass-through and scan shift at 100 MHz are unchanged. A
+  3.0-1250 part also runs at 1.125 GHz, since setup only gains at the
+  longer period and hold does not depend on it. Its views and SDC give
+  800 ps; a chip that clocks the part at 889 ps times it with 3.0's SDC
+  period.
+* The function, the register map and ``REVISION`` (``0x30``) are 3.0's;
+  the chip tells the grades apart by part number. The receive latency is
+  still 11 cycles plus ``SKEW``, now 8.8 ns plus 0.8 ns a ``SKEW`` step
+  (9.78 ns plus 0.889 ns at 1.125 GHz), and the pass-through's two
+  ``fab_clk`` cycles are unchanged.
+* The port budgets in ps are 3.0's (ADC 320 ps, transmit, decisions and
+  configuration 400 ps, pass-through 500 ps), so the budgets inside the
+  block are tighter: 453 ps from an ADC pin to its register and 373 ps
+  from a decision register to its pin.
+* Power on the bench workload is 288.69 mW at 800 ps (3.0: 256.37 mW at
+  889 ps), of which the 16 tiles draw 258.24 mW; static IR drop is 1.74%
+  (3.0: 1.53%).
+* The top's abstract is unchanged: ``lef_pins_same.py`` found its 1,317
+  pins and 1,369 port shapes equal to those of 3.0's abstract, and the
+  tile's 318 pins and 336 port shapes equal to 3.0's tile abstract. Every
+  other view is new (GDS, netlist, SPEF, timing models at three corners,
+  shift views), because every cell, clock tree and wire below the straps
+  was placed and routed anew.
+* The figures of run ``rb`` (*Maratea-XTC sign-off record*, 3.0-1250,
+  first release run): clock slew at TT 25.5 ps, port register skew
+  14.8 ps, clock latency 434 ps at SS, SLVT 4.2% of the top's cells.
+
 The other figures below were measured on earlier releases, as each says,
-and were not measured again on 3.0 unless the list above gives them.
+and were not measured again on 3.0 or 3.0-1250 unless the lists above give them.
 
 Outline and pins
 ----------------

@@ -23,7 +23,7 @@ Top ports
      - 1
      -
      - south
-     - receive clock, 1.125 GHz
+     - receive clock, 1.25 GHz (3.0-1250; 1.125 GHz in release 3.0)
    * - ``rx_rst_n``
      - in
      - 1

@@ -318,9 +318,9 @@ purpose and the registers spread over 100 ps.
        band and at the crossing above row 0, to the centre of the die
      - along the channel between rows 1 and 2 to the centre
    * - Registers
-     - one buffer behind the centre, then along the channel between rows 1
-       and 2 to the column channels west and east, and up and down those to
-       a tap at each crossing above rows 0 and 2
+     - one buffer behind the centre (two from 3.0-1250), then along the
+       channel between rows 1 and 2 to the column channels west and east,
+       and up and down those to a tap at each crossing above rows 0 and 2
      - from the centre the same length west and east to a tap in each
        pass-through band
    * - Below the taps
@@ -380,6 +380,15 @@ The plan put the registers of the bands and channels on the H-tree
 itself. They hang on the builder's trees below the four quadrant taps
 instead, because with the taps given to the builder as separate clock nets
 the gated branches were not balanced against the rest.
+
+At 800 ps (release 3.0-1250) the registers' side starts two buffers behind
+the centre. The tile's own insertion, about 177 ps at SS, left the tiles'
+registers after the top's mean with the H-tree's lead of about 165 ps, and
+the paths from the tiles' stage 8 outputs into the group logic kept only
++1.6 ps against the 5 ps goal. The second buffer (``rx_clk_registers_lag``)
+moves the top's registers by one stage; those paths then met with room,
+and the top's worst setup became +8.2 ps on a scan input. The paths into
+the tiles, which had 144 ps or more of flat slack, gave up the same.
 
 Scan chains
 -----------
@@ -453,6 +462,22 @@ some 35 ps after it at FF, so each input needs about 80 ps. Every port that
 meets logic gets a buffer before repair, and hold repair may use the kit's
 LVT delay cells, which gave the delay with a third of the cells that plain
 buffers took.
+
+From the 3.0-1250 speed grade (800 ps) three steps changed
+(``runs/release_3_0_1250_closure_1.rst``):
+
+- After the setup repair on global routes, each SLVT cell goes back to its
+  LVT twin where the worst setup slack through it stays at least 20 ps
+  (``flow/lib/vt.tcl``). The power-priced recovery gives nothing back while
+  an end misses on the stage's own wires, and the top's share had stayed
+  at 22.6%; it is now 4.2%.
+- The hold repair on global routes and in the ECO pads only the ends that
+  miss its margin (5 ps, and 8 ps in the ECO). Padding every end had put
+  1,392 cells on 145 missing ends; the top now holds 1,661 hold cells.
+- The ECO repairs setup to 12 ps on sign-off's extraction, the goal of
+  5 ps and the 7 ps that routing the changed nets again cost.
+
+The registers' side of ``rx_clk`` also starts one buffer later (Clocks).
 
 Results
 -------

@@ -1,6 +1,68 @@
 Maratea-XTC sign-off record
 ===========================
 
+3.0-1250, first release run
+---------------------------
+
+The 3.0-1250 speed grade (release 3.0's function at 800 ps) is not signed
+off. Its first release run, one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit ``b98c1a6``, with
+``build/`` linked to the empty folder ``/var/cache/xtc-build-rb``, built
+both levels from RTL to GDS and views and ran both sign-off runs and the
+design checks (run ``rb``, *Release 3.0-1250, first release run*). Both
+sign-off runs gave SIGNOFF PASS with the release bars and every goal met,
+and every design check passed but the timing correlation, so the run
+exited 1 after RB_TOTAL s. The record rows had been written by ``--record``
+runs on build ``ra``, whose layouts equal ``rb``'s by content, because the
+command refuses ``--record`` in a release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - ``tile_3_0_1250_release_1``
+     - ``signoff run signoff/xtc_tile.toml --release -j 6``
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+     - 771 s
+   * - ``top_3_0_1250_release_1``
+     - ``signoff run signoff/xtc_top.toml --release -j 12``
+     - TOP_VERDICT
+     - TOP_TIME
+
+From the tile's run (check lines of its log, items of its report)::
+
+    PASS  slack        30 of 30 items passed, 209 s
+          setup/func/SS: 0.011724 ns (at least 0), u_lms.y_line_old[2][1][0]$_DFF_P_/QN to u_lms.upd_s12[6][1]$_DFF_P_/D
+          output_setup/func/SS: 0.014007 ns (at least 0), eq_data[26]$_DFF_P_/QN to eq_data[26]
+          hold/func/FF: 0.006768 ns (at least 0), u_lms.y_line[0][1][1][5]$_DFF_P_/QN to u_lms.y_line[0][0][0][2]$_DFF_P_/SI
+    PASS  clocks       10 of 10 items passed, 399 s
+          slew/func/TT: 25.106 ps (at most 28), u_fir.fir_prod_s6[1][6][7]$_DFF_P_/CLK; 0 of 3500 pins over
+    PASS  ir           2 of 2 items passed, 576 s
+          drop/VSS: 0.24843 % (at most 1), 1.74 mV at u_fir.ua_prev_s5[10]$_DFF_P_ (20.601, 23.76)
+    PASS  goals        5 of 5 items passed, 0 s
+          period_ns: 0.8 (at most 0.8)
+          power_mw: 16.14 (at most 16.2)
+          setup_slack_ns: 0.011724 (at least 0.005)
+          hold_slack_ns: 0.006768 (at least 0.005)
+    PASS  mutants      2 of 2 items passed, 660 s
+          all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+          control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    PASS  faults       12 of 12 items passed, 69 s
+          tile_slvt_over_limit: the command exited with 2 and printed 'VTMIX FAIL: SLVT 22.0%'
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS xtc_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+
+TOP_EXCERPT
+
+The speed grade's trial and closure ran the sign-off command without the
+release bars on their layouts (*3.0-1250 trial at 800 ps*, *3.0-1250
+closure at 800 ps, first round*); the ``--record`` runs on ``ra`` gave
+SIGNOFF PASS with 28 checks at the tile in 772 s and 30 at the top in
+1,314 s.
+
 Release 3.0
 -----------
 

@@ -5,11 +5,12 @@ Maratea-XTC is the skew and crosstalk canceller of one receive port of a
 chord-coded backplane link. A port has four wire groups of four wires. Each
 group carries three bits per unit interval (UI) on the balanced 4-wire
 Hadamard code, so every wire sits at one of the levels -3, -1, +1 and +3.
-Every cycle of the 1.125 GHz receive clock the block takes four 6-bit ADC
+Every cycle of the receive clock, 1.125 GHz in release 3.0 and 1.25 GHz in
+the 3.0-1250 speed grade, the block takes four 6-bit ADC
 samples per wire, aligns the wires of each group, cancels far-end and
 near-end crosstalk with an adaptive MIMO FIR row per wire, and slices the
 three subchannels of each group. It delivers 48 decision bits per cycle
-(54 Gb/s). The switch core's 288-bit transmit-data bus crosses the block on
+(54 Gb/s at 1.125 GHz, 60 Gb/s at 1.25 GHz). The switch core's 288-bit transmit-data bus crosses the block on
 its own clock.
 
 The block is built as a top level, ``xtc_top``, holding 16 hardened copies of

@@ -61,7 +61,10 @@ Runs
 ----
 
 A run is selected with ``+test=NAME``. Each starts with both resets, and
-all use ``rx_clk`` at 0.889 ns and ``fab_clk`` at 1.0 ns.
+all use ``rx_clk`` at 0.889 ns by default and ``fab_clk`` at 1.0 ns. The
+sign-off command adds ``+period_ns`` from the design file's ``rx_clk``, so
+its runs of the 3.0-1250 speed grade are at 0.800 ns; ``make bench`` runs
+them at the default.
 
 .. list-table:: Testbench runs
    :header-rows: 1

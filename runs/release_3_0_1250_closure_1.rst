@@ -131,7 +131,11 @@ What was found
   the head of the registers' side (``rx_clk_registers_lag``) moved the
   top's registers by one stage: the stage 8 class went from +1.6 ps to
   over +8.2 ps, and the paths into the tiles, which had 144 ps or more of
-  flat slack, gave up the same.
+  flat slack, gave up the same. It also took some 55 ps off the hold at SS
+  of the paths from the tiles into the top, which made the tile's
+  ``reg_rdata`` paths the worst of that class, where the tile's views read
+  them 6.1 ps better than flat timing: the miss of the first release run.
+  The quick runs of the closure do not run that check.
 - **The top's scan inputs to the north row of tiles.** ``scan_in`` reaches
   a tile of row 3 through one repeater. The top's hold repair at the tree
   stage put an ``HB4`` (133 ps at SS) and later an ``HB1`` (90 ps) on the
@@ -148,5 +152,5 @@ Where the round ended
 Trial 10's tile and trial 15's top meet every timing goal that the quick
 runs judge. Their flow is commit ``7edf956``; a build from an empty folder
 at that commit (``ra``) gave layouts equal to trials 10 and 15 by content,
-and its ``--record`` runs are in the release record
-(``runs/release_3_0_1250_1.rst``).
+and its ``--record`` runs and the first release run are in
+``runs/release_3_0_1250_1.rst``.

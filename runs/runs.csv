@@ -45,3 +45,10 @@ tile_3_0_trial_1,xtc_tile,signoff,29.4,0.0,6.2,,0,3274
 top_3_0_trial_1,xtc_top,signoff,23.9,0.0,9.0,0,0,3119
 tile_3_0_release_1,xtc_tile,signoff,28.2,0.0,6.1,,0,3273
 top_3_0_release_1,xtc_top,signoff,26.0,0.0,9.3,0,0,3471
+tile_3_0_1250_trial_2,xtc_tile,signoff,4.6,0.0,6.2,,,
+top_3_0_1250_trial_2,xtc_top,signoff,-5.7,-16.2,,,,
+tile_3_0_1250_closure_10,xtc_tile,signoff,11.7,0.0,6.8,,,
+top_3_0_1250_closure_15,xtc_top,signoff,8.2,0.0,5.3,,,
+tile_3_0_1250_record_1,xtc_tile,signoff,11.7,0.0,6.8,,0,3304
+top_3_0_1250_record_1,xtc_top,signoff,8.2,0.0,5.3,0,0,3429
+tile_3_0_1250_release_1,xtc_tile,signoff,11.7,0.0,6.8,,0,3304

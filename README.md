@@ -1,14 +1,16 @@
 # Maratea-XTC
 
 Maratea-XTC is the skew and crosstalk canceller of one receive port of a
-chord-coded backplane link, hardened in ASAP7 at 1.125 GHz. A port has four
+chord-coded backplane link, hardened in ASAP7 at 1.125 GHz (release 3.0);
+its 1.25 GHz speed grade, 3.0-1250, is in its release step. A port has four
 wire groups of four wires on the balanced 4-wire Hadamard code. Every cycle
 the block takes four 6-bit ADC samples per wire, aligns the wires of each
 group by 0 to 15 UI, interpolates to one of 16 phases, cancels far-end and
 near-end crosstalk with an adaptive MIMO FIR row per wire (sign-error LMS),
 and slices the three subchannels of each group: 48 decision bits a cycle,
-54 Gb/s. The switch core's 288-bit transmit bus crosses the block on its own
-1.0 GHz clock in exactly two stages.
+54 Gb/s at 1.125 GHz and 60 Gb/s at 1.25 GHz. The switch core's 288-bit
+transmit bus crosses the block on its own 1.0 GHz clock in exactly two
+stages.
 
 The top level `xtc_top` holds sixteen hardened copies of `xtc_tile`, one per
 wire, in four rows of four.
@@ -19,60 +21,88 @@ The picture is the routed top of release 3.0, from its release build `r7`
 (tiles in pink, the top's M8 and M9 straps in blue, the pass-through bands
 in green); the tile alone is in `doc/images/xtc_tile_3_0.png`, and the
 top's clock leaf buffers (red) with their registers (yellow) in
-`doc/images/xtc_top_3_0_leaves.png`, from the same build. The pictures of
-release 2.1, from its release build `r5`, are `doc/images/xtc_top.png`,
+`doc/images/xtc_top_3_0_leaves.png`, from the same build. The 3.0-1250
+speed grade's layouts from its first release run `rb` are
+`doc/images/xtc_top_3_0_1250.png`, `doc/images/xtc_tile_3_0_1250.png` and
+`doc/images/xtc_top_3_0_1250_leaves.png`, and its trial's are
+`doc/images/xtc_top_3_0_1250_trial.png` and
+`doc/images/xtc_tile_3_0_1250_trial.png`. The pictures of release 2.1,
+from its release build `r5`, are `doc/images/xtc_top.png`,
 `doc/images/xtc_tile.png` and the fix in `doc/images/xtc_top_2_1_fix.png`,
 `doc/images/xtc_tile_2_1_fix.png` and `doc/images/xtc_tile_2_1_nets.png`.
-`make doc-images` makes the 3.0 pictures from the flow's own.
+`make doc-images` makes the 3.0-1250 pictures from the flow's own.
 
-## Speed grade 3.0-1250 (in progress)
+## Speed grade 3.0-1250 (first release run failed one design check)
 
-The main branch now holds the 3.0-1250 speed grade: release 3.0's function
+The main branch holds the 3.0-1250 speed grade: release 3.0's function
 closed at 800 ps (1.25 GHz) for a 60 Gb/s port (*Maratea-XTC
 architecture*, "Release 3.0-1250: the 1.25 GHz speed grade"). It is not
-released, and release 3.0 stays the last signed-off release, rebuilt from
-its release commit (table below). The RTL, the bench and the test cases
-are 3.0's (`make units-3.0` shows every RTL unit equal to 3.0's commit).
+released: release 3.0 stays the last signed-off release, rebuilt from its
+release commit (table below). The RTL, the bench and the test cases are
+3.0's (`make units-3.0` shows every RTL unit equal to 3.0's release commit),
+and `REVISION` still reads `0x30`.
 
-What changed for the speed grade:
+Its first release run, one uninterrupted `make signoff
+SIGNOFF_FLAGS=--release` on a fresh clone of commit `b98c1a6` with `build/`
+linked to an empty folder (build `rb`), gave SIGNOFF PASS with the release
+bars at both levels, every goal met, and every design check passed but
+one: the timing correlation, which found the tile's views 6.1 ps
+optimistic against flat timing on the class of paths from the tiles into
+the top at SS hold (tolerance 5 ps). The run therefore exited 1, and the
+speed grade is not signed off (`runs/release_3_0_1250_1.rst`). The record
+rows were written first by `--record` runs on build `ra`, whose layouts
+equal `rb`'s by content. `signoff/pending` is empty.
 
-* Each functional SDC sets `rx_clk`'s period from one variable (800 ps),
-  and both design files give `rx_clk` 0.800 ns, so the bench and power run
-  at 800 ps. The goals are in `signoff/xtc_tile.toml` and
-  `signoff/xtc_top.toml`: period at most 0.800 ns, setup and hold at least
-  5 ps, clock slew 28 and 32 ps, power 16.2 and 292 mW. The design checks
-  hold SLVT to 20% (`VTMIX_LIMIT`), the top's hold cells to 2,716
-  (`make top-check-hold-cells`) and flat hold at FF to +5 ps
-  (`FLAT_HOLD_GOAL`).
-* The tile is synthesized for 889 ps, since at 800 ps its floorplan area
-  was 59.37%, outside the floorplan check's window of 58.5%
-  (`TILE_SYNTH_PERIOD`).
-* The tile's port budgets are constants per pin group, derived once from
-  the trial's routed layouts: 600 ps outside on every group but the scan
-  outputs (655 ps) and the stage 8 outputs (605 ps)
-  (*Maratea-XTC physical plan*, "Pin budgets of the 3.0-1250 speed
-  grade").
-* The layout flow takes SLVT cells with 20 ps of slack back to LVT after
-  the repair on global routes, pads only the hold ends that miss their
-  margin at the top, holds the tile's power recovery margin at -12 ps, and
-  repairs setup in the ECO stages to 10 ps (tile) and 12 ps (top) on
-  sign-off's extraction.
+| Target | Limit or goal | Tile 3.0-1250 | Top 3.0-1250 | 3.0 (tile, top) | Run |
+|---|---|---|---|---|---|
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | TOP_RB_VERDICT | PASS, PASS | tile_3_0_1250_release_1, top_3_0_1250_release_1 |
+| period | 889 ps limit; goal 800 ps | 800 ps | 800 ps | 889, 889 ps | as above |
+| setup WNS, SS | 0; goal +5 ps | +11.7 ps | +8.2 ps | +28.2, +26.0 ps | as above |
+| hold WNS, FF | 0; goal +5 ps | +6.8 ps | +5.3 ps | +6.1, +9.3 ps | as above |
+| port register skew | 40 ps at 800 ps | 5.2 ps | 14.8 ps | 5.0, 11.5 ps | as above |
+| clock slew at TT | 60 ps; goals 28 ps tile, 32 ps top | 25.1 ps | 25.5 ps | 24.1, 24.5 ps | as above |
+| power, bench workload | goals 16.2 mW, 292 mW | 16.14 mW | 288.69 mW | 14.23, 256.37 mW at 889 ps | as above |
+| static IR drop | 1.0% tile, 2.0% top | 0.25% | 1.74% | 0.21%, 1.53% | as above |
+| router and DRC violations (DRC sampled) | 0 | 0 | 0 | 0, 0 | as above |
+| SLVT share | 20% | 14.0% | 4.2% | 10.5%, 10.7% | make check-vtmix-tile, check-vtmix-top in rb |
+| farthest clock leaf from its sinks | 10 um | 7.2 um | 4.5 um | 2.0, 6.4 um | make tile-check-leaves, top-check-leaves in rb |
+| flat timing across the hierarchy | 0; goal +5 ps hold at FF | | +7.3 ps SS, +5.3 ps FF | +26.9 ps SS, +6.2 ps FF | make flat-timing in rb |
+| tile views against flat timing | every class within 5 ps | | fails: +6.1 ps, tile to top hold at SS | within 5 ps | make timing-correlation in rb |
+| hold cells at the top | goal 2,716 | | 1,661 | 2,469 | make top-check-hold-cells in rb |
+| tile floorplan utilization | window to 58.5% | 57.90% | | 57.84% | make tile-check-floorplan in ra |
+| cells placed, taps and fill aside | | 24,906 | 26,443 | 24,810, 27,226 | as above |
 
-Where it stands (`runs/release_3_0_1250_trial_1.rst`,
+Done for the speed grade (`runs/release_3_0_1250_trial_1.rst`,
 `runs/release_3_0_1250_closure_1.rst`):
 
-| Goal | Tile | Top | Run |
-|---|---|---|---|
-| setup WNS at SS, at least +5 ps | +11.7 ps | +1.6 ps, missed (`eq_data` into `sub_sum`) | closure trials 10 and 12 |
-| hold WNS at FF, at least +5 ps | +6.8 ps | +6.9 ps | as above |
-| power, bench workload, at most 16.2 and 292 mW | 16.14 mW | not measured | trial 10 |
-| SLVT share, at most 20% | 14.0% | 5% to 8% | trials 10 to 12 |
-| top hold cells, at most 2,716 | | 1,723 | trial 12 |
-| clock slew at TT, at most 28 and 32 ps | 25.1 ps | 27.8 ps | trials 7 and 9 |
-| floorplan utilization, at most 58.5% | 57.84% | | trial 2 |
+* The trial sorted the failing endpoints at 800 ps by stage pair, before
+  repair, after sizing and after Vt. Sizing and Vt won every class that a
+  repair can change, the two classes known from 3.0 included, so no RTL
+  change was made.
+* Synthesized at 800 ps the tile's floorplan area left the window
+  (59.37%); it is synthesized for 889 ps (`TILE_SYNTH_PERIOD`), and speed
+  comes from the layout.
+* The tile's port budgets are constants per pin group, derived once from
+  the trial's flat and tile-alone timing: 600 ps outside but the scan
+  outputs (655 ps) and the stage 8 outputs (605 ps) (*Maratea-XTC physical
+  plan*, "Pin budgets of the 3.0-1250 speed grade").
+* SLVT cells with 20 ps of slack go back to LVT, which took the top from
+  22.6% to 4.2% SLVT and the tile's power under its goal; the top's hold
+  repair pads only missing ends (hold cells 2,847 to 1,661); the top's
+  registers see the clock one buffer later, which brought the tiles' stage
+  8 outputs into the group logic from +1.6 ps to past +8 ps.
+* The goals are committed in the sign-off configurations and the design
+  checks, and `make metal-release-faults` passed clean and failed on every
+  planted fault on the speed grade's layouts.
 
-The full sign-off command has not yet passed on the speed grade's layouts;
-see the closure record for what has run.
+Open: the timing correlation's miss. The flat worst path of that class is
+`u_tile_g3_w2/reg_rdata[3]` into `u_reg_bus.read_data[3]` at +93.3 ps of
+hold at SS, which the views read at +99.4 ps or more. Release 3.0 showed no
+such gap because the class's worst hold at SS was then 152 ps on a scan
+output; the later top registers of the speed grade brought the
+`reg_rdata` paths forward. The cause inside the view was not traced. The
+speed grade's digests, hand-off package and integration notes wait for a
+clean release run.
 
 ## Release 3.0
 
@@ -456,19 +486,26 @@ None of these fails a check.
 * The layout flow's abstracts still mark `rx_clk` and `fab_clk` as signal
   pins. The package's copies give them `USE CLOCK`, and its port check
   fails on a clock without it.
-* The top carries 2,469 hold cells, two thirds of them on its input
-  ports, whose minimum delay of 0 counts from the mean register arrival
-  while the derates act on the input registers' own branch of the tree.
-  Clocking those registers ahead of the tree cut them to 2,423 but cost
-  35 ps of tree skew and the top's setup, and was withdrawn.
-* The top's power is 256.37 mW against its 258 mW goal. Its own logic
-  grew by 2.0 mW over the trial with the cones that placement repair
-  rebuilt, which was not traced further.
-* The tile's hold at FF is +6.1 ps and flat hold across the hierarchy
-  +6.2 ps, little above the +5 ps goal, because the tile's hold repair
-  stops at its margin.
-* The tile's IR figure of 0.21% reflects its tree, not a better grid: the
-  grid's weak points (rail ends past the last strap) are unchanged.
+* The top carries 1,661 hold cells in 3.0-1250 (2,469 in 3.0), most of
+  them on its input ports, whose minimum delay of 0 counts from the mean
+  register arrival while the derates act on the input registers' own
+  branch of the tree. Cells put in at the tree stage are not taken out
+  when later stages no longer need them; the ECO sizes or removes them only
+  where setup needs it.
+* The speed grade's figures sit close to several goals: the top's hold at
+  FF is +5.3 ps (goal +5 ps) and its setup +8.2 ps (goal +5 ps), the
+  tile's power 16.14 mW (goal 16.2 mW) and the top's 288.69 mW (goal
+  292 mW).
+* The tile's pin budgets were derived from the trial's routed layouts, not
+  from the flat paths at global route that the plan names, since the flat
+  check estimates a placed layout's wires from placement and read the
+  top's long nets up to 180 ps worse. The stage 8 outputs' budget is held
+  to the tile's own goal, because their paths leave a fixed slice register
+  through a kept port buffer, so their flat slack stays the smallest of
+  the tile's groups.
+* The tile's IR figure (0.21% in 3.0, 0.25% in 3.0-1250) reflects its
+  tree, not a better grid: the grid's weak points (rail ends past the last
+  strap) are unchanged.
 * Each release run is compared with record rows written by an earlier
   `--record` run on a build of equal content, since the sign-off command
   refuses `--record` in a release run.
@@ -495,8 +532,8 @@ It runs the model tests, the four-state reset simulation, the tile's flow
 through global placement with its floorplan, scan, slice, spare and
 equivalence checks, the top's equivalence check, and the sign-off command's
 design, bench, coverage, mutant and early checks at both levels of the
-3.0 sources. On a clean clone of commit `ed23531` (release 3.0 signed off) with an
-empty HOME it took 1,019 s (`.ci/run`).
+3.0-1250 sources. On a clean clone of commit `792cebb` with an empty HOME
+it took 1,044 s (`.ci/run`).
 
 `make tile` and `make top` take each level from RTL to GDS and views, and
 `make top-early` takes the top to placement against stand-in views of the
@@ -510,6 +547,10 @@ metal-only release, against the files that it names, and `make
 metal-release-faults` shows each of them failing on a planted fault on a
 build's own layouts. `make compare-2.1` compares the 3.0 sources with
 release 2.1 read from its release commit (`runs/compare_2_1.rst`).
+`make units-3.0` holds every RTL unit to release 3.0's commit, `make
+tile-pin-budgets` writes the flat slack through every tile pin, from which
+`tests/flat_timing/derive_budgets.py` derives the tile's pin budgets, `make
+bench` runs the testbench on the RTL at the bench's own 889 ps,
 `make top-picture-leaves` draws the top's clock leaves and their
 registers, `make handoff` builds a hand-off package (`flow/handoff/README.rst`),
 and `make model-long` runs the 120M-word leak test of the model.
