@@ -12,7 +12,7 @@ both levels from RTL to GDS and views and ran both sign-off runs and the
 design checks (run ``rb``, *Release 3.0-1250, first release run*). Both
 sign-off runs gave SIGNOFF PASS with the release bars and every goal met,
 and every design check passed but the timing correlation, so the run
-exited 1 after RB_TOTAL s. The record rows had been written by ``--record``
+exited 1 after 4,624 s. The record rows had been written by ``--record``
 runs on build ``ra``, whose layouts equal ``rb``'s by content, because the
 command refuses ``--record`` in a release run.
 
@@ -29,8 +29,8 @@ command refuses ``--record`` in a release run.
      - 771 s
    * - ``top_3_0_1250_release_1``
      - ``signoff run signoff/xtc_top.toml --release -j 12``
-     - TOP_VERDICT
-     - TOP_TIME
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
+     - 2,458 s
 
 From the tile's run (check lines of its log, items of its report)::
 
@@ -55,7 +55,48 @@ From the tile's run (check lines of its log, items of its report)::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS xtc_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
 
-TOP_EXCERPT
+From the top's run::
+
+    PASS  slack        36 of 36 items passed, 323 s
+          setup/func/SS: 0.008191 ns (at least 0), scan_in[56] to u_tile_g3_w2/scan_in[0]
+          hold/func/FF: 0.005298 ns (at least 0), pt_in_data[79] to u_passthrough.west_stage[79]$_DFF_P_/D
+    PASS  clocks       16 of 16 items passed, 560 s
+          slew/func/TT: 25.5 ps (at most 32), u_passthrough.data_out[107]$_SDFF_PP0_/CLK; 0 of 2049 pins over
+          port_skew/func/SS/rx_clk: 0.01485 ns (at most 0.04), u_cfg_decoder.cfg_out_data[6]$_DFF_P_/CLK at 0.449, mean 0.4342; 0 of 614 port registers over
+    PASS  ir           2 of 2 items passed, 571 s
+          drop/VSS: 1.7416 % (at most 2), 12.2 mV at u_tile_g0_w3 (193.548, 71.862)
+    PASS  goals        9 of 9 items passed, 0 s
+          period_ns: 0.8 (at most 0.8)
+          power_mw: 288.69 (at most 292)
+          setup_slack_ns: 0.008191 (at least 0.005)
+          hold_slack_ns: 0.005298 (at least 0.005)
+    PASS  mutants      2 of 2 items passed, 1220 s
+          all: 100 % (at least 85), 30 of 30 caught (5 others proved equivalent)
+          control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    PASS  faults       12 of 12 items passed, 1151 s
+          flat_rx_clk_cut: the command exited with 2 and printed 'FLAT FAIL: setup slack'
+          top_slvt_over_limit: the command exited with 2 and printed 'VTMIX FAIL: SLVT 22.0%'
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS xtc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+From the design checks of the same run (``build/signoff/own-checks.log``)::
+
+    FLAT PASS: func/ss setup 7.3 hold 14.5, func/ff setup 144.5 hold 5.3, shift/ss setup 7607.3 hold 14.5, shift/ff setup 7744.5 hold 5.3 ps, every driver annotated
+    CORRELATION FAIL: tile_to_top hold at func SS reads +6.1 ps optimistic; tile_to_top hold at shift SS reads +6.1 ps optimistic
+    TOP VIEWS PASS: 72 of 72 rows within 5 ps, no input to output path in either
+    HOLD CELLS PASS: 1661 hold cells in build/xtc_top/final.def, limit 2716
+
+The steps (``build/signoff/steps.txt``)::
+
+    tile-layout 112 s exit 0
+    top-layout 160 s exit 0
+    tile-signoff 771 s exit 0
+    own-checks 1893 s exit 2
+    top-signoff 2458 s exit 0
+
+The correlation's miss is the check's own, as the release run's record
+shows: the path that sets the flat class figure reads within 0.7 ps with
+the views.
 
 The speed grade's trial and closure ran the sign-off command without the
 release bars on their layouts (*3.0-1250 trial at 800 ps*, *3.0-1250

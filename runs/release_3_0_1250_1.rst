@@ -37,9 +37,10 @@ Runs
      - a fresh clone of ``b98c1a6``, ``build/`` linked to the empty folder
        ``/var/cache/xtc-build-rb``: one uninterrupted ``make signoff
        SIGNOFF_FLAGS=--release``
-     - running at this writing
-     - tile SIGNOFF PASS (29 checks, 771 s); top: see the sign-off record; every
-       design check passed but ``timing-correlation``; exit 1
+     - 4,624 s
+     - tile SIGNOFF PASS (29 checks, 771 s); top SIGNOFF PASS (31 checks,
+       2,458 s); every design check passed but ``timing-correlation``
+       (design checks 1,893 s); exit 1
 
 The sign-off command refuses ``--record`` in a release run, so the record
 rows were renewed first on ``ra``, as for 3.0. CI (``.ci/run`` with an
@@ -266,16 +267,29 @@ modes::
 With the views the class's worst hold at SS is the scan output
 ``scan_out[51]`` at +99.4 ps, which flat timing reads at +98.7 ps. Flat,
 the class's worst is ``u_tile_g3_w2/reg_rdata[3]`` into
-``u_reg_bus.read_data[3]`` at +93.3 ps, so the views read that path at
-+99.4 ps or more, at least 6.1 ps better. At FF, where hold binds, the
-class agrees (+48.9 ps with the views, +48.7 ps flat, on ``reg_rdata[3]``).
-In release 3.0 the class's worst hold at SS was +152.0 ps on a scan output
-and agreed within 0.1 ps: the one more clock buffer on the top registers'
-side, which the speed grade needed for setup, took some 55 ps off these
-hold figures and brought the ``reg_rdata`` paths forward. What in the
-tile's view of ``reg_rdata`` reads 6 ps long at SS was not traced. Every
-other class agrees within 3.0 ps, and the check on the top's own views
-(``make top-view-correlation``) passed, 72 of 72 rows within 5 ps.
+``u_reg_bus.read_data[3]`` at +93.3 ps. That path was timed again with the
+views after the run, in a session set up as the check's (the same netlist,
+SPEF, SDC and views, with one ``report_checks -through`` added): +94.0 ps,
+0.7 ps from flat. The views do not read it 6.1 ps better. The check's
+classes take one path per endpoint, the worst, and with the views the
+worst hold path into ``u_reg_bus.read_data[3]`` comes from
+``u_cfg_decoder.top_rdata[3]`` (+93.9 ps, class ``top``), so the tile's
+path into that register, 0.1 ps behind it, stood in no class; flat, the
+tile's path is that endpoint's worst and sets the class. The miss is the
+check's: its class figures can part where two paths of different classes
+end on one register within a few ps of each other, although each path
+agrees. At FF, where hold binds, the class agrees (+48.9 ps with the
+views, +48.7 ps flat). In release 3.0 the class's worst hold at SS was
++152.0 ps on a scan output, far from any such pair: the one more clock
+buffer on the top registers' side, which the speed grade needed for
+setup, took some 55 ps off these hold figures. Every other class agrees
+within 3.0 ps, and the check on the top's own views (``make
+top-view-correlation``) passed, 72 of 72 rows within 5 ps.
+
+The check is to be mended before the next release run: each class's worst
+path in one session must also be timed in the other, so that both gaps are
+taken on the same paths. The layouts need not change, so the record rows of
+``ra`` stand for them.
 
 The design checks that passed: the routed floorplan and layer checks,
 spares with none used, feeds, the four-state reset, scan shift through all
@@ -319,4 +333,7 @@ Weaknesses and misses
   setup needs it.
 - DRC is sampled as before, and mutants 5 (tile) and 101 (top) survive, as
   in 3.0.
-- The timing correlation's miss above is open, and with it the release.
+- The timing correlation's miss is open, and with it the release: the
+  check compares class figures that can come from different paths, and
+  must be mended and seen to fail on a bad input before the next release
+  run.

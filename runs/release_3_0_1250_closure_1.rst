@@ -132,10 +132,11 @@ What was found
   top's registers by one stage: the stage 8 class went from +1.6 ps to
   over +8.2 ps, and the paths into the tiles, which had 144 ps or more of
   flat slack, gave up the same. It also took some 55 ps off the hold at SS
-  of the paths from the tiles into the top, which made the tile's
-  ``reg_rdata`` paths the worst of that class, where the tile's views read
-  them 6.1 ps better than flat timing: the miss of the first release run.
-  The quick runs of the closure do not run that check.
+  of the paths from the tiles into the top, which brought the tile's
+  ``reg_rdata`` paths level with the top's own paths into
+  ``u_reg_bus.read_data``, where the timing correlation's class figures
+  parted: the miss of the first release run. The quick runs of the closure
+  do not run that check.
 - **The top's scan inputs to the north row of tiles.** ``scan_in`` reaches
   a tile of row 3 through one repeater. The top's hold repair at the tree
   stage put an ``HB4`` (133 ps at SS) and later an ``HB1`` (90 ps) on the

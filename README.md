@@ -46,16 +46,16 @@ Its first release run, one uninterrupted `make signoff
 SIGNOFF_FLAGS=--release` on a fresh clone of commit `b98c1a6` with `build/`
 linked to an empty folder (build `rb`), gave SIGNOFF PASS with the release
 bars at both levels, every goal met, and every design check passed but
-one: the timing correlation, which found the tile's views 6.1 ps
-optimistic against flat timing on the class of paths from the tiles into
-the top at SS hold (tolerance 5 ps). The run therefore exited 1, and the
-speed grade is not signed off (`runs/release_3_0_1250_1.rst`). The record
+one: the timing correlation, whose class figure for the paths from the
+tiles into the top at SS hold read 6.1 ps better with the views than flat
+(tolerance 5 ps). The run therefore exited 1, and the speed grade is not
+signed off (`runs/release_3_0_1250_1.rst`). The record
 rows were written first by `--record` runs on build `ra`, whose layouts
 equal `rb`'s by content. `signoff/pending` is empty.
 
 | Target | Limit or goal | Tile 3.0-1250 | Top 3.0-1250 | 3.0 (tile, top) | Run |
 |---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | PASS | TOP_RB_VERDICT | PASS, PASS | tile_3_0_1250_release_1, top_3_0_1250_release_1 |
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS, PASS | tile_3_0_1250_release_1, top_3_0_1250_release_1 |
 | period | 889 ps limit; goal 800 ps | 800 ps | 800 ps | 889, 889 ps | as above |
 | setup WNS, SS | 0; goal +5 ps | +11.7 ps | +8.2 ps | +28.2, +26.0 ps | as above |
 | hold WNS, FF | 0; goal +5 ps | +6.8 ps | +5.3 ps | +6.1, +9.3 ps | as above |
@@ -95,14 +95,17 @@ Done for the speed grade (`runs/release_3_0_1250_trial_1.rst`,
   checks, and `make metal-release-faults` passed clean and failed on every
   planted fault on the speed grade's layouts.
 
-Open: the timing correlation's miss. The flat worst path of that class is
-`u_tile_g3_w2/reg_rdata[3]` into `u_reg_bus.read_data[3]` at +93.3 ps of
-hold at SS, which the views read at +99.4 ps or more. Release 3.0 showed no
-such gap because the class's worst hold at SS was then 152 ps on a scan
-output; the later top registers of the speed grade brought the
-`reg_rdata` paths forward. The cause inside the view was not traced. The
-speed grade's digests, hand-off package and integration notes wait for a
-clean release run.
+Open: the timing correlation's miss, which is the check's. Flat, the
+class's worst is `u_tile_g3_w2/reg_rdata[3]` into `u_reg_bus.read_data[3]`
+at +93.3 ps of hold at SS; timed again with the views the same path reads
++94.0 ps, 0.7 ps apart. The check takes one path per endpoint, and with
+the views that register's worst path comes from the top's own
+`u_cfg_decoder.top_rdata[3]` (+93.9 ps), so the tile's path stood in no
+class there. The check is to be mended to compare each class's worst paths
+in both sessions, and seen to fail on a bad input, before the next
+release run; the layouts and record rows need not change. The speed
+grade's digests, hand-off package and integration notes wait for a clean
+release run.
 
 ## Release 3.0
 
@@ -496,6 +499,11 @@ None of these fails a check.
   FF is +5.3 ps (goal +5 ps) and its setup +8.2 ps (goal +5 ps), the
   tile's power 16.14 mW (goal 16.2 mW) and the top's 288.69 mW (goal
   292 mW).
+* The timing correlation check (`make timing-correlation`) takes one path
+  per endpoint into its classes, so a class's figure can come from
+  different paths in the two sessions where paths of two classes end on
+  one register within a few ps. It failed the speed grade's first release
+  run that way (`runs/release_3_0_1250_1.rst`) and is to be mended.
 * The tile's pin budgets were derived from the trial's routed layouts, not
   from the flat paths at global route that the plan names, since the flat
   check estimates a placed layout's wires from placement and read the
