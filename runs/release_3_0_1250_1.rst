@@ -44,8 +44,8 @@ Runs
 
 The sign-off command refuses ``--record`` in a release run, so the record
 rows were renewed first on ``ra``, as for 3.0. CI (``.ci/run`` with an
-empty HOME) passed on a clean clone of ``792cebb`` in 1,044 s; the later
-commits before the release are the record rows and documents.
+empty HOME) passed on a clean clone of ``792cebb`` in 1,044 s, and again on
+``925e995``, after the release run's documents, in 1,028 s.
 
 Goals
 -----
@@ -297,6 +297,36 @@ spares with none used, feeds, the four-state reset, scan shift through all
 setup +7.3 ps, func FF hold +5.3 ps), the top views (72 of 72), the clock
 leaves (7.2 um, 4.5 um), the output port buffers, the routed equivalence
 of both levels and the top's hold cells (1,661).
+
+The speed grade's new checks, seen to fail
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``make top-check-hold-cells``
+     - release 3.0's routed top (``r7``, 2,469 hold cells) against a limit
+       of 2,400
+     - ``HOLD CELLS FAIL: 2469 hold cells ... limit 2400``, exit 1
+   * - ``make units-3.0``
+     - ``SPEED_GRADE_CHANGED_UNITS=rtl/top/xtc_group.sv``, a unit declared
+       changed that equals 3.0's
+     - ``UNITS FAIL: 1 faults against release 3.0``, exit 2
+   * - ``make flat-timing`` with its hold goal
+     - ``FLAT_HOLD_GOAL=6`` on ``rb``'s layouts, whose flat hold at FF is
+       +5.3 ps (run after the release run, in its clone; 585 s)
+     - ``FLAT FAIL: hold slack 5.3 ps, under the goal of 6 ps (func/ff,
+       shift/ff)``, exit 2
+   * - ``tests/flat_timing/derive_budgets.py``
+     - an empty tile-alone table
+     - ``BUDGETS FAIL: groups in one table only: ...``, exit 1
+
+That last flat run replaced the release run's flat results in ``rb``'s
+``build/flat_timing/routed``; the release run's own lines stand in its
+``build/signoff/own-checks.log``.
 
 Base, hand-off and pictures
 ---------------------------

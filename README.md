@@ -540,8 +540,8 @@ It runs the model tests, the four-state reset simulation, the tile's flow
 through global placement with its floorplan, scan, slice, spare and
 equivalence checks, the top's equivalence check, and the sign-off command's
 design, bench, coverage, mutant and early checks at both levels of the
-3.0-1250 sources. On a clean clone of commit `792cebb` with an empty HOME
-it took 1,044 s (`.ci/run`).
+3.0-1250 sources. On a clean clone of commit `925e995` with an empty HOME
+it took 1,028 s (`.ci/run`).
 
 `make tile` and `make top` take each level from RTL to GDS and views, and
 `make top-early` takes the top to placement against stand-in views of the
