@@ -132,7 +132,9 @@ proc reference_pins {} {
 # PATH CLASSES
 # Each endpoint's worst path is sorted by where it starts and ends. A filter on the start points would cost a
 # search of the whole design for each class. Where a class also has a better path to the same endpoint, only the
-# worse one is seen, so a class figure can read high but never low.
+# worse one is seen, so a class figure can read high but never low. Two sessions can so miss a class's worst path
+# at different endpoints: the timing correlation therefore times each session's worst path of a class in the
+# other session too.
 set classes {top_to_tile tile_to_top exchange inside_tiles top}
 
 proc level {pin} {
@@ -149,17 +151,61 @@ proc path_class {from to} {
   return [expr {$from eq $to ? "inside_tiles" : "exchange"}]
 }
 
-# With the tiles as macros, the pins of a tile that a data path crosses are points of the path. A path found by
-# an earlier search is gone once the next one starts, so its pins are read at once.
+# The tile pins that a data path crosses. With the tiles as macros these are points of the path. Flat, the points
+# are cell pins only, and a net arc from one level to another crosses the tile's port: the net of the cell pin inside
+# the tile bears the port's name, since a port is a net of its module. A crossing that can't be named is returned as
+# a fault, which only the timing correlation needs. A path found by an earlier search is gone once the next one
+# starts, so its pins are read at once.
 proc tile_pins {path} {
   set pins {}
+  set fault ""
+  set previous ""
   foreach point [get_property $path points] {
-    set name [get_full_name [get_property $point pin]]
-    if {[regexp {^u_tile_g\d+_w\d+/[^/]+$} $name] && [lindex $pins end] ne $name} {
-      lappend pins $name
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {[regexp {^u_tile_g\d+_w\d+/[^/]+$} $name]} {
+      if {[lindex $pins end] ne $name} {
+        lappend pins $name
+      }
+      set previous ""
+      continue
     }
+    if {$previous ne "" && [level $previous] ne [level $pin]} {
+      foreach side [list $previous $pin] {
+        if {[level $side] eq "top"} {
+          continue
+        }
+        set port [get_full_name [get_nets -of_objects $side]]
+        set hier [get_pins -quiet $port]
+        if {[llength $hier] != 1 || ![get_property $hier is_hierarchical]} {
+          set fault "the path crosses a tile edge at [get_full_name $side], whose net $port is no tile pin"
+        } elseif {[lindex $pins end] ne $port} {
+          lappend pins $port
+        }
+      }
+    }
+    set previous $pin
   }
-  return $pins
+  return [list $pins $fault]
+}
+
+# A path point by name: a port, or else a pin.
+proc object {name} {
+  set object [get_ports -quiet $name]
+  if {$object eq ""} {
+    set object [get_pins -quiet $name]
+  }
+  if {[llength $object] != 1} {
+    fail "the path point $name is not in the netlist"
+  }
+  return $object
+}
+
+# The start of a path as a -from object: a port, or the cell of a pin, so that a register's start is found from
+# whichever of its pins the timer names.
+proc start_object {name} {
+  set object [object $name]
+  return [expr {[get_ports -quiet $name] ne "" ? $object : [get_cells -of_objects $object]}]
 }
 
 proc sort_classes {} {
@@ -178,7 +224,7 @@ proc sort_classes {} {
         }
       }
       if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
-        dict set worst $class [list $slack $start $end [tile_pins $path]]
+        dict set worst $class [list $slack $start $end {*}[tile_pins $path]]
       }
     }
     foreach class $classes {
@@ -186,10 +232,13 @@ proc sort_classes {} {
         dict set result class $class $check none
         continue
       }
-      lassign [dict get $worst $class] slack start end through
+      lassign [dict get $worst $class] slack start end through fault
       dict set result class $class $check [figure $slack]
       dict set result class $class ${check}_path [list [get_full_name $start] [get_full_name $end]]
       dict set result class $class ${check}_through $through
+      if {$fault ne ""} {
+        dict set result class $class ${check}_through_fault $fault
+      }
       report_checks -path_delay $side -from $start -to $end \
         -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $out_dir ${class}_$check.rpt]
     }

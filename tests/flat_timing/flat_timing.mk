@@ -10,6 +10,7 @@ flat_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(FLAT_
 FLAT_LIBS_ss = $(call flat_libs,$(LIB_FILES))
 FLAT_LIBS_ff = $(call flat_libs,$(FAST_LIB_FILES))
 FLAT_MACRO_LEF ?= build/xtc_tile/views/xtc_tile.lef
+FLAT_TILE_VIEW = $(dir $(FLAT_MACRO_LEF))xtc_tile_%.lib
 
 # ROUTED AND PLACED LAYOUTS
 # The layouts are named by absolute path, so that a stale one never starts the layout flow from here.
@@ -50,10 +51,12 @@ define flat_extract
 	  || echo "FLAT FAIL: extraction of $(1) stopped, see $(5)/$(1)_extract.log"; exit 1; }
 endef
 
-# Usage: $(call flat_sessions,DIR,OUT,TILE_DEF,TOP_DEF,PARASITICS,MODES[,SHIFT_TILE_LIB])
+# Usage: $(call flat_sessions,DIR,OUT,TILE_DEF,TOP_DEF,PARASITICS,MODES[,SHIFT_TILE_LIB[,TILE_RESULTS]])
 # Each scene is timed first with the tiles as macros, as sign-off times the top, and then flat with that session's
 # reference pins. The two corners of a mode run side by side on one thread each. SHIFT_TILE_LIB, with % for the
 # corner, names the tile's Liberty of shift mode; without it both modes read the func views beside the LEF.
+# TILE_RESULTS names the folder of the tile alone's sessions (tile_MODE_CORNER), whose worst paths are then timed
+# flat too.
 define flat_sessions
 	rm -rf $(foreach mode,$(6),$(2)/$(mode)_ss $(2)/$(mode)_ff)
 	@for mode in $(6); do \
@@ -61,7 +64,7 @@ define flat_sessions
 	    dir=$(2)/$${mode}_$${corner}; mkdir -p $$dir/views; \
 	    if [ $$corner = ss ]; then libs="$(FLAT_LIBS_ss)"; else libs="$(FLAT_LIBS_ff)"; fi; \
 	    if [ $$mode = func ]; then sdc=$(FLAT_SDC_func); else sdc=$(FLAT_SDC_shift); fi; \
-	    tile_lib=$(dir $(FLAT_MACRO_LEF))xtc_tile_$$corner.lib; \
+	    tile_lib=$(subst %,$$corner,$(FLAT_TILE_VIEW)); \
 	    if [ $$mode = shift ] && [ -n "$(7)" ]; then tile_lib=$(subst %,$$corner,$(7)); fi; \
 	    { FLAT_LEVEL=top FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$dir/views FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
 	        FLAT_TILE_LIB=$$tile_lib FLAT_MACRO_LEF=$(FLAT_MACRO_LEF) \
@@ -70,7 +73,7 @@ define flat_sessions
 	        > $$dir/views/session.log 2>&1; \
 	      FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$dir FLAT_LIBS="$$libs" FLAT_SDC=$$sdc FLAT_PARASITICS=$(5) \
 	        FLAT_HOLD_GOAL=$(FLAT_HOLD_GOAL) FLAT_PIN_BUDGETS=$(FLAT_PIN_BUDGETS) \
-	        FLAT_VIEW_RESULT=$$dir/views/result.tcl \
+	        FLAT_VIEW_RESULT=$$dir/views/result.tcl $(if $(8),FLAT_TILE_RESULT=$(8)/tile_$${mode}_$${corner}/result.tcl) \
 	        FLAT_TILE_DEF=$(3) FLAT_TOP_DEF=$(4) FLAT_TILE_PLACED=$(FLAT_TILE_PLACED) FLAT_TOP_PLACED=$(FLAT_TOP_PLACED) \
 	        FLAT_TILE_NETLIST=$(1)/xtc_tile.v FLAT_TOP_NETLIST=$(1)/xtc_top.v \
 	        FLAT_TILE_SPEF=$(1)/xtc_tile.spef FLAT_TOP_SPEF=$(1)/xtc_top.spef \
@@ -136,7 +139,11 @@ tile-pin-budgets: $(FLAT_LIBS_ss) $(FLAT_LIBS_ff)
 # The top with the tile's Liberty against flat timing, class by class, at SS and FF in each mode of CORR_MODES. The
 # tile alone, with its own SDC of the mode, stands against the flat figure of the paths inside the tiles. Shift
 # mode reads the tile's shift views of the hand-off flow. It reads the routed check's extraction, and its sessions
-# are its own, so that a flat check on other inputs leaves it untouched.
+# are its own, so that a flat check on other inputs leaves it untouched. Each session takes only the worst path of
+# each endpoint, so a class's worst path in one session can hide behind another class's path in the other. Each
+# class's worst path of either session is therefore timed in the other as well: flat timing times the worst paths of
+# the top with the tile's Liberty and of the tile alone, and a second session of each (flat_paths) times flat
+# timing's worst paths.
 CORR_DIR ?= $(FLAT_DIR)/correlation
 CORR_MODES ?= func shift
 CORR_TILE_SDC ?= constraints/xtc_tile_func.sdc
@@ -144,20 +151,40 @@ CORR_TILE_SHIFT_SDC ?= constraints/xtc_tile_shift.sdc
 CORR_SHIFT_TILE_LIB ?= $(HANDOFF)/xtc_tile/xtc_tile_shift_%.lib
 CORR_TOLERANCE ?= 5
 
-timing-correlation: $(FLAT_DIR)/routed/xtc_tile.spef $(FLAT_DIR)/routed/xtc_top.spef $(FLAT_SCRIPTS) \
-  tests/flat_timing/correlation.tcl $(FLAT_LIBS_ss) $(FLAT_LIBS_ff)
-	rm -rf $(foreach mode,$(CORR_MODES),$(CORR_DIR)/tile_$(mode)_ss $(CORR_DIR)/tile_$(mode)_ff)
+# Usage: $(call corr_tile_sessions,OUT_SUFFIX,EXTRA_ENV): the tile alone in every mode and corner, side by side.
+define corr_tile_sessions
 	@for mode in $(CORR_MODES); do \
 	  if [ $$mode = func ]; then sdc=$(CORR_TILE_SDC); else sdc=$(CORR_TILE_SHIFT_SDC); fi; \
 	  for corner in ss ff; do \
 	    if [ $$corner = ss ]; then libs="$(FLAT_LIBS_ss)"; else libs="$(FLAT_LIBS_ff)"; fi; \
-	    mkdir -p $(CORR_DIR)/tile_$${mode}_$$corner; \
-	    FLAT_LEVEL=tile FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CORR_DIR)/tile_$${mode}_$$corner FLAT_LIBS="$$libs" \
-	      FLAT_SDC=$$sdc FLAT_NETLIST=$(FLAT_DIR)/routed/xtc_tile.v FLAT_SPEF=$(FLAT_DIR)/routed/xtc_tile.spef \
+	    out=$(CORR_DIR)/tile_$${mode}_$$corner$(1); mkdir -p $$out; \
+	    FLAT_LEVEL=tile FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$out FLAT_LIBS="$$libs" \
+	      FLAT_SDC=$$sdc FLAT_NETLIST=$(FLAT_DIR)/routed/xtc_tile.v FLAT_SPEF=$(FLAT_DIR)/routed/xtc_tile.spef $(2) \
 	      taskset -c $(FLAT_CPUS) openroad -threads 1 -no_splash -exit tests/flat_timing/view_timing.tcl \
-	      > $(CORR_DIR)/tile_$${mode}_$$corner/session.log 2>&1 & \
+	      > $$out/session.log 2>&1 & \
 	  done; \
 	done; \
 	wait
-	$(call flat_sessions,$(FLAT_DIR)/routed,$(CORR_DIR),$(FLAT_TILE_DEF),$(FLAT_TOP_DEF),extract,$(CORR_MODES),$(CORR_SHIFT_TILE_LIB))
+endef
+
+timing-correlation: $(FLAT_DIR)/routed/xtc_tile.spef $(FLAT_DIR)/routed/xtc_top.spef $(FLAT_SCRIPTS) \
+  tests/flat_timing/correlation.tcl $(FLAT_LIBS_ss) $(FLAT_LIBS_ff)
+	rm -rf $(foreach mode,$(CORR_MODES),$(CORR_DIR)/tile_$(mode)_ss $(CORR_DIR)/tile_$(mode)_ff)
+	$(call corr_tile_sessions)
+	$(call flat_sessions,$(FLAT_DIR)/routed,$(CORR_DIR),$(FLAT_TILE_DEF),$(FLAT_TOP_DEF),extract,$(CORR_MODES),$(CORR_SHIFT_TILE_LIB),$(CORR_DIR))
+	$(call corr_tile_sessions,/flat_paths,FLAT_PATHS=$(CORR_DIR)/$${mode}_$$corner/result.tcl)
+	@for mode in $(CORR_MODES); do \
+	  if [ $$mode = func ]; then sdc=$(FLAT_SDC_func); tile_lib=$(FLAT_TILE_VIEW); else sdc=$(FLAT_SDC_shift); tile_lib=$(CORR_SHIFT_TILE_LIB); fi; \
+	  for corner in ss ff; do \
+	    if [ $$corner = ss ]; then libs="$(FLAT_LIBS_ss)"; else libs="$(FLAT_LIBS_ff)"; fi; \
+	    out=$(CORR_DIR)/$${mode}_$$corner/flat_paths; mkdir -p $$out; \
+	    FLAT_LEVEL=top FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$out FLAT_LIBS="$$libs" FLAT_SDC=$$sdc \
+	      FLAT_TILE_LIB=$$(echo $$tile_lib | sed "s/%/$$corner/") FLAT_MACRO_LEF=$(FLAT_MACRO_LEF) \
+	      FLAT_NETLIST=$(FLAT_DIR)/routed/xtc_top.v FLAT_SPEF=$(FLAT_DIR)/routed/xtc_top.spef \
+	      FLAT_PATHS=$(CORR_DIR)/$${mode}_$$corner/result.tcl \
+	      taskset -c $(FLAT_CPUS) openroad -threads 1 -no_splash -exit tests/flat_timing/view_timing.tcl \
+	      > $$out/session.log 2>&1 & \
+	  done; \
+	done; \
+	wait
 	tclsh tests/flat_timing/correlation.tcl $(CORR_DIR) $(CORR_TOLERANCE) $(CORR_MODES)

@@ -129,17 +129,6 @@ dict for {clock entry} [dict get $views reference] {
 # SIGN-OFF'S PATHS
 # The worst path of each class with the tile's Liberty is timed again flat, from the same start, through the same
 # tile pins and to the same end, where these lie at the top.
-proc object {name} {
-  set object [get_ports -quiet $name]
-  if {$object eq ""} {
-    set object [get_pins -quiet $name]
-  }
-  if {[llength $object] != 1} {
-    fail "the path point $name is not in the flat netlist"
-  }
-  return $object
-}
-
 # Flat, a tile pin is a hierarchical pin, and two of them can share a top net with no cell between, which a search
 # through both in turn never matches. Each is replaced by the tile's own cell pins on the port's net inside: the
 # driver of an output, the loads of an input.
@@ -165,8 +154,7 @@ dict for {class checks} [dict get $views class] {
     lassign [dict get $checks ${check}_path] start end
     set options {}
     if {![regexp {^u_tile_g\d+_w\d+/} $start]} {
-      set object [object $start]
-      lappend options -from [expr {[get_ports -quiet $start] ne "" ? $object : [get_cells -of_objects $object]}]
+      lappend options -from [start_object $start]
     }
     foreach pin [dict get $checks ${check}_through] {
       lappend options -through [inside_pins $pin]
@@ -180,6 +168,43 @@ dict for {class checks} [dict get $views class] {
       report_checks -path_delay $side {*}$options -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
         > [file join $out_dir ${class}_${check}_views_path.rpt]
     }
+  }
+}
+
+# The tile alone's worst path between two of its registers is timed again flat in each of the 16 tiles, and the
+# worst of them kept, where the timing correlation gives the tile alone's result (FLAT_TILE_RESULT).
+if {[info exists ::env(FLAT_TILE_RESULT)] && $::env(FLAT_TILE_RESULT) ne ""} {
+  if {![file readable $::env(FLAT_TILE_RESULT)]} {
+    fail "missing input $::env(FLAT_TILE_RESULT)"
+  }
+  set file [open $::env(FLAT_TILE_RESULT)]
+  set text [read $file]
+  close $file
+  if {[llength $text] != 3 || [lrange $text 0 1] ne {set result}} {
+    fail "can't read $::env(FLAT_TILE_RESULT)"
+  }
+  set alone [lindex $text 2]
+  foreach side {max min} check {setup hold} {
+    if {![dict exists $alone class inside_tiles ${check}_path]} {
+      continue
+    }
+    lassign [dict get $alone class inside_tiles ${check}_path] start end
+    set worst ""
+    foreach tile $tiles {
+      set options [list -from [start_object $tile/$start] -to [object $tile/$end]]
+      set slack [worst_slack $side {*}$options]
+      if {$slack ne "" && ($worst eq "" || $slack < [lindex $worst 0])} {
+        set worst [list $slack $options]
+      }
+    }
+    if {$worst eq ""} {
+      dict set result pair inside_tiles $check none
+      continue
+    }
+    lassign $worst slack options
+    dict set result pair inside_tiles $check [figure $slack]
+    report_checks -path_delay $side {*}$options -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+      > [file join $out_dir inside_tiles_${check}_tile_path.rpt]
   }
 }
 

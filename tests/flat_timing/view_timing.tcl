@@ -71,7 +71,67 @@ check_annotation
 
 # SLACK
 slack_by_clock
-if {$level eq "top"} {
+if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
+  # FLAT TIMING'S PATHS
+  # The timing correlation's second session of a scene times flat timing's worst path of each class again: at the
+  # top with the tile's Liberty from the same start, through the same tile pins and to the same end, where these lie
+  # at the top; the tile alone between the same two registers, for the paths inside the tiles.
+  require_files [list $::env(FLAT_PATHS)]
+  set file [open $::env(FLAT_PATHS)]
+  set text [read $file]
+  close $file
+  if {[llength $text] != 3 || [lrange $text 0 1] ne {set result}} {
+    fail "can't read $::env(FLAT_PATHS)"
+  }
+  set flat [lindex $text 2]
+  if {![dict exists $flat class]} {
+    fail "$::env(FLAT_PATHS) has no path classes"
+  }
+  dict set result inputs flat_paths $::env(FLAT_PATHS)
+  dict for {class checks} [dict get $flat class] {
+    if {($class eq "inside_tiles") != ($level eq "tile")} {
+      continue
+    }
+    foreach side {max min} check {setup hold} {
+      if {![dict exists $checks ${check}_path]} {
+        continue
+      }
+      lassign [dict get $checks ${check}_path] start end
+      set options {}
+      if {$level eq "tile"} {
+        if {![regsub {^u_tile_g\d+_w\d+/} $start {} start] || ![regsub {^u_tile_g\d+_w\d+/} $end {} end]} {
+          fail "the flat path of $class $check from $start to $end does not lie inside a tile"
+        }
+        lappend options -from [start_object $start] -to [object $end]
+      } else {
+        if {![dict exists $checks ${check}_through]} {
+          fail "$::env(FLAT_PATHS) gives no tile pins for the path of $class $check"
+        }
+        if {[dict exists $checks ${check}_through_fault]} {
+          fail "flat timing's path of $class $check can't be followed: [dict get $checks ${check}_through_fault]"
+        }
+        set through [dict get $checks ${check}_through]
+        if {![regexp {^u_tile_g\d+_w\d+/} $start]} {
+          lappend options -from [start_object $start]
+        } elseif {![llength $through]} {
+          fail "the flat path of $class $check starts in a tile and crosses no tile pin"
+        }
+        foreach pin $through {
+          lappend options -through [object $pin]
+        }
+        if {![regexp {^u_tile_g\d+_w\d+/} $end]} {
+          lappend options -to [object $end]
+        }
+      }
+      set slack [worst_slack $side {*}$options]
+      dict set result reverse $class $check [figure $slack]
+      if {$slack ne ""} {
+        report_checks -path_delay $side {*}$options -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+          > [file join $out_dir ${class}_${check}_flat_path.rpt]
+      }
+    }
+  }
+} elseif {$level eq "top"} {
   sort_classes
 } else {
   # Alone, the tile's paths between two of its registers stand for the flat check's inside_tiles class.
@@ -106,8 +166,15 @@ foreach clock {rx_clk fab_clk} {
     puts "$label: $clock, setup [dict get $result clock $clock setup], hold [dict get $result clock $clock hold] ps"
   }
 }
-dict for {class checks} [dict get $result class] {
-  puts [format "%s: %-13s setup %7s ps, hold %7s ps" $label $class [dict get $checks setup] [dict get $checks hold]]
+foreach key {class reverse} {
+  if {![dict exists $result $key]} {
+    continue
+  }
+  dict for {class checks} [dict get $result $key] {
+    set figures [lmap check {setup hold} {expr {[dict exists $checks $check] ? [dict get $checks $check] : "-"}}]
+    puts [format "%s: %-13s setup %7s ps, hold %7s ps%s" $label $class {*}$figures \
+      [expr {$key eq "reverse" ? " on flat timing's path" : ""}]]
+  }
 }
 save_result
 exit [expr {[llength [dict get $result faults]] > 0}]
