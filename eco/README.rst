@@ -17,6 +17,10 @@ through ``METAL_BASE_DIGESTS``.
      - release 3.0, release build ``r7``
      - ``python3 flow/checks/base_digests.py --build build --write
        eco/base_3_0.sha256`` on that build
+   * - ``base_3_0_1250.sha256``
+     - release 3.0-1250, release build ``rc``
+     - ``python3 flow/checks/base_digests.py --build build --write
+       eco/base_3_0_1250.sha256`` on that build
 
 The list is generated: it is never edited by hand. Release 2.0's list,
 the base of 2.1, stands at 2.1's release commit ``369481b`` as

@@ -53,3 +53,5 @@ tile_3_0_1250_record_1,xtc_tile,signoff,11.7,0.0,6.8,,0,3304
 top_3_0_1250_record_1,xtc_top,signoff,8.2,0.0,5.3,0,0,3429
 tile_3_0_1250_release_1,xtc_tile,signoff,11.7,0.0,6.8,,0,3304
 top_3_0_1250_release_1,xtc_top,signoff,8.2,0.0,5.3,0,0,3429
+tile_3_0_1250_release_2,xtc_tile,signoff,11.7,0.0,6.8,,0,3304
+top_3_0_1250_release_2,xtc_top,signoff,8.2,0.0,5.3,0,0,3429
