@@ -383,7 +383,7 @@ and where.
        design files; no bench argument sets the period.
      - Both design files at 0.8 ns and the bench's ``plusargs`` unchanged;
        the bench and power checks of both levels at 800 ps in the record
-       runs (``ra``) and the first release run (*Release 3.0-1250, first
+       runs (``ra``) and both release runs (*Release 3.0-1250, second
        release run*): 16.14 mW and 288.69 mW.
    * - S3
      - medium
@@ -395,8 +395,9 @@ and where.
      - ``VTMIX_LIMIT`` 20, both Vt faults at 22% and
        ``tests/faults/rx_clk_period_cut.patch`` patching ``set rx_period``
        (commit of the SDC change); the ``faults`` check passed at both
-       levels in the record runs and the first release run, the period fault
-       included at the release bars (*Release 3.0-1250, first release run*)
+       levels in the record runs and both release runs, the period fault
+       included at the release bars (*Release 3.0-1250, second release
+       run*)
    * - S4
      - medium
      - The plan's examples of RTL moves gain nothing; the worst classes are

@@ -60,11 +60,11 @@ Release 3.0 is a new base of both levels with the 2.1 function in its RTL
   (16.1 ps), power 256.37 mW on the bench workload (261.46 mW), static IR
   drop 1.53% (1.57%), SLVT 10.7% of the top's cells (24.4%).
 
-The 3.0-1250 speed grade is release 3.0's function at 800 ps (1.25 GHz), a
-new base of both levels. It is not yet released: its first release run
-failed one design check (*Release 3.0-1250, first release run*), and no
-package has been made. Its figures below are those of that run's layouts
-(build ``rb``), for planning. For the chip the changes would be:
+Release 3.0-1250 is release 3.0's function at 800 ps (1.25 GHz), a new
+base of both levels (*Release 3.0-1250, second release run*). Its package
+stands beside 3.0's, and the chip takes one of the two parts. Its figures
+below are those of its release build ``rc``. For the chip the changes from
+3.0 are:
 
 * ``rx_clk`` runs at 1.25 GHz (800 ps) in ``func`` mode; ``fab_clk``
   (1.0 GHz), the pass-through and scan shift at 100 MHz are unchanged. A
@@ -86,16 +86,26 @@ package has been made. Its figures below are those of that run's layouts
   (3.0: 1.53%).
 * The top's abstract is unchanged: ``lef_pins_same.py`` found its 1,317
   pins and 1,369 port shapes equal to those of 3.0's abstract, and the
-  tile's 318 pins and 336 port shapes equal to 3.0's tile abstract. Every
-  other view is new (GDS, netlist, SPEF, timing models at three corners,
-  shift views), because every cell, clock tree and wire below the straps
-  was placed and routed anew.
-* The figures of run ``rb`` (*Maratea-XTC sign-off record*, 3.0-1250,
-  first release run): clock slew at TT 25.5 ps, port register skew
-  14.8 ps, clock latency 434 ps at SS, SLVT 4.2% of the top's cells.
+  tile's 318 pins and 336 port shapes equal to 3.0's tile abstract. The
+  shift SDC is 3.0's, and the functional SDC differs in the period alone.
+  Every other view is new (GDS, netlist, SPEF, timing models at three
+  corners, shift views), because every cell, clock tree and wire below the
+  straps was placed and routed anew.
+* The timing models have 3.0's pins and arcs (1,315 pins and 2,630 arcs at
+  the top), but their values moved. Read from the SS view at 20 ps and
+  2.88 fF, ``dec_data`` comes 649.4 ps after ``rx_clk`` at the latest
+  (3.0: 715.1 ps) and ``cfg_out_data`` 635.2 ps after it
+  (601.5 ps). ``cfg_in_data`` needs a setup of -136.2 ps (-74.5 ps) and a
+  hold of 353.0 ps (323.4 ps), and the ``fab_clk`` scan input
+  (``scan_in[66]``) a hold of 97.5 ps (40.0 ps). The chip must check its
+  hold at these pins against the new views.
+* The figures of run ``rc`` (*Maratea-XTC sign-off record*, Release
+  3.0-1250): clock slew at TT 25.5 ps, port register skew 14.8 ps, clock
+  latency 434 ps at SS, SLVT 4.2% of the top's cells.
 
 The other figures below were measured on earlier releases, as each says,
-and were not measured again on 3.0 or 3.0-1250 unless the lists above give them.
+and were not measured again on 3.0 or 3.0-1250 unless the lists above give
+them.
 
 Outline and pins
 ----------------

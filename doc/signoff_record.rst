@@ -1,11 +1,104 @@
 Maratea-XTC sign-off record
 ===========================
 
+Release 3.0-1250
+----------------
+
+Release 3.0-1250 of Maratea-XTC, release 3.0's function at 800 ps, is
+signed off at both levels. One uninterrupted ``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit ``67e450d``, with
+``build/`` linked to the empty folder ``/var/cache/xtc-build-rc``, built
+both levels from RTL to GDS and views, ran both sign-off runs and passed
+every design check, exit 0 after 4,201 s (run ``rc``, *Release 3.0-1250,
+second release run*). The record rows had been written by ``--record``
+runs on build ``ra``, whose layouts equal ``rc``'s by content, because the
+command refuses ``--record`` in a release run. ``signoff/pending`` is
+empty, and every goal of the configurations is met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - ``tile_3_0_1250_release_2``
+     - ``signoff run signoff/xtc_tile.toml --release -j 6``
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+     - 747 s
+   * - ``top_3_0_1250_release_2``
+     - ``signoff run signoff/xtc_top.toml --release -j 12``
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
+     - 2,223 s
+
+From the tile's run (check lines of its log, items of its report)::
+
+    PASS  slack        30 of 30 items passed, 96 s
+          setup/func/SS: 0.011724 ns (at least 0), u_lms.y_line_old[2][1][0]$_DFF_P_/QN to u_lms.upd_s12[6][1]$_DFF_P_/D
+          output_setup/func/SS: 0.014007 ns (at least 0), eq_data[26]$_DFF_P_/QN to eq_data[26]
+          hold/func/FF: 0.006768 ns (at least 0), u_lms.y_line[0][1][1][5]$_DFF_P_/QN to u_lms.y_line[0][0][0][2]$_DFF_P_/SI
+    PASS  clocks       10 of 10 items passed, 208 s
+          port_skew/func/SS/rx_clk: 0.0037535 ns (at most 0.04), eq_data[17]$_DFF_P_/CLK at 0.1814, mean 0.1776; 0 of 312 port registers over
+          slew/func/TT: 25.106 ps (at most 28), u_fir.fir_prod_s6[1][6][7]$_DFF_P_/CLK; 0 of 3500 pins over
+    PASS  ir           2 of 2 items passed, 599 s
+          drop/VSS: 0.24843 % (at most 1), 1.74 mV at u_fir.ua_prev_s5[10]$_DFF_P_ (20.601, 23.76)
+    PASS  goals        5 of 5 items passed, 0 s
+          period_ns: 0.8 (at most 0.8)
+          power_mw: 16.14 (at most 16.2)
+          setup_slack_ns: 0.011724 (at least 0.005)
+          hold_slack_ns: 0.006768 (at least 0.005)
+    PASS  mutants      2 of 2 items passed, 602 s
+          all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+          control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    PASS  faults       12 of 12 items passed, 58 s
+          tile_slvt_over_limit: the command exited with 2 and printed 'VTMIX FAIL: SLVT 22.0%'
+    SIGNOFF PASS xtc_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+
+From the top's run::
+
+    PASS  slack        36 of 36 items passed, 202 s
+          setup/func/SS: 0.008191 ns (at least 0), scan_in[56] to u_tile_g3_w2/scan_in[0]
+          output_setup/func/SS: 0.054327 ns (at least 0), u_tile_g0_w2/scan_out[1] to scan_out[9]
+          hold/func/FF: 0.005298 ns (at least 0), pt_in_data[79] to u_passthrough.west_stage[79]$_DFF_P_/D
+    PASS  clocks       16 of 16 items passed, 354 s
+          port_skew/func/SS/rx_clk: 0.01485 ns (at most 0.04), u_cfg_decoder.cfg_out_data[6]$_DFF_P_/CLK at 0.449, mean 0.4342; 0 of 614 port registers over
+          slew/func/TT: 25.5 ps (at most 32), u_passthrough.data_out[107]$_SDFF_PP0_/CLK; 0 of 2049 pins over
+    PASS  ir           2 of 2 items passed, 577 s
+          drop/VSS: 1.7416 % (at most 2), 12.2 mV at u_tile_g0_w3 (193.548, 71.862)
+    PASS  goals        9 of 9 items passed, 0 s
+          period_ns: 0.8 (at most 0.8)
+          power_mw: 288.69 (at most 292)
+          setup_slack_ns: 0.008191 (at least 0.005)
+          hold_slack_ns: 0.005298 (at least 0.005)
+    PASS  mutants      2 of 2 items passed, 1062 s
+          all: 100 % (at least 85), 30 of 30 caught (5 others proved equivalent)
+          control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    PASS  faults       12 of 12 items passed, 1154 s
+          top_slvt_over_limit: the command exited with 2 and printed 'VTMIX FAIL: SLVT 22.0%'
+          flat_rx_clk_cut: the command exited with 2 and printed 'FLAT FAIL: setup slack'
+    SIGNOFF PASS xtc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+From the design checks of the same run (``build/signoff/own-checks.log``)::
+
+    FLAT PASS: func/ss setup 7.3 hold 14.5, func/ff setup 144.5 hold 5.3, shift/ss setup 7607.3 hold 14.5, shift/ff setup 7744.5 hold 5.3 ps, every driver annotated
+    tile_to_top   hold   func SS       99.4     98.7     94.0     93.3    +0.7    +0.7    +0.7  agrees      u_tile_g3_w0/scan_out[3] to scan_out[51]; u_tile_g3_w2/u_regs.reg_rdata[3]$_SDFF_PP0_/QN to u_reg_bus.read_data[3]$_DFF_P_/D
+    CORRELATION PASS: every class, and each class's worst path of either session, within 5 ps or pessimistic with the tile's Liberty
+    TOP VIEWS PASS: 72 of 72 rows within 5 ps, no input to output path in either
+    HOLD CELLS PASS: 1661 hold cells in build/xtc_top/final.def, limit 2716 (BUFx2_ASAP7_75t_L 3, HB1xp67_ASAP7_75t_L 369, HB2xp67_ASAP7_75t_L 572, HB3xp67_ASAP7_75t_L 604, HB4xp67_ASAP7_75t_L 113)
+
+The steps (``build/signoff/steps.txt``)::
+
+    tile-layout 97 s exit 0
+    top-layout 155 s exit 0
+    tile-signoff 747 s exit 0
+    own-checks 1725 s exit 0
+    top-signoff 2223 s exit 0
+
 3.0-1250, first release run
 ---------------------------
 
-The 3.0-1250 speed grade (release 3.0's function at 800 ps) is not signed
-off. Its first release run, one uninterrupted ``make signoff
+The first release run of the 3.0-1250 speed grade did not sign it off. That
+run, one uninterrupted ``make signoff
 SIGNOFF_FLAGS=--release`` on a fresh clone of commit ``b98c1a6``, with
 ``build/`` linked to the empty folder ``/var/cache/xtc-build-rb``, built
 both levels from RTL to GDS and views and ran both sign-off runs and the

@@ -1,8 +1,8 @@
 # Maratea-XTC
 
 Maratea-XTC is the skew and crosstalk canceller of one receive port of a
-chord-coded backplane link, hardened in ASAP7 at 1.125 GHz (release 3.0);
-its 1.25 GHz speed grade, 3.0-1250, is in its release step. A port has four
+chord-coded backplane link, hardened in ASAP7 at 1.125 GHz (release 3.0)
+and at 1.25 GHz (its speed grade, release 3.0-1250). A port has four
 wire groups of four wires on the balanced 4-wire Hadamard code. Every cycle
 the block takes four 6-bit ADC samples per wire, aligns the wires of each
 group by 0 to 15 UI, interpolates to one of 16 phases, cancels far-end and
@@ -15,47 +15,55 @@ stages.
 The top level `xtc_top` holds sixteen hardened copies of `xtc_tile`, one per
 wire, in four rows of four.
 
-![xtc_top, routed](doc/images/xtc_top_3_0.png)
+![xtc_top, routed](doc/images/xtc_top_3_0_1250.png)
 
-The picture is the routed top of release 3.0, from its release build `r7`
-(tiles in pink, the top's M8 and M9 straps in blue, the pass-through bands
-in green); the tile alone is in `doc/images/xtc_tile_3_0.png`, and the
-top's clock leaf buffers (red) with their registers (yellow) in
-`doc/images/xtc_top_3_0_leaves.png`, from the same build. The 3.0-1250
-speed grade's layouts from its first release run `rb` are
-`doc/images/xtc_top_3_0_1250.png`, `doc/images/xtc_tile_3_0_1250.png` and
-`doc/images/xtc_top_3_0_1250_leaves.png`, and its trial's are
-`doc/images/xtc_top_3_0_1250_trial.png` and
-`doc/images/xtc_tile_3_0_1250_trial.png`. The pictures of release 2.1,
-from its release build `r5`, are `doc/images/xtc_top.png`,
-`doc/images/xtc_tile.png` and the fix in `doc/images/xtc_top_2_1_fix.png`,
-`doc/images/xtc_tile_2_1_fix.png` and `doc/images/xtc_tile_2_1_nets.png`.
+The picture is the routed top of release 3.0-1250, from its release build
+`rc` (tiles in pink, the top's M8 and M9 straps in blue, the pass-through
+bands in green); the tile alone is in `doc/images/xtc_tile_3_0_1250.png`,
+and the top's clock leaf buffers (red) with their registers (yellow) in
+`doc/images/xtc_top_3_0_1250_leaves.png`, from the same build. The speed
+grade's trial is in `doc/images/xtc_top_3_0_1250_trial.png` and
+`doc/images/xtc_tile_3_0_1250_trial.png`. Release 3.0's pictures, from its
+release build `r7`, are `doc/images/xtc_top_3_0.png`,
+`doc/images/xtc_tile_3_0.png` and `doc/images/xtc_top_3_0_leaves.png`. The
+pictures of release 2.1, from its release build `r5`, are
+`doc/images/xtc_top.png`, `doc/images/xtc_tile.png` and the fix in
+`doc/images/xtc_top_2_1_fix.png`, `doc/images/xtc_tile_2_1_fix.png` and
+`doc/images/xtc_tile_2_1_nets.png`.
 `make doc-images` makes the 3.0-1250 pictures from the flow's own.
 
-## Speed grade 3.0-1250 (first release run failed one design check)
+## Release 3.0-1250
 
-The main branch holds the 3.0-1250 speed grade: release 3.0's function
+Release 3.0-1250 is the last signed-off release: release 3.0's function
 closed at 800 ps (1.25 GHz) for a 60 Gb/s port (*Maratea-XTC
-architecture*, "Release 3.0-1250: the 1.25 GHz speed grade"). It is not
-released: release 3.0 stays the last signed-off release, rebuilt from its
-release commit (table below). The RTL, the bench and the test cases are
-3.0's (`make units-3.0` shows every RTL unit equal to 3.0's release commit),
-and `REVISION` still reads `0x30`.
+architecture*, "Release 3.0-1250: the 1.25 GHz speed grade"), as a new
+base layout of both levels. The RTL, the bench and the test cases are
+3.0's (`make units-3.0` shows every RTL unit equal to 3.0's release
+commit), and `REVISION` still reads `0x30`. Release 3.0 stays signed off at
+1.125 GHz, rebuilt from its release commit (table below).
 
-Its first release run, one uninterrupted `make signoff
-SIGNOFF_FLAGS=--release` on a fresh clone of commit `b98c1a6` with `build/`
-linked to an empty folder (build `rb`), gave SIGNOFF PASS with the release
-bars at both levels, every goal met, and every design check passed but
-one: the timing correlation, whose class figure for the paths from the
-tiles into the top at SS hold read 6.1 ps better with the views than flat
-(tolerance 5 ps). The run therefore exited 1, and the speed grade is not
-signed off (`runs/release_3_0_1250_1.rst`). The record
-rows were written first by `--record` runs on build `ra`, whose layouts
-equal `rb`'s by content. `signoff/pending` is empty.
+One uninterrupted `make signoff SIGNOFF_FLAGS=--release` on a fresh clone
+of commit `67e450d`, with `build/` linked to an empty folder (build `rc`),
+built both levels from RTL, gave SIGNOFF PASS with the release bars on the
+tile (run `tile_3_0_1250_release_2`) and the top (run
+`top_3_0_1250_release_2`), met every goal and passed every design check,
+in 4,201 s (`runs/release_3_0_1250_2.rst`). The record rows were written
+first by `--record` runs on build `ra`, whose layouts equal `rc`'s by
+content, because the command refuses `--record` in a release run.
+`signoff/pending` is empty.
+
+The first release run (build `rb`, commit `b98c1a6`) had the same layouts
+and sign-off verdicts, but its timing correlation failed on a flaw of the
+check: each session took one path per endpoint, and the views hid the
+tile's path into `u_reg_bus.read_data[3]` behind a top path 0.1 ps ahead
+of it, so the class compared unlike paths (+6.1 ps). The check now times
+each class's worst path of either session in the other, was seen to fail
+on a doctored view, and reads that class at +0.7 ps
+(`runs/release_3_0_1250_1.rst`, `tests/flat_timing/README.rst`).
 
 | Target | Limit or goal | Tile 3.0-1250 | Top 3.0-1250 | 3.0 (tile, top) | Run |
 |---|---|---|---|---|---|
-| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS, PASS | tile_3_0_1250_release_1, top_3_0_1250_release_1 |
+| sign-off verdict, release bars | SIGNOFF PASS | PASS | PASS | PASS, PASS | tile_3_0_1250_release_2, top_3_0_1250_release_2 |
 | period | 889 ps limit; goal 800 ps | 800 ps | 800 ps | 889, 889 ps | as above |
 | setup WNS, SS | 0; goal +5 ps | +11.7 ps | +8.2 ps | +28.2, +26.0 ps | as above |
 | hold WNS, FF | 0; goal +5 ps | +6.8 ps | +5.3 ps | +6.1, +9.3 ps | as above |
@@ -64,16 +72,17 @@ equal `rb`'s by content. `signoff/pending` is empty.
 | power, bench workload | goals 16.2 mW, 292 mW | 16.14 mW | 288.69 mW | 14.23, 256.37 mW at 889 ps | as above |
 | static IR drop | 1.0% tile, 2.0% top | 0.25% | 1.74% | 0.21%, 1.53% | as above |
 | router and DRC violations (DRC sampled) | 0 | 0 | 0 | 0, 0 | as above |
-| SLVT share | 20% | 14.0% | 4.2% | 10.5%, 10.7% | make check-vtmix-tile, check-vtmix-top in rb |
-| farthest clock leaf from its sinks | 10 um | 7.2 um | 4.5 um | 2.0, 6.4 um | make tile-check-leaves, top-check-leaves in rb |
-| flat timing across the hierarchy | 0; goal +5 ps hold at FF | | +7.3 ps SS, +5.3 ps FF | +26.9 ps SS, +6.2 ps FF | make flat-timing in rb |
-| tile views against flat timing | every class within 5 ps | | fails: +6.1 ps, tile to top hold at SS | within 5 ps | make timing-correlation in rb |
-| hold cells at the top | goal 2,716 | | 1,661 | 2,469 | make top-check-hold-cells in rb |
+| SLVT share | 20% | 14.0% | 4.2% | 10.5%, 10.7% | make check-vtmix-tile, check-vtmix-top in rc |
+| farthest clock leaf from its sinks | 10 um | 7.2 um | 4.5 um | 2.0, 6.4 um | make tile-check-leaves, top-check-leaves in rc |
+| flat timing across the hierarchy | 0; goal +5 ps hold at FF | | +7.3 ps SS, +5.3 ps FF | +26.9 ps SS, +6.2 ps FF | make flat-timing in rc |
+| tile views against flat timing | every class and its worst paths within 5 ps | | within 3.0 ps | within 5 ps (one path a class) | make timing-correlation in rc |
+| top views against the top's own timing | every row within 5 ps | | 72 of 72 | 72 of 72 | make top-view-correlation in rc |
+| hold cells at the top | goal 2,716 | | 1,661 | 2,469 | make top-check-hold-cells in rc |
 | tile floorplan utilization | window to 58.5% | 57.90% | | 57.84% | make tile-check-floorplan in ra |
 | cells placed, taps and fill aside | | 24,906 | 26,443 | 24,810, 27,226 | as above |
 
-Done for the speed grade (`runs/release_3_0_1250_trial_1.rst`,
-`runs/release_3_0_1250_closure_1.rst`):
+Closed in release 3.0-1250 (`runs/release_3_0_1250_trial_1.rst`,
+`runs/release_3_0_1250_closure_1.rst`, `runs/release_3_0_1250_2.rst`):
 
 * The trial sorted the failing endpoints at 800 ps by stage pair, before
   repair, after sizing and after Vt. Sizing and Vt won every class that a
@@ -92,24 +101,33 @@ Done for the speed grade (`runs/release_3_0_1250_trial_1.rst`,
   registers see the clock one buffer later, which brought the tiles' stage
   8 outputs into the group logic from +1.6 ps to past +8 ps.
 * The goals are committed in the sign-off configurations and the design
-  checks, and `make metal-release-faults` passed clean and failed on every
-  planted fault on the speed grade's layouts.
+  checks, each seen to fail on a bad input.
+* The timing correlation compares each class's worst path of either
+  session in both.
+* The 3.0-1250 layouts' digests are in `eco/base_3_0_1250.sha256`, and
+  `make metal-release-faults` against them passes clean and fails on every
+  planted fault. `make handoff-as-built` gives the 3.0-1250 package in the
+  release clone (`doc/integration.rst` says what changed for the chip
+  from 3.0).
 
-Open: the timing correlation's miss, which is the check's. Flat, the
-class's worst is `u_tile_g3_w2/reg_rdata[3]` into `u_reg_bus.read_data[3]`
-at +93.3 ps of hold at SS; timed again with the views the same path reads
-+94.0 ps, 0.7 ps apart. The check takes one path per endpoint, and with
-the views that register's worst path comes from the top's own
-`u_cfg_decoder.top_rdata[3]` (+93.9 ps), so the tile's path stood in no
-class there. The check is to be mended to compare each class's worst paths
-in both sessions, and seen to fail on a bad input, before the next
-release run; the layouts and record rows need not change. The speed
-grade's digests, hand-off package and integration notes wait for a clean
-release run.
+Open and standing weaknesses:
+
+* The top's hold at FF (+5.3 ps, on the pass-through inputs) and setup
+  (+8.2 ps), and the tile's power (16.14 mW against 16.2 mW), stand near
+  their goals.
+* The top's input ports still need hold cells (1,661 in all), and cells
+  put in at the tree stage are not taken out when later stages no longer
+  need them.
+* The tile's pin budgets were derived from routed layouts, not at global
+  route, and the stage 8 outputs keep the tile's own goal.
+* DRC is sampled, and mutants 5 (tile) and 101 (top) survive, as in 3.0.
+* The timing correlation does not compare a class path that both sessions
+  hide behind another class's path at its endpoint, and times a path again
+  by its start, tile pins and end, not by its edges.
 
 ## Release 3.0
 
-Release 3.0 is the last signed-off release, at 1.125 GHz. It is a new base layout of
+Release 3.0 is signed off at 1.125 GHz. It is a new base layout of
 both levels with the 2.1 function in its RTL (`REVISION` reads `0x30`),
 which mends the top's clock slew and SLVT share that 2.0's layout had left
 with no margin (*Maratea-XTC architecture*, "Release 3.0: a new base with
@@ -177,6 +195,7 @@ The releases rebuild from their release commits:
 
 | Release | Commit | Rebuild and sign off |
 |---|---|---|
+| 3.0-1250 | `67e450d` | `git checkout 67e450d`, then `make signoff SIGNOFF_FLAGS=--release` |
 | 3.0 | `1476b5d` | `git checkout 1476b5d`, then `make signoff SIGNOFF_FLAGS=--release` |
 | 2.1 | `369481b` | `git checkout 369481b`, then `make signoff SIGNOFF_FLAGS=--release` |
 | 2.0 | `6698696` | `git checkout 6698696`, then `make signoff SIGNOFF_FLAGS=--release`; at `369481b`, `make signoff-2.0` runs 2.0's configurations on the base that `r5` showed equal to 2.0's (that target was not run) |
@@ -329,6 +348,7 @@ Both earlier releases rebuild from their release commits, where
 
 | Release | Commit | Rebuild and sign off |
 |---|---|---|
+| 3.0-1250 | `67e450d` | `git checkout 67e450d`, then `make signoff SIGNOFF_FLAGS=--release` |
 | 1.1 | `5285a9f` | `git checkout 5285a9f`, then `make signoff SIGNOFF_FLAGS=--release` |
 | 1.0 | `cbc8619` | `git checkout cbc8619`, then `make signoff SIGNOFF_FLAGS=--release`; at `5285a9f`, `make signoff-1.0` gives the same layouts |
 
