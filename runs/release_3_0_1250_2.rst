@@ -31,7 +31,9 @@ The layouts of ``rc`` equal those of ``rb`` and of the record runs ``ra``
 by SHA-256 (``flow/checks/base_digests.py``: 12 files, the GDS, DEF,
 database, netlist and both extractions of each level), so the record rows
 that ``ra`` wrote stand for them. Between ``b98c1a6`` and ``67e450d`` only
-documents, the runs table and the timing correlation's scripts changed.
+documents, the runs table and the timing correlation's scripts changed. CI
+(``.ci/run`` with an empty HOME) passed on a clean clone of ``20211a9``,
+after the release run's documents, in 995 s.
 
 The mended check
 ----------------
