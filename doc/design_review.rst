@@ -372,8 +372,9 @@ and where.
        placement and from RTL that moves logic without adding it.
      - The trial's floorplan check: 59.37% when the tile was synthesized
        at 800 ps, 57.84% when synthesized for 889 ps
-       (``TILE_SYNTH_PERIOD``), 57.90% with the derived budgets
-       (*3.0-1250 trial at 800 ps*)
+       (``TILE_SYNTH_PERIOD``) (*3.0-1250 trial at 800 ps*), and 57.67%
+       in the release build ``rc`` (*Release 3.0-1250, second release
+       run*, Figures)
    * - S2
      - medium
      - A second ``+period_ns=0.800`` bench argument leaves no run at the

@@ -580,7 +580,8 @@ What failed or was not checked
   a new clone with a new empty folder (``r7``).
 * Clocking the input registers ahead of the tree cut the hold cells but
   cost setup, and was withdrawn (Top hold cells). The top still carries
-  2,469 hold cells, two thirds of them on its inputs.
+  2,469 hold cells, 1,230 of them on the input band and the west stage.
+  (This line first said two thirds, which was the trial's share.)
 * The top's power is 1.6 mW under its goal. Its own logic grew with the
   placement repair's rebuilt cones, which was not traced further.
 * The tile's hold at FF is +6.1 ps and flat hold across the hierarchy

@@ -89,8 +89,13 @@ before the record and release runs.
      - 1,661
    * - the tile's floorplan utilization, at most 58.5%
        (``make tile-check-floorplan``)
-     - 57.90%
+     - 57.67%
      -
+
+The utilization row first read 57.90%, a figure with no run behind it.
+The floorplan check gives 57.67% (3,004.4 um2 of cells in 5,209.4 um2) on
+the tile's floorplan of ``ra``, ``rb`` and ``rc``, which is one file by
+SHA-256.
 
 Against release 3.0
 -------------------
