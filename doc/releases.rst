@@ -1,12 +1,12 @@
 Maratea-XTC release notes
 =========================
 
-Maratea-XTC has six signed-off releases, newest first below. Each release
-rebuilds from its release commit with ``make signoff
-SIGNOFF_FLAGS=--release`` on a fresh clone with an empty build folder.
-Releases 3.0-1250, 3.0, 2.1 and 2.0 were signed off by that call.
-Releases 1.1 and 1.0 were signed off by release runs on the build that
-``make signoff`` had made, as their sections say. Every release passed the
+Maratea-XTC has six signed-off releases, newest first below. The rebuild
+command of each is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
+of its release commit with an empty build folder. Releases 3.0-1250, 3.0,
+2.1 and 2.0 were built and signed off by that call. For 1.1 and 1.0 the
+call has not been run whole: their release runs were made on the build of
+a plain ``make signoff``, as their sections say. Every release passed the
 sign-off command with the release bars at both levels and every design
 check of its day.
 
@@ -51,7 +51,7 @@ the constraints and the layout:
   routes, and the top's hold repair pads only the ends that miss.
 * The top's registers see ``rx_clk`` one buffer later, nearer the tiles'
   registers, which took the paths from the tiles' stage 8 outputs into the
-  group logic from +1.6 ps to over +8 ps.
+  group logic from +1.6 ps (closure trial 12, build ``t10``) to over +8 ps.
 
 Release run
 ~~~~~~~~~~~
@@ -71,8 +71,8 @@ rows were written first by ``--record`` runs on build ``ra``, whose layouts
 equal ``rc``'s by SHA-256. ``signoff/pending`` is empty.
 
 The first release run (build ``rb``, commit ``b98c1a6``) had the same
-layouts and sign-off verdicts but exited 1 after 4,624 s, because the timing
-correlation failed on a flaw of the check itself. Each session took one
+layouts and sign-off verdicts but failed after 4,624 s (make exited 2),
+because the timing correlation failed on a flaw of the check itself. Each session took one
 path per endpoint into its classes, and the views hid the tile's hold path
 into ``u_reg_bus.read_data[3]`` behind a top path 0.1 ps ahead of it, so
 the class ``tile_to_top`` compared unlike paths (+6.1 ps). From ``67e450d``
@@ -126,7 +126,8 @@ What it closed
 * The tile's floorplan area is back in its window (57.67%).
 * The top's SLVT share fell from the trial's 22.6% to 4.2%, and its hold
   cells from 2,847 to 1,661. Taking SLVT cells back to LVT brought the
-  tile's power from 16.221 to 16.14 mW, under its goal.
+  tile's power from 16.221 mW (closure trial 8, build ``t8``) to 16.14 mW,
+  under its goal.
 * The speed grade's new checks (hold cells, units against 3.0, flat hold
   goal, budget derivation) were each seen to fail on a bad input.
 * The timing correlation compares each class's worst path of either
@@ -160,6 +161,13 @@ What stayed open
   unchanged. Its peak was not traced.
 * DRC is sampled (253 of the top's 1,265 windows, 36 of the tile's 65),
   and mutants 5 (tile) and 101 (top) survive, as in 3.0.
+* The sign-off command's own notes in ``rc`` list what it did not check.
+  Equivalence and the RTL proof compare with ``scan_en`` low only and leave
+  out ``scan_out``, and the tile's RTL proof leaves 600 of 10,662 compare
+  points to 20,000 random cycles. LVS traces the metal to the cells' pins
+  with no device extraction (the kit has no LVS deck), and at the top the
+  tiles are not checked inside. Power leaves out glitches, the IR drop is
+  static, and one set of RC rules serves the slow and the fast corner.
 
 Records
 ~~~~~~~
@@ -261,9 +269,9 @@ What it closed
   was tried and withdrawn, because it cost setup.
 * The tile's IR drop of 0.21% against 2.1's 0.47% is traced to the clock
   buffers that 2.1's tree packed onto one rail. The grid is unchanged.
-* The interface notes state that a reply due or held at the first edge of
-  a receive reset may show or not (*Maratea-XTC interface*, "Requests that
-  meet").
+* The interface states that a reply due or held at the edge where a
+  receive reset is first seen may show or not (*Maratea-XTC interface*,
+  "Requests that meet").
 * The layouts' digests are in ``eco/base_3_0.sha256``. ``make
   metal-release-faults METAL_BASE_DIGESTS=eco/base_3_0.sha256`` passed
   clean and failed on every planted fault. ``make handoff-as-built`` with
@@ -401,7 +409,8 @@ Open at 2.1
   sit on no chain. The mask check compares layers, not the cells' layouts.
 * ``STATUS`` never reads 1 (``eq_valid`` high with ``grp_en`` low), a state
   of one edge that no read can sample, so that value is untested.
-* DRC is sampled, as in 2.0, and mutant 101 survives at the top.
+* DRC is sampled, as in 2.0, and mutants 5 (tile) and 101 (top) survive
+  (*Bench and mutants, release 3.0*, Run 1).
 
 Records
 ~~~~~~~
@@ -432,8 +441,8 @@ What changed
   of top ports, so one set of tile patterns loads all 16 tiles. The top's
   own flops form chains 64 to 66. A full load fell from 141.27 to 8.75 us.
 * Spare groups of 19 cells, 8 in each tile and 9 at the top (2,603 cells in
-  the block), are fixed where placement put them after the first global
-  placement. They are the only cells without function until a fix uses
+  the block), are placed at free sites found by query after the first
+  global placement, and fixed. They are the only cells without function until a fix uses
   them, and the spare check holds them to their sites and connections.
 * A dry run writes nothing, and each stage's stamp holds its kit files and
   tool versions (*Stages by content 2*).
@@ -449,8 +458,8 @@ It built both levels from RTL and exited 0.
   applicable, 728 s.
 * ``top_2_0_release_1``: SIGNOFF PASS, 31 checks passed and 3 not
   applicable, 2,720 s.
-* The design checks all passed, in 1,855 s. The layouts took 78 s (tile)
-  and 156 s (top).
+* The design checks all passed, in 1,855 s. Synthesis and layout to GDS
+  and views took 78 s (tile) and 156 s (top).
 
 The record rows were written first by ``--record`` runs on the working
 build ``w20``, whose layouts equal ``r4``'s by SHA-256. The top's first
@@ -478,7 +487,7 @@ port register skew (limit 44.5 ps)                5.0, 16.1 ps                  
 clock slew at TT (limit 60 ps)                    32.3, 59.4 ps                 top 24.6 ps
 static IR drop (limits 1.0% and 2.0%)             0.47%, 1.57%                  0.55%, 1.54%
 cell area                                         3,284.4, 3,454.3 um2          3,229.5, 3,264.6 um2
-power on the bench workload                       14.51, 261.4 mW               14.24, 255.5 mW
+power on the bench workload                       14.51, 261.44 mW              14.24, 255.5 mW
 longest scan chain (1,000 flops)                  875, 875 (8.75 us a load)     3,484, 14,127 (34.84, 141.27 us)
 tile register to the nearest spare group (20 um)  18.3 um at placement
 tile utilization at the floorplan (58%)           58.2%, 58.6% with the spares
@@ -496,7 +505,7 @@ What it cost
 ~~~~~~~~~~~~
 
 * The top gained 320 scan repeaters and 171 spares. Its own cell area rose
-  5.8% and its power from 255.5 to 261.4 mW.
+  5.8% and its power from 255.5 to 261.44 mW.
 * The top's setup rose to +30.2 ps, while the tile's fell to +11.6 ps on
   its transmit symbol inputs.
 * The top's clock slew rose from 24.6 to 59.4 ps, at a ``fab_clk`` leaf
@@ -520,7 +529,8 @@ Open at 2.0
   untried.
 * The tile's farthest register stands 18.3 um from a spare group at
   placement, close to the 20 um reach. The top has no reach limit.
-* DRC is sampled, and mutants 101 and 107 survive at the top.
+* DRC is sampled. One mutant survives at the tile (29 of 30 caught), and
+  101 and 107 at the top.
 
 Records
 ~~~~~~~
@@ -653,7 +663,8 @@ Release run
 
 ``make signoff`` on a fresh clone of ``d6e8e7c``, with an empty build
 folder (build ``r2``), built both levels from RTL and ran both sign-off
-runs and the design checks. The layouts took 62 s (tile) and 118 s (top).
+runs and the design checks. Synthesis and layout to GDS and views took
+62 s (tile) and 118 s (top).
 The tile's sign-off passed (835 s) and so did the design checks, but the
 top's failed only ``record`` (1,048 s), since its timing read with the
 tile's views had moved from the recorded figures. ``--record`` runs on
@@ -671,10 +682,10 @@ layout.
 ``r1``, does not count: its top sign-off ran beside the flat timing
 check's two timer sessions of 6 GB each, and the kernel stopped it for
 memory. Since then ``make signoff`` runs the top's sign-off alone. At
-``5285a9f``, ``make signoff-1.0`` rebuilds 1.0 from the same build rules
-that gave ``r3`` the 1.0 GDS byte for byte. Neither that target nor ``make
-signoff SIGNOFF_FLAGS=--release`` at ``cbc8619`` has been run as one call
-for 1.0.
+``5285a9f``, ``make signoff-1.0 SIGNOFF_FLAGS=--release`` rebuilds 1.0 from
+the same build rules that gave ``r3`` the 1.0 GDS byte for byte. Neither
+that call nor ``make signoff SIGNOFF_FLAGS=--release`` at ``cbc8619`` has
+been run whole for 1.0.
 
 Figures
 ~~~~~~~

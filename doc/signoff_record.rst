@@ -105,7 +105,7 @@ both levels from RTL to GDS and views and ran both sign-off runs and the
 design checks (run ``rb``, *Release 3.0-1250, first release run*). Both
 sign-off runs gave SIGNOFF PASS with the release bars and every goal met,
 and every design check passed but the timing correlation, so the run
-exited 1 after 4,624 s. The record rows had been written by ``--record``
+failed after 4,624 s (make exited 2). The record rows had been written by ``--record``
 runs on build ``ra``, whose layouts equal ``rb``'s by content, because the
 command refuses ``--record`` in a release run.
 

@@ -11,9 +11,9 @@ and the closure round (``runs/release_3_0_1250_closure_1.rst``).
 
 The first release run gave SIGNOFF PASS with the release bars at both
 levels and met every goal, but one design check failed: the timing
-correlation of the tile's views with flat timing. The run exited 1, and
-the speed grade is not signed off; release 3.0 stays the last signed-off
-release.
+correlation of the tile's views with flat timing. The run failed (make
+exited 2), and the speed grade is not signed off; release 3.0 stays the
+last signed-off release.
 
 Runs
 ----
@@ -40,7 +40,7 @@ Runs
      - 4,624 s
      - tile SIGNOFF PASS (29 checks, 771 s); top SIGNOFF PASS (31 checks,
        2,458 s); every design check passed but ``timing-correlation``
-       (design checks 1,893 s); exit 1
+       (design checks 1,893 s); make exited 2
 
 The sign-off command refuses ``--record`` in a release run, so the record
 rows were renewed first on ``ra``, as for 3.0. CI (``.ci/run`` with an
