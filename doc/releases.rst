@@ -72,10 +72,11 @@ equal ``rc``'s by SHA-256. ``signoff/pending`` is empty.
 
 The first release run (build ``rb``, commit ``b98c1a6``) had the same
 layouts and sign-off verdicts but failed after 4,624 s (make exited 2),
-because the timing correlation failed on a flaw of the check itself. Each session took one
-path per endpoint into its classes, and the views hid the tile's hold path
-into ``u_reg_bus.read_data[3]`` behind a top path 0.1 ps ahead of it, so
-the class ``tile_to_top`` compared unlike paths (+6.1 ps). From ``67e450d``
+because the timing correlation failed on a flaw of the check itself. Each
+session took one path per endpoint into its classes, and the views hid the
+tile's hold path into ``u_reg_bus.read_data[3]`` behind a top path 0.1 ps
+ahead of it, so the class ``tile_to_top`` compared unlike paths
+(+6.1 ps). From ``67e450d``
 each class's worst path of either session is timed in the other as well.
 The mended check was seen to fail on a tile SS view with ``reg_rdata[3]``
 10 ps late and on second sessions that left no result, and it reads that
@@ -86,9 +87,9 @@ Figures
 
 The table holds the figures of 3.0-1250 (build ``rc``) and of 3.0 (build
 ``r7``), from the sign-off runs and the design checks of each release call.
-The utilization is the floorplan check (``make tile-check-floorplan``) on
-each build's tile floorplan. In ``ra``, ``rb`` and ``rc`` that floorplan
-is one file by SHA-256.
+The utilization is the floorplan check (``make tile-check-floorplan``), run
+after the release on each build's tile floorplan. In ``ra``, ``rb`` and
+``rc`` that floorplan is one file by SHA-256.
 
 =================================================  =====================  =====================
 Figure (limit or goal of 3.0-1250)                 3.0-1250 (tile, top)   3.0 (tile, top)
@@ -269,9 +270,10 @@ What it closed
   was tried and withdrawn, because it cost setup.
 * The tile's IR drop of 0.21% against 2.1's 0.47% is traced to the clock
   buffers that 2.1's tree packed onto one rail. The grid is unchanged.
-* The interface states that a reply due or held at the edge where a
-  receive reset is first seen may show or not (*Maratea-XTC interface*,
-  "Requests that meet").
+* The interface states that a reply due or held when ``rx_rst_n`` falls
+  may show or not at the one edge after the reset is first sampled, and is
+  lost from the next edge (*Maratea-XTC interface*, "Requests that
+  meet").
 * The layouts' digests are in ``eco/base_3_0.sha256``. ``make
   metal-release-faults METAL_BASE_DIGESTS=eco/base_3_0.sha256`` passed
   clean and failed on every planted fault. ``make handoff-as-built`` with
@@ -442,8 +444,9 @@ What changed
   own flops form chains 64 to 66. A full load fell from 141.27 to 8.75 us.
 * Spare groups of 19 cells, 8 in each tile and 9 at the top (2,603 cells in
   the block), are placed at free sites found by query after the first
-  global placement, and fixed. They are the only cells without function until a fix uses
-  them, and the spare check holds them to their sites and connections.
+  global placement, and fixed. They are the only cells without function
+  until a fix uses them, and the spare check holds them to their sites and
+  connections.
 * A dry run writes nothing, and each stage's stamp holds its kit files and
   tool versions (*Stages by content 2*).
 
