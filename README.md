@@ -115,8 +115,8 @@ The test command, which CI runs, is `make ci`. It runs the model tests, the
 four-state reset simulation, the tile's flow through global placement with
 its floorplan, scan, slice, spare and equivalence checks, the top's
 equivalence check, and the sign-off command's design, bench, coverage,
-mutant and early checks at both levels. On a clean clone of `CI_COMMIT`
-with an empty HOME it took CI_TIME s (`.ci/run`).
+mutant and early checks at both levels. On a clean clone of `746b116`
+with an empty HOME it took 1,050 s (`.ci/run`).
 
 | Command | What it does |
 |---|---|
@@ -145,6 +145,6 @@ runs each step. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC by level and mode |
 | `designs/`, `signoff/` | sign-off configurations, with the specification's limits |
 | `flow/` | the layout flow by level and stage, and the layout checks |
-| `eco/` | release bases and the patches of metal-only releases |
+| `eco/` | the digest lists of the release bases that metal-only releases are held to |
 | `tools/` | everything that names a particular tool |
 | `runs/` | the table of runs and the record of each run that decided something |
