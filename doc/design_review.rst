@@ -36,8 +36,8 @@ First review
        gate, its integrators keep adding the last update, and on re-enable
        the history holds stale samples while valid is high.
      - Valid on the ungated clock; on a disable valid clears first and the
-       clocks stop two cycles later; the enable is ANDed into every
-       integrator update; after a restart valid waits for seven new
+       clocks stop two cycles later; the registered enable is part of
+       every update's qualifier; after a restart valid waits for seven new
        history words.
      - bench ``group``; bench ``config`` (``SKEW`` and ``PHASE`` writes
        mid-traffic)

@@ -74,8 +74,8 @@ below are those of its release build ``rc``. For the chip the changes from
   period.
 * The function, the register map and ``REVISION`` (``0x30``) are 3.0's;
   the chip tells the grades apart by part number. The receive latency is
-  still 11 cycles plus ``SKEW``, now 8.8 ns plus 0.8 ns a ``SKEW`` step
-  (9.78 ns plus 0.889 ns at 1.125 GHz), and the pass-through's two
+  still 11 cycles plus ``SKEW``, now 8.8 ns plus 0.2 ns a ``SKEW`` step
+  (9.78 ns plus 0.222 ns at 1.125 GHz), and the pass-through's two
   ``fab_clk`` cycles are unchanged.
 * The port budgets in ps are 3.0's (ADC 320 ps, transmit, decisions and
   configuration 400 ps, pass-through 500 ps), so the budgets inside the
@@ -872,8 +872,8 @@ After ``rx_rst_n``:
 #. Write each tile's ``SKEW`` and ``PHASE`` from the link training result,
    then ``MU``, and ``ADAPT`` with the wanted tap classes and ``LEAK``.
 #. Write each group's ``TARGET``.
-#. Set ``GROUP_CTRL.enable`` of each group. Decisions become valid 15 cycles
-   after ``grp_en`` rises.
+#. Set ``GROUP_CTRL.enable`` of each group. Decisions are valid after edge
+   ``t + 17`` for a ``GROUP_CTRL`` data word accepted at edge ``t``.
 
 From release 1.1 a write of the present value to ``SKEW`` or ``PHASE``
 restarts nothing, so the management engine can refresh every register from

@@ -266,7 +266,8 @@ source lies east of the destination and from its east copy otherwise.
 
 The register bus is a pipeline without back-pressure. The tile registers
 its ``reg_*`` inputs, and the next edge writes the register or loads
-``reg_rdata``. A request with ``reg_valid`` low does nothing.
+``reg_rdata``. A request with ``reg_valid`` low does nothing, nor does one
+registered while the tile's reset flop is low.
 
 Configuration registers
 -----------------------
@@ -376,8 +377,9 @@ For a word accepted at rising edge ``t``:
      - the register is written at edge ``t + 3`` and nothing restarts
    * - ``GROUP_CTRL`` change
      - the tiles' registered ``grp_en`` and the group logic's copy change
-       at edge ``t + 2``; the group's valid bits clear and its datapath
-       clocks stop two cycles later
+       at edge ``t + 2``; on a disable the tiles' valid bits clear at edge
+       ``t + 3``, the last valid decision is after ``t + 4``, and the
+       datapath clocks stop two cycles after the valid bits clear
 
 Requests that meet
 ------------------

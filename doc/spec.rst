@@ -216,9 +216,11 @@ all of these hold:
 * the error word is valid (``err_valid``, which the group logic derives
   from valid decisions);
 * the tile's group is enabled;
-* the ``ADAPT`` enable of the tap's class (own, cross or transmit) is set;
-* no configuration write to ``I_q`` lands in the same cycle. A write wins
-  and the update is dropped.
+* the ``ADAPT`` enable of the tap's class (own, cross or transmit) is set.
+
+A configuration write to ``I_q`` that lands at the integrator edge wins,
+and the update is dropped. An update registered at the edge of the write is
+added to the written value at the next edge.
 
 The leak holds the directions of the taps that the error cannot see. At
 each cross-tap lag, an equal offset on the taps that see ``y_i[n-d]`` in
@@ -349,10 +351,9 @@ them. A restart clears the valid bits of stages 3 to 8, and the
 group's valid at stage 9 is the AND of its four tiles' ``eq_valid``, so
 words that a restarted tile has touched are never marked valid.
 
-A restart takes effect at one edge ``R``: an edge at which the tile's own
-reset flop is low, an edge at which the tile's registered ``grp_en`` is low,
-or an edge at which a write changes the value of ``SKEW`` or ``PHASE``. At
-``R`` the counter clears and the valid bits of stages 3 to 8 clear. Error words already past stage 8
+A restart takes effect at one edge ``R``: an edge before which the tile's
+own reset flop, or its registered ``grp_en``, is low, or an edge at which a
+write changes the value of ``SKEW`` or ``PHASE``. At ``R`` the counter clears and the valid bits of stages 3 to 8 clear. Error words already past stage 8
 were made before the restart and keep their updates; only the tile's reset
 clears the ``err_sign`` and update registers. The counter then counts each edge up to
 seven, and the stage 3 valid is loaded with "counter is seven" at each
@@ -391,8 +392,9 @@ rises:
 * all valid bits and the restart counters clear, and the decoder returns
   to waiting for a header.
 
-``cfg_in_ready`` is cleared while either retiming flop is low, so it falls
-one cycle after ``rx_rst_n`` is first sampled low, together with the
+``cfg_in_ready`` is cleared while either retiming flop is low, so it is
+low after edge ``X + 1``, where edge ``X`` first samples ``rx_rst_n`` low,
+and a word can still be accepted at ``X + 1``. It falls together with the
 decoder's own reset, and rises only after the decoder's reset has ended. A
 word accepted before ``cfg_in_ready`` falls is still decoded, but a write
 that it carries reaches its register while that register is in reset, so
@@ -421,14 +423,18 @@ reset reaches the registers behind it.
 ``GROUP_CTRL.enable`` drives ``grp_en`` of the group's four tiles, and
 each tile and the group logic take one registered copy of it, which changes
 at the same edge in all five. On a disable the valid pipeline is
-cleared first, and the datapath clocks stop two cycles later. The tiles
-clear their valid bits at the first edge that samples ``grp_en`` low, so a
-word that had already left the tiles' stage 8 still leaves as a valid
-decision, one cycle later; its update is dropped, because ``grp_en`` is
-low when it reaches the update register. The enable is
-also ANDed into every integrator update, so that no coefficient moves while
-its group is off. On a re-enable the clocks start at once and the valid
-pipeline restarts.
+cleared first, and the datapath clocks stop two cycles later. For a
+``GROUP_CTRL`` data word accepted at edge ``t``, the registered copies fall
+at edge ``t + 2``. The tiles clear their valid bits at edge ``t + 3``, one
+edge after their registered ``grp_en`` falls, and a disable clears no valid
+bit at the top, so a word that had already left the tiles' stage 8 still
+leaves as a valid decision, one cycle later. Its update is dropped where
+the registered ``grp_en`` is still low at its update register, that is,
+unless the re-enabling data word is accepted at ``t + 2`` or ``t + 3``.
+The registered enable is part of the update's qualifier, so the update
+registered at ``t + 2`` still lands at ``t + 3``, and none after it lands
+while the group is off. On a re-enable the clocks start at once and the
+valid pipeline restarts.
 
 Configuration
 -------------
@@ -464,7 +470,8 @@ word has bit 15 clear and the value in bits 14:0.
 * Every read header gets exactly one reply word. A read of target 31, of an
   unused target or of an unused address returns zero.
 * One read is outstanding at a time: ``cfg_in_ready`` stays low from the
-  acceptance of a read header until its reply has been taken.
+  acceptance of a read header until its reply has been taken, and is high
+  again after the edge that takes it.
 * Writes are posted; back-to-back packets are accepted one word a cycle.
 
 Write timing: a data word accepted at edge ``t`` writes a tile register at
