@@ -1884,6 +1884,18 @@ module xtc_tb;
     restart_check_edge[2] = last_accept_edge + 2;
     cycles(60);
 
+    // a three-edge disable pulse on group 2, with a stray data word between the packets
+    send(header(1'b1, T_TOP, A_GROUP + 2));
+    send(data_word(0));
+    send(data_word(0));
+    send(header(1'b1, T_TOP, A_GROUP + 2));
+    send(data_word(1));
+    wait_queue();
+    restart_check_edge[2] = last_accept_edge + 2;
+    cycles(20);
+    for (int j = 8; j < 12; j++) for (int q = 0; q < n_taps; q++) read_reg(j, A_INTEG + q, value);
+    cycles(20);
+
     // group 0 off and on with an integrator write between
     write_reg(T_TOP, A_GROUP + 0, 0);
     cycles(40);
@@ -1903,8 +1915,9 @@ module xtc_tb;
     restart_check_edge[2] = data_edge + 2;
     cycles(40);
     wait_idle();
+    // group 2 is stopped twice, by the three-edge pulse and with group 3
     for (int g = 0; g < n_groups; g++)
-      if (stop_checked[g][0] == 0 || stop_checked[g][1] != 4)
+      if (stop_checked[g][0] == 0 || stop_checked[g][1] != ((g == 2) ? 8 : 4))
         bench_error($sformatf("group %0d: %0d edges compared with its clocks stopped, %0d after the restart", g,
                               stop_checked[g][0], stop_checked[g][1]));
   endtask

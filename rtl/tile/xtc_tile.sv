@@ -30,9 +30,11 @@ module xtc_tile #(
   logic               reset;
   logic               grp_en_q;
   logic               data_clock_enable;
+  logic               lms_clock_enable;
   logic               integ_clock_enable;
   logic               cfg_clock_enable;
   logic               data_clk;
+  logic               lms_clk;
   logic               integ_clk;
   logic               cfg_clk;
   logic [3:0]         skew;
@@ -59,6 +61,7 @@ module xtc_tile #(
     .reset             (reset),
     .grp_en_q          (grp_en_q),
     .data_clock_enable (data_clock_enable),
+    .lms_clock_enable  (lms_clock_enable),
     .eq_valid          (eq_valid)
   );
 
@@ -68,6 +71,13 @@ module xtc_tile #(
     .enable      (data_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
+  );
+
+  xtc_clock_gate u_gate_lms (
+    .clk         (rx_clk),
+    .enable      (lms_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lms_clk)
   );
 
   xtc_clock_gate u_gate_integ (
@@ -151,6 +161,7 @@ module xtc_tile #(
   ) u_lms (
     .rx_clk             (rx_clk),
     .clk                (data_clk),
+    .lms_clk            (lms_clk),
     .integ_clk          (integ_clk),
     .reset              (reset),
     .grp_en             (grp_en_q),

@@ -7,12 +7,14 @@ module xtc_tile_ctrl (
   output logic reset,
   output logic grp_en_q,
   output logic data_clock_enable,
+  output logic lms_clock_enable,
   output logic eq_valid
 );
 
   logic       rst_n_q;
   logic       grp_en_d1;
   logic       grp_en_d2;
+  logic       grp_en_d3;
   logic       restart;
   logic [2:0] fill_count;          // words entered since the restart
   logic       valid_s3;
@@ -73,8 +75,17 @@ module xtc_tile_ctrl (
   always_ff @(posedge rx_clk) begin
     grp_en_d1 <= grp_en_q;
     grp_en_d2 <= grp_en_d1;
+    grp_en_d3 <= grp_en_d2;
   end
 
   assign data_clock_enable = grp_en_q | grp_en_d1 | grp_en_d2 | reset;
+
+  // LMS CLOCK ENABLE
+  // err_valid comes back from the top on the free clock, and the last valid
+  // word reaches stage 11 at the third edge after the registered grp_en
+  // falls, when the datapath clock may already be stopped. The gate of the
+  // LMS stage 11 and 12 registers and the regressor line stays open one edge
+  // longer, so that these registers hold the word that their valid bits name.
+  assign lms_clock_enable = grp_en_q | grp_en_d1 | grp_en_d2 | grp_en_d3 | reset;
 
 endmodule

@@ -5,6 +5,7 @@ module xtc_tile_lms #(
 ) (
   input  logic               rx_clk,
   input  logic               clk,
+  input  logic               lms_clk,             // clk, open one edge longer after grp_en falls
   input  logic               integ_clk,
   input  logic               reset,
   input  logic               grp_en,
@@ -76,7 +77,7 @@ module xtc_tile_lms #(
 
   // REGRESSOR DELAY LINE
   // Only the lanes that stage 12 reads are kept in the oldest word.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lms_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int source = 0; source < 4; source++) begin
         y_line[0][source][lane] <= y_prev_s5[source][lane];
@@ -93,7 +94,7 @@ module xtc_tile_lms #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lms_clk) begin
     for (int lane = 1; lane < 4; lane++) begin
       y_line_old[0][lane] <= y_line[LINE - 1][0][lane];
     end
@@ -110,7 +111,7 @@ module xtc_tile_lms #(
   end
 
   // STAGE 11 ERROR SIGNS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lms_clk) begin
     err_sign_s11 <= err_sign;
   end
 
@@ -205,7 +206,7 @@ module xtc_tile_lms #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lms_clk) begin
     for (int q = 0; q < NY; q++) begin
       upd_s12[q] <= y_step[q];
     end
