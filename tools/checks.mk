@@ -18,13 +18,19 @@ define check_sim
 	[ $$status -eq 0 ] && grep -q "^$(4) PASS" $(1)/sim.log
 endef
 
-.PHONY: check-reset4 check-scan-tile check-scan-top check-vtmix-tile check-vtmix-top
+.PHONY: check-reset4 check-lms-gate check-scan-tile check-scan-top check-vtmix-tile check-vtmix-top
 
 # FOUR-STATE RESET
 RESET4_RTL ?= $(TOP_FILES)
 
 check-reset4:
 	$(call check_sim,$(CHECK_DIR)/reset4,reset4_tb,$(RESET4_RTL) tb/models/icg_model.sv tests/reset4/reset4_tb.sv,RESET4)
+
+# LMS GATE AROUND A GROUP DISABLE (tests/lms_gate/lms_gate_tb.sv)
+LMSGATE_RTL ?= $(TILE_FILES)
+
+check-lms-gate:
+	$(call check_sim,$(CHECK_DIR)/lms_gate,lms_gate_tb,$(LMSGATE_RTL) tb/models/icg_model.sv tests/lms_gate/lms_gate_tb.sv,LMSGATE)
 
 # SCAN SHIFT
 SCAN_TILE ?= $(CHECK_TILE_LAYOUT)
