@@ -63,7 +63,7 @@ model-long:
 ci:
 	$(MAKE) ci-steps TOP_SYNTH_TILE_LIB=
 
-ci-steps: model-test check-reset4 ci-layout ci-signoff
+ci-steps: model-test check-reset4 check-lms-gate ci-layout ci-signoff
 
 ci-layout: tile-place tile-check-floorplan tile-check-slices tile-check-spares-placed equiv-tile-placed equiv-top
 
@@ -88,6 +88,7 @@ SIGNOFF_STEPS = build/signoff/steps.txt
 # The design checks of a new base. The spare checks pass only with no spare used. The metal-release checks
 # (flow/checks/metal_release.mk) run for a metal-only release alone.
 OWN_CHECKS = tile-check-routed top-check-routed tile-check-spares top-check-spares top-check-feeds check-reset4 \
+             check-lms-gate \
              check-scan-tile check-scan-top check-vtmix-tile check-vtmix-top flat-timing timing-correlation \
              top-view-correlation tile-check-leaves top-check-leaves tile-check-port-buffers top-check-port-buffers \
              equiv-tile-routed equiv-top-routed top-check-hold-cells
