@@ -79,11 +79,11 @@ them at the default.
        The figures (48 bits a cycle, 11 cycles of receive latency, 2 of
        pass-through latency) and zero decision errors after convergence.
      - 2,018
-     - 0.9
+     - 1.0
    * - ``model``
      - Replay of the reference model's cases (below).
      - 8,421
-     - 1.9
+     - 3.3
    * - ``reset_rx``
      - Receive reset mid-traffic, the reset value of every register and
        integrator, a write offered in the first cycle after reset, a reset
@@ -93,16 +93,16 @@ them at the default.
        read whose reply is held, and a ``GROUP_CTRL`` write header, each
        followed by a stray data word.
      - 7,362
-     - 1.9
+     - 3.1
    * - ``reset_fab``
      - Pass-through resets of 4 to 9 cycles with receive traffic running.
-     - 544
-     - 0.1
+     - 546
+     - 0.3
    * - ``reset_both``
      - Both resets together from a random start, with random words on the
        request port during reset. Run with ``+verilator+rand+reset+2``.
      - 644
-     - 0.1
+     - 0.3
    * - ``config``
      - ``SKEW`` and ``PHASE`` writes that change the value mid-traffic, to
        one tile at a time in every tile and by broadcast, with the refill
@@ -111,25 +111,28 @@ them at the default.
        broadcast packets, ``MU`` above its range, reads and writes that no
        register answers, stray data words and aborted headers.
      - 1,334
-     - 0.5
+     - 0.9
    * - ``backpressure``
      - Replies held by ``cfg_out_ready`` with words queued behind them,
        and random ``cfg_out_ready`` over many reads.
      - 1,124
-     - 0.3
+     - 0.5
    * - ``group``
      - Group disable and re-enable in every group: integrators frozen
-       while off, a write that lands while off, a two-cycle disable, and
-       ``dec_data`` while the clocks are stopped and after the restart.
-     - 1,214
-     - 0.4
+       while off, a write that lands while off, a two-cycle disable, a
+       three-edge disable of group 2 with a stray data word between its
+       two packets followed by a read of every integrator of its four
+       tiles, and ``dec_data`` while the clocks are stopped and after the
+       restart.
+     - 1,804
+     - 0.8
    * - ``extremes``
      - Full-scale ADC patterns and extreme integrators, ``SKEW``,
        ``PHASE`` and ``TARGET``. Every saturation (``y`` both ways, ``z``,
        integrators, coefficients) must be reached. Then every integrator
        is driven over both rails and read back (see Integrator rails).
      - 1,820
-     - 0.7
+     - 0.9
    * - ``refresh``
      - ``SKEW`` and ``PHASE`` rewritten with their present values
        mid-traffic, then changed in one tile, in some tiles by broadcast
@@ -141,12 +144,13 @@ them at the default.
        group enables and disables and ``SKEW`` and ``PHASE`` changes,
        writes to both registers, broadcast reads and the addresses around
        them.
-     - 2,630
-     - 0.9
+     - 2,631
+     - 1.3
 
-The eleven runs take 7.9 s together in Verilator, against the sign-off's
-limit of 40 s. The times are those of the bench check in run
-``tile_function_2``.
+The eleven runs take 12.7 s together in Verilator, against the sign-off's
+limit of 40 s. The edges and times are those of the bench check in run
+``tile_design`` (build ``ra``, at 0.800 ns), which ran beside the top's
+mutation check.
 
 Case replay
 -----------
@@ -218,7 +222,9 @@ it rises again, at least three edges later. Then:
   ``D - 6`` to ``D - 3``, which were in stages 8 to 5 when the clocks
   stopped.
 
-A reset inside the window cancels the check.
+A reset inside the window cancels the check. The gate of the LMS stages 11
+and 12 and the regressor line closes one edge after the datapath gate;
+``make check-lms-gate`` checks it (see Draws with the LMS gate).
 
 Integrator rails
 ----------------
@@ -386,3 +392,55 @@ minimum of 16. The second sequence also showed that the 2.1 model dropped a
 due or held reply one edge before the RTL does, which led to the reply
 rule. The sequences and their results are in *Bench and mutants, release
 3.0*.
+
+Draws with the LMS gate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's LMS stages 11 and 12 and its regressor line have a gate of
+their own, open one edge longer than the datapath's (*Maratea-XTC
+specification*, Clock gating and group enable). With it, the function
+checks passed at both levels in runs ``tile_design`` and ``top_design``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants
+     - Control logic
+     - Lines
+     - Branches
+   * - tile
+     - 29 of 30 caught (2 proved equivalent, 1 set aside)
+     - 19 of 20
+     - 100% (319 of 319)
+     - 98.4% (62 of 63)
+   * - top
+     - 30 of 30 caught (5 proved equivalent)
+     - 17 of 20
+     - 100% (519 of 519)
+     - 99.1% (114 of 115)
+
+The survivors are tile mutant 5 and top mutant 102, which is 3.0's top
+mutant 101 (see Mutants that no port shows), and three in the LMS gate's
+enable, which no run of the testbench shows:
+
+* tile 105, ``xtc_tile_ctrl.sv`` line 89, ``grp_en_q | grp_en_d1 |
+  grp_en_d2`` stuck at 1, so the gate never closes;
+* top 99, the same line in ``u_tile_g1_w1``, ``grp_en_q`` inverted, so
+  the gate stays open while the group is off;
+* top 103, ``xtc_tile_ctrl.sv`` line 75, ``grp_en_d3`` stuck at 0 in
+  ``u_tile_g0_w2``, the enable before the LMS gate. The group run's
+  three-edge disable acts on group 2 only.
+
+The first two change only when the LMS registers are clocked while no
+valid word is in them, and the refill after a restart flushes the
+regressor line before a valid word reaches it. ``make check-lms-gate``
+(``tests/lms_gate/lms_gate_tb.sv``) catches all three. It drives one tile
+with the top's two valid flops modelled and 48 ``grp_en`` pulses of 1 to
+12 edges at four offsets, and checks at every edge, through the tile's
+hierarchy, that ``err_sign_s11`` and the regressor line take their inputs
+wherever ``err_valid`` enters stage 11, that ``upd_s12`` takes the update
+wherever its qualifier is set, and that ``err_sign_s11`` holds from the
+fourth edge after the registered ``grp_en`` falls until it rises. Applied
+to copies of the tile's RTL, mutants 105, 99 and 103 failed it with 180,
+184 and 80 errors, and the tile without the LMS gate with 80.
