@@ -136,7 +136,7 @@ own-checks: $(OWN_CHECKS)
 
 # UNITS AGAINST RELEASE 3.0
 # Only the units listed here differ from release 3.0's, as read from its release commit: the tile's own gate for the
-# LMS stages 11 and 12 and the regressor line (xtc_tile, xtc_tile_ctrl, xtc_tile_lms). The speed grade itself
+# LMS stage 11 registers (xtc_tile, xtc_tile_ctrl, xtc_tile_lms). The speed grade itself
 # changed no unit.
 RELEASE_3_0_COMMIT = 1476b5dff90aa406d00c264ad28ed758515951cb
 SPEED_GRADE_CHANGED_UNITS ?= rtl/tile/xtc_tile.sv rtl/tile/xtc_tile_ctrl.sv rtl/tile/xtc_tile_lms.sv

@@ -416,8 +416,9 @@ Clock gating and group enable
 
 Every register group with an enable is clocked through ``xtc_clock_gate``
 (an ICG cell with its test enable on ``scan_en``): the integrators, the
-configuration registers, each tile's datapath, each tile's LMS stages 11
-and 12 with its regressor line, and each group's logic. The
+configuration registers, each tile's datapath, each tile's LMS stage 11
+(the error signs and the regressor line's two stage 11 words), and each
+group's logic. The
 enable of every gate is ORed with the retimed reset, so that a synchronous
 reset reaches the registers behind it.
 
@@ -436,9 +437,11 @@ The registered enable is part of the update's qualifier, so the update
 registered at ``t + 2`` still lands at ``t + 3``, and none after it lands
 while the group is off. The error word comes back from the top on the
 free clock, and the last valid word enters stage 11 at edge ``t + 5``, so
-the gate of the LMS stages 11 and 12 and the regressor line closes one edge
-after the datapath gate: those registers hold the word that their valid
-bits name at every disable length. On a re-enable the clocks start at once
+the gate of the LMS stage 11 registers closes one edge after the datapath
+gate: the registers from which an update is computed hold the word that
+their valid bits name at every disable length. The stage 12 update
+registers stay on the datapath gate, which is open at every edge that
+registers a qualified update. On a re-enable the clocks start at once
 and the valid pipeline restarts.
 
 Configuration

@@ -222,8 +222,8 @@ it rises again, at least three edges later. Then:
   ``D - 6`` to ``D - 3``, which were in stages 8 to 5 when the clocks
   stopped.
 
-A reset inside the window cancels the check. The gate of the LMS stages 11
-and 12 and the regressor line closes one edge after the datapath gate;
+A reset inside the window cancels the check. The gate of the LMS stage 11
+registers closes one edge after the datapath gate;
 ``make check-lms-gate`` checks it (see Draws with the LMS gate).
 
 Integrator rails
@@ -396,8 +396,9 @@ rule. The sequences and their results are in *Bench and mutants, release
 Draws with the LMS gate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's LMS stages 11 and 12 and its regressor line have a gate of
-their own, open one edge longer than the datapath's (*Maratea-XTC
+The tile's LMS stage 11 registers (the error signs and the regressor
+line's two stage 11 words) have a gate of their own, open one edge longer
+than the datapath's (*Maratea-XTC
 specification*, Clock gating and group enable). With it, the function
 checks passed at both levels in runs ``tile_design`` and ``top_design``:
 
@@ -438,9 +439,9 @@ regressor line before a valid word reaches it. ``make check-lms-gate``
 (``tests/lms_gate/lms_gate_tb.sv``) catches all three. It drives one tile
 with the top's two valid flops modelled and 48 ``grp_en`` pulses of 1 to
 12 edges at four offsets, and checks at every edge, through the tile's
-hierarchy, that ``err_sign_s11`` and the regressor line take their inputs
-wherever ``err_valid`` enters stage 11, that ``upd_s12`` takes the update
+hierarchy, that ``err_sign_s11`` and the regressor line's stage 11 word
+take their inputs wherever ``err_valid`` enters stage 11, that ``upd_s12`` takes the update
 wherever its qualifier is set, and that ``err_sign_s11`` holds from the
 fourth edge after the registered ``grp_en`` falls until it rises. Applied
 to copies of the tile's RTL, mutants 105, 99 and 103 failed it with 180,
-184 and 80 errors, and the tile without the LMS gate with 80.
+180 and 80 errors, and the tile without the LMS gate with 80.

@@ -84,8 +84,9 @@ module xtc_tile_ctrl (
   // err_valid comes back from the top on the free clock, and the last valid
   // word reaches stage 11 at the third edge after the registered grp_en
   // falls, when the datapath clock may already be stopped. The gate of the
-  // LMS stage 11 and 12 registers and the regressor line stays open one edge
-  // longer, so that these registers hold the word that their valid bits name.
+  // LMS stage 11 registers (error signs and the regressor line's last word
+  // and oldest word) stays open one edge longer, so that they hold the word
+  // that their valid bits name.
   assign lms_clock_enable = grp_en_q | grp_en_d1 | grp_en_d2 | grp_en_d3 | reset;
 
 endmodule

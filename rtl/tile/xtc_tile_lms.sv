@@ -5,7 +5,7 @@ module xtc_tile_lms #(
 ) (
   input  logic               rx_clk,
   input  logic               clk,
-  input  logic               lms_clk,             // clk, open one edge longer after grp_en falls
+  input  logic               lms_clk,             // stage 11: clk, open one edge longer after grp_en falls
   input  logic               integ_clk,
   input  logic               reset,
   input  logic               grp_en,
@@ -76,20 +76,32 @@ module xtc_tile_lms #(
   endfunction
 
   // REGRESSOR DELAY LINE
-  // Only the lanes that stage 12 reads are kept in the oldest word.
-  always_ff @(posedge lms_clk) begin
+  // Depth LINE - 1 and the oldest word are stage 11, which lms_clk clocks;
+  // only the lanes that stage 12 reads are kept in the oldest word.
+  always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int source = 0; source < 4; source++) begin
         y_line[0][source][lane] <= y_prev_s5[source][lane];
-        for (int depth = 1; depth < LINE; depth++) begin
+        for (int depth = 1; depth < LINE - 1; depth++) begin
           y_line[depth][source][lane] <= y_line[depth - 1][source][lane];
         end
       end
       for (int m = 0; m < 4; m++) begin
         ua_line[0][m][lane] <= ua_prev_s5[m][lane];
-        for (int depth = 1; depth < LINE; depth++) begin
+        for (int depth = 1; depth < LINE - 1; depth++) begin
           ua_line[depth][m][lane] <= ua_line[depth - 1][m][lane];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge lms_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int source = 0; source < 4; source++) begin
+        y_line[LINE - 1][source][lane] <= y_line[LINE - 2][source][lane];
+      end
+      for (int m = 0; m < 4; m++) begin
+        ua_line[LINE - 1][m][lane] <= ua_line[LINE - 2][m][lane];
       end
     end
   end
@@ -206,7 +218,9 @@ module xtc_tile_lms #(
     end
   end
 
-  always_ff @(posedge lms_clk) begin
+  // An update is qualified only after an edge at which grp_en_q is high, so
+  // clk runs at every edge that registers one.
+  always_ff @(posedge clk) begin
     for (int q = 0; q < NY; q++) begin
       upd_s12[q] <= y_step[q];
     end

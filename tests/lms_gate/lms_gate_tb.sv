@@ -10,9 +10,10 @@
 // it checks, through the tile's hierarchy:
 //
 // * fresh: where err_valid is high before the edge (the word enters stage
-//   11 with its valid), err_sign_s11 takes err_sign and the regressor line
-//   takes y_prev_s5; where the update's qualifier is high before the edge,
-//   upd_s12 takes the update computed from the registers before the edge;
+//   11 with its valid), err_sign_s11 takes err_sign and the regressor
+//   line's stage 11 word takes the word before it; where the update's
+//   qualifier is high before the edge, upd_s12 takes the update computed
+//   from the registers before the edge;
 // * stopped: from the fourth edge after the registered grp_en falls until
 //   the edge at which it rises again, err_sign_s11 holds its value, so the
 //   LMS gate is closed.
@@ -105,7 +106,7 @@ module lms_gate_tb;
   logic              err_valid_before;
   logic              qualifier_before;
   logic              grp_en_q_before;
-  logic signed [7:0] y_prev_before [4][4];
+  logic signed [7:0] y_stage10_before [4][4];
   logic signed [6:0] y_step_before [9];
   logic [7:0]        err_sign_s11_before;
   int                fall_edge;           // edge at which the registered grp_en fell
@@ -116,7 +117,7 @@ module lms_gate_tb;
     err_valid_before = err_valid;
     qualifier_before = dut.u_lms.err_valid_s11 & dut.grp_en_q;
     grp_en_q_before = dut.grp_en_q;
-    y_prev_before = dut.u_lms.y_prev_s5;
+    y_stage10_before = dut.u_lms.y_line[3];
     y_step_before = dut.u_lms.y_step;
     err_sign_s11_before = dut.u_lms.err_sign_s11;
   end
@@ -130,8 +131,8 @@ module lms_gate_tb;
         if (dut.u_lms.err_sign_s11 !== err_sign_before)
           report($sformatf("err_sign_s11 %02h, not the error signs %02h that enter with err_valid",
                            dut.u_lms.err_sign_s11, err_sign_before));
-        if (dut.u_lms.y_line[0] !== y_prev_before)
-          report("the regressor line did not take y_prev_s5 with err_valid");
+        if (dut.u_lms.y_line[4] !== y_stage10_before)
+          report("the regressor line's stage 11 word did not take the word before it with err_valid");
       end
       if (qualifier_before) begin
         fresh_checks++;
