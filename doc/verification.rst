@@ -444,4 +444,4 @@ take their inputs wherever ``err_valid`` enters stage 11, that ``upd_s12`` takes
 wherever its qualifier is set, and that ``err_sign_s11`` holds from the
 fourth edge after the registered ``grp_en`` falls until it rises. Applied
 to copies of the tile's RTL, mutants 105, 99 and 103 failed it with 180,
-180 and 80 errors, and the tile without the LMS gate with 80.
+180 and 80 errors, and a tile whose LMS gate takes the datapath gate's enable with 80.

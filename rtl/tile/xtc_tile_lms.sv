@@ -23,12 +23,14 @@ module xtc_tile_lms #(
 );
 
   localparam int NY = 3 + 3 * CROSS_TAPS;
-  localparam int LINE = 5;                     // word T at stages 7 to 11
+  localparam int LINE = 4;                     // word T at stages 7 to 10
   localparam int LEAK_W = 19;                  // LEAK + 4 bits for LEAK up to 15
 
   logic signed [7:0]  y_line [LINE][4][4];     // [depth][source][lane]
+  logic signed [7:0]  y_line_s11 [4][4];       // word T at stage 11
   logic signed [7:0]  y_line_old [4][4];       // word T-1 at stage 11
   logic [1:0]         ua_line [LINE][4][4];    // [depth][wire][lane]
+  logic [1:0]         ua_line_s11 [4][4];
   logic [1:0]         ua_line_old [4][4];
   logic [7:0]         err_sign_s11;
   logic               err_valid_s11;
@@ -76,19 +78,20 @@ module xtc_tile_lms #(
   endfunction
 
   // REGRESSOR DELAY LINE
-  // Depth LINE - 1 and the oldest word are stage 11, which lms_clk clocks;
-  // only the lanes that stage 12 reads are kept in the oldest word.
+  // Stages 7 to 10 run on clk. The stage 11 words, word T and the oldest word
+  // T-1, run on lms_clk; only the lanes that stage 12 reads are kept in the
+  // oldest word.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int source = 0; source < 4; source++) begin
         y_line[0][source][lane] <= y_prev_s5[source][lane];
-        for (int depth = 1; depth < LINE - 1; depth++) begin
+        for (int depth = 1; depth < LINE; depth++) begin
           y_line[depth][source][lane] <= y_line[depth - 1][source][lane];
         end
       end
       for (int m = 0; m < 4; m++) begin
         ua_line[0][m][lane] <= ua_prev_s5[m][lane];
-        for (int depth = 1; depth < LINE - 1; depth++) begin
+        for (int depth = 1; depth < LINE; depth++) begin
           ua_line[depth][m][lane] <= ua_line[depth - 1][m][lane];
         end
       end
@@ -98,26 +101,26 @@ module xtc_tile_lms #(
   always_ff @(posedge lms_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       for (int source = 0; source < 4; source++) begin
-        y_line[LINE - 1][source][lane] <= y_line[LINE - 2][source][lane];
+        y_line_s11[source][lane] <= y_line[LINE - 1][source][lane];
       end
       for (int m = 0; m < 4; m++) begin
-        ua_line[LINE - 1][m][lane] <= ua_line[LINE - 2][m][lane];
+        ua_line_s11[m][lane] <= ua_line[LINE - 1][m][lane];
       end
     end
   end
 
   always_ff @(posedge lms_clk) begin
     for (int lane = 1; lane < 4; lane++) begin
-      y_line_old[0][lane] <= y_line[LINE - 1][0][lane];
+      y_line_old[0][lane] <= y_line_s11[0][lane];
     end
     for (int source = 1; source < 4; source++) begin
       for (int lane = 3 - CROSS_TAPS; lane < 4; lane++) begin
-        y_line_old[source][lane] <= y_line[LINE - 1][source][lane];
+        y_line_old[source][lane] <= y_line_s11[source][lane];
       end
     end
     for (int m = 0; m < 4; m++) begin
       for (int lane = 2; lane < 4; lane++) begin
-        ua_line_old[m][lane] <= ua_line[LINE - 1][m][lane];
+        ua_line_old[m][lane] <= ua_line_s11[m][lane];
       end
     end
   end
@@ -140,11 +143,11 @@ module xtc_tile_lms #(
     for (int k = 0; k < 4; k++) begin
       for (int source = 0; source < 4; source++) begin
         y_window[source][k] = y_line_old[source][k];
-        y_window[source][k + 4] = y_line[LINE - 1][source][k];
+        y_window[source][k + 4] = y_line_s11[source][k];
       end
       for (int m = 0; m < 4; m++) begin
         ua_window[m][k] = ua_line_old[m][k];
-        ua_window[m][k + 4] = ua_line[LINE - 1][m][k];
+        ua_window[m][k + 4] = ua_line_s11[m][k];
       end
     end
   end

@@ -131,7 +131,7 @@ module lms_gate_tb;
         if (dut.u_lms.err_sign_s11 !== err_sign_before)
           report($sformatf("err_sign_s11 %02h, not the error signs %02h that enter with err_valid",
                            dut.u_lms.err_sign_s11, err_sign_before));
-        if (dut.u_lms.y_line[4] !== y_stage10_before)
+        if (dut.u_lms.y_line_s11 !== y_stage10_before)
           report("the regressor line's stage 11 word did not take the word before it with err_valid");
       end
       if (qualifier_before) begin
