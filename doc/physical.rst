@@ -329,8 +329,8 @@ site and none is off::
 Scan
 ----
 
-Every flop is a scan flop (``SDFH``). The 3,484 function flops and the 16
-spare flops form four chains of 875, from ``scan_in[k]`` to
+Every flop is a scan flop (``SDFH``). The 3,485 function flops and the 16
+spare flops form four chains, three of 875 and chain 3 of 876, from ``scan_in[k]`` to
 ``scan_out[k]``, stitched by location after the first global placement and
 the spare cells. The flops are dealt west to east into four strips of equal
 count, one a chain. Each chain runs down the west half of its strip in rows
@@ -534,7 +534,8 @@ Three checks of our own hold the layout to this plan. Each reads a DEF.
      - utilization within one point below 58%, each band the fewest rows
        that hold its cells at 58%, the north band within two points of
        58%, pin edges and layers, metal up to M5, four scan chains of
-       exactly 875 flops from ``scan_in[k]`` to ``scan_out[k]`` that take
+       exactly 875, 875, 875 and 876 flops from ``scan_in[k]`` to
+       ``scan_out[k]`` that take
        every flop once, each chain on one clock port, and every enable
        from ``scan_en``
    * - ``tile-check-slices``

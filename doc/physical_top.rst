@@ -409,7 +409,7 @@ output, so every chain inverts at each flop.
        ``scan_out[k]`` back up to ``scan_out[16g+4w+k]``, with a BUFx12f
        repeater in each channel crossed and one in the north band, on the
        pin's column, fixed and kept from repair
-     - none (875 in the tile)
+     - none (875, or 876 for k = 3, in the tile)
    * - 64, 65
      - the top's ``rx_clk`` flops dealt west to east into two strips of
        equal count, each a U from and back to the north edge
@@ -553,8 +553,8 @@ and 4.7% of the top cells). The check fails on a copy of the floorplan with
 On the placed and routed top the scan part traces all 67 chains from
 ``scan_in`` to ``scan_out``. Chain 16g + 4w + k must pass the pins
 ``scan_in[k]`` and ``scan_out[k]`` of ``u_tile_g<g>_w<w>`` with repeaters
-alone between them and its ports, and counts 875 flops, the length that the
-tile's own check holds each tile chain to. Chains 64 and 65 must hold only
+alone between them and its ports, and counts 875 flops, or 876 for k = 3,
+the length that the tile's own check holds each tile chain to. Chains 64 and 65 must hold only
 ``rx_clk`` flops and chain 66 only ``fab_clk`` flops, where each flop's clock
 is traced through buffers, inverters and clock gates to its port. No chain
 may hold over 1,000 flops.

@@ -10,7 +10,14 @@ from netlist import Netlist
 
 TOP_METAL = 5
 SCAN_CHAINS = 4
-TILE_CHAIN_FLOPS = 875  # the top counts each tile chain at this length
+TILE_SCAN_FLOPS = 3501  # the tile's scan flops, dealt into SCAN_CHAINS strips as the layout flow deals them
+
+
+def tile_chain_flops(index):
+    """The length of tile chain index, which the top counts: the chains differ by one flop at most."""
+    return (index + 1) * TILE_SCAN_FLOPS // SCAN_CHAINS - index * TILE_SCAN_FLOPS // SCAN_CHAINS
+
+
 CHAIN_LIMIT = 1000
 CHAIN_SPREAD = 0.01
 
@@ -167,8 +174,8 @@ def check_scan(check, design, macros, chains, scan_enable):
             chain_of[flop] = index
         if len(members) > CHAIN_LIMIT:
             check.fault(f"chain {index} holds {len(members)} flops, over {CHAIN_LIMIT}")
-        if len(members) != TILE_CHAIN_FLOPS:
-            check.fault(f"chain {index} holds {len(members)} flops, the top counts {TILE_CHAIN_FLOPS} for each")
+        if len(members) != tile_chain_flops(index):
+            check.fault(f"chain {index} holds {len(members)} flops, the top counts {tile_chain_flops(index)}")
 
         clocks = Counter(netlist.clock_port(flop) or "no port" for flop in members)
         if len(clocks) > 1:

@@ -5,7 +5,7 @@ import sys
 import traceback
 from pathlib import Path
 
-from floorplan_check import CHAIN_LIMIT, TILE_CHAIN_FLOPS, metal_levels
+from floorplan_check import CHAIN_LIMIT, metal_levels, tile_chain_flops
 from layout_files import read_def, read_lef_macros, read_lef_vias, statements
 from netlist import Netlist
 
@@ -379,7 +379,7 @@ def check_scan(design, macros, stitched):
             if blocks != expected or members:
                 faults.append(f"chain {index} passes {passed}, wanted {expected[0][0]} scan_in[{expected[0][1]}] "
                               f"and buffers alone")
-            length = TILE_CHAIN_FLOPS * len(blocks) + len(members)
+            length = sum(tile_chain_flops(pin) for _, pin in blocks) + len(members)
             clocks = {netlist.clock_port(tile, TILE_CLOCK_PIN) or "no port" for tile, _ in blocks}
             wanted_clock = TILE_CLOCK
         else:
@@ -387,7 +387,7 @@ def check_scan(design, macros, stitched):
                 continue
             if blocks:
                 faults.append(f"chain {index} passes tiles: {passed}")
-            length = len(members) + TILE_CHAIN_FLOPS * len(blocks)
+            length = len(members) + sum(tile_chain_flops(pin) for _, pin in blocks)
             clocks = {netlist.clock_port(flop) or "no port" for flop in members}
             wanted_clock = TOP_CHAIN_CLOCKS[index]
             top_lengths.append(f"{len(members)} {'/'.join(sorted(clocks)) or 'no clock'}")
@@ -420,7 +420,7 @@ def check_scan(design, macros, stitched):
 
     if stitched:
         summary = f"{closed} of {SCAN_CHAINS} chains reach their scan_out, {TILE_CHAIN_COUNT} tile chains of " \
-                  f"{TILE_CHAIN_FLOPS} flops, top chains {', '.join(top_lengths)}, longest {longest} of " \
+                  f"{'/'.join(str(tile_chain_flops(pin)) for pin in range(TILE_CHAINS))} flops, top chains {', '.join(top_lengths)}, longest {longest} of " \
                   f"{CHAIN_LIMIT}, {len(flops)} top scan flops"
     else:
         summary = f"not stitched, {TILE_CHAIN_COUNT} tile chains traced from their ports into the tiles, " \
