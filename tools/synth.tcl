@@ -50,7 +50,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # SYNTHESIS
 set out $::env(SYNTH_OUT)
 file mkdir $out
-synthesize -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # REPORTS
 report_cell_usage > $out/cells.rpt
