@@ -1,11 +1,12 @@
 THREADS ?= 4
 
 # SYNTHESIS PERIOD
-# The tile is synthesized for release 3.0's period of 889 ps, which keeps 3.0's area: at 800 ps its
-# floorplan area left the floorplan check's window of 58.5% (59.37%, runs/release_3_0_1250_trial_1.rst). The speed
-# grade's 800 ps comes from sizing and Vt in the layout (Maratea-XTC architecture, "Release 3.0-1250: the 1.25 GHz
-# speed grade"). The top is synthesized at the SDC's own period.
-TILE_SYNTH_PERIOD ?= 889
+# The tile is synthesized at the speed grade's 800 ps with the search effort that tools/synth.mk sets for it, which
+# keeps 3.0's area: its floorplan area is 57.54% of the core, inside the floorplan check's window of 58.5%. At the
+# default effort 800 ps took it to 59.37% (runs/release_3_0_1250_trial_1.rst), and release 3.0-1250 was synthesized
+# at 889 ps, leaving the layout to make up the period by sizing and Vt. The top is synthesized at the SDC's own
+# period.
+TILE_SYNTH_PERIOD ?= 800
 
 .PHONY: all ci early-tile early-top design-tile design-top
 

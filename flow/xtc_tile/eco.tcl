@@ -13,10 +13,12 @@ eco_report $report "before repair"
 set before [eco_snapshot]
 
 # REPAIR
-# Hold keeps the margin of routing. Setup is repaired to 10 ps, twice the speed grade's goal, on the same
-# extraction as sign-off's: the changed nets are routed again after the repair, and at 5 ps that cost the worst
-# path of the 3.0-1250 trial 5 ps at sign-off (+0.4 ps).
-set hold_margin 6
+# Setup is repaired to 10 ps, twice the speed grade's goal, on the same extraction as sign-off's: the changed nets
+# are routed again after the repair, and at 5 ps that cost the worst path of the 3.0-1250 trial 5 ps at sign-off
+# (+0.4 ps). Hold is repaired to 8 ps, the speed grade's goal of 5 ps and the 2.2 ps by which sign-off read a tile
+# with the LMS gate worse than this stage's final report did (+4.0 against +6.2 ps, adc_sample into
+# u_front.hist_s2), rounded up. The earlier stages keep 6 ps.
+set hold_margin 8
 set setup_margin 10
 global_route -start_incremental
 if {[eco_electrical_violations eco]} {
