@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/bands.tcl
 source flow/lib/eco.tcl
+source flow/lib/eco_electrical.tcl
 source flow/xtc_top/corners.tcl
 source $::env(PNR_HOOKS)
 
@@ -22,9 +23,7 @@ set hold_margin 8
 # and the final extraction moved the worst paths of the 3.0-1250 trial.
 set setup_margin 12
 global_route -start_incremental
-if {[eco_electrical_violations eco]} {
-  repair_design
-}
+eco_repair_electrical_misses eco
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_buffering
 repair_timing -hold -hold_margin $hold_margin {*}[margin_hold_repair]
 set changes [eco_changes $before [eco_snapshot]]

@@ -80,7 +80,7 @@ $(TOP)/%_open.spef: $(TOP)/%.def $(TOP_TILE_VIEWS)/xtc_tile.lef \
 	$(call open_extract,$<,$@,$(TOP_TILE_VIEWS)/xtc_tile.lef)
 
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/route_open.spef $(TOP_CORNERS) \
-    $(call top_stamp,eco,flow/lib/bands.tcl flow/lib/eco.tcl $(TOP_CORNER_SCRIPTS) $(PNR_HOOKS))
+    $(call top_stamp,eco,flow/lib/bands.tcl flow/lib/eco.tcl flow/lib/eco_electrical.tcl $(TOP_CORNER_SCRIPTS) $(PNR_HOOKS))
 	$(call flow_stage,xtc_top,eco)
 
 $(TOP)/final.odb: $(TOP)/eco.odb $(TOP_CORNERS) $(call top_stamp,final,$(TOP_CORNER_SCRIPTS))
