@@ -64,12 +64,14 @@ says = "FAULT spare_g0_16 CLK is gated by"
 needs = ["build/xtc_tile/final.def", "build/xtc_tile/place.def"]
 
 # CLOCK LEAVES
-# The leaf check's target has no file prerequisites either. The tile is 44 um wide, so the leaf moves 15 um.
+# The leaf check's target has no file prerequisites either. The tile is 44 um wide, so the leaf moves 15 um. The
+# leaf is the first of the gated trees' first leaves (clkbuf_leaf_0__ and the gate's net), whose names follow the
+# netlist's.
 [[fault]]
 name = "tile_leaf_moved"
-build = "python3 tests/faults/damage_def.py leaf-move build/xtc_tile/final.def --cell clkbuf_leaf_0__002_ --distance 15"
+build = "python3 tests/faults/damage_def.py leaf-move build/xtc_tile/final.def --cell 'clkbuf_leaf_0__\\d+_' --distance 15"
 command = "make tile-check-leaves"
-says = "FAULT leaf clkbuf_leaf_0__002_ stands"
+says = "FAULT leaf clkbuf_leaf_0__"
 needs = ["build/xtc_tile/final.def"]
 
 # SCAN SHIFT

@@ -415,13 +415,20 @@ def spare_gated(layout, arguments):
     return f"CLK of {flops[0]} moved to net {target}, the output of clock gate {gates[0]}"
 
 
-# A leaf buffer of a clock tree, moved off the centre of the registers that it drives.
+# A leaf buffer of a clock tree, moved off the centre of the registers that it drives. The cell is a name, or a
+# pattern of names of which the first in order that drives a clock pin is taken, since the tree's names follow the
+# netlist's.
 def leaf_move(layout, arguments):
     components = layout.components()
     nets, net_of, _ = layout.nets()
     instance = arguments.cell
     if instance not in components:
-        stop(f"{instance} not in {layout.path}")
+        pattern = re.compile(arguments.cell)
+        found = [name for name in sorted(components) if pattern.fullmatch(plain(name)) and
+                 net_of.get((name, "Y")) is not None and any(pin == "CLK" for _, pin in nets[net_of[(name, "Y")]][1])]
+        if not found:
+            stop(f"{instance} not in {layout.path}, and no clock buffer's name matches it")
+        instance = found[0]
     net = net_of.get((instance, "Y"))
     if not REPEATERS.match(components[instance][0]) or net is None or \
             not any(pin == "CLK" for _, pin in nets[net][1]):
