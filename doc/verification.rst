@@ -398,9 +398,9 @@ Draws with the LMS gate
 
 The tile's LMS stage 11 registers (the error signs and the regressor
 line's two stage 11 words) have a gate of their own, open one edge longer
-than the datapath's (*Maratea-XTC
-specification*, Clock gating and group enable). With it, the function
-checks passed at both levels in runs ``tile_design`` and ``top_design``:
+than the datapath's (*Maratea-XTC specification*, Clock gating and group
+enable). With it, the function checks passed at both levels in runs
+``tile_design`` and ``top_design``:
 
 .. list-table::
    :header-rows: 1
@@ -413,35 +413,37 @@ checks passed at both levels in runs ``tile_design`` and ``top_design``:
    * - tile
      - 29 of 30 caught (2 proved equivalent, 1 set aside)
      - 19 of 20
-     - 100% (319 of 319)
+     - 100% (325 of 325)
      - 98.4% (62 of 63)
    * - top
      - 30 of 30 caught (5 proved equivalent)
-     - 17 of 20
-     - 100% (519 of 519)
+     - 18 of 20 (1 proved equivalent)
+     - 100% (525 of 525)
      - 99.1% (114 of 115)
 
 The survivors are tile mutant 5 and top mutant 102, which is 3.0's top
-mutant 101 (see Mutants that no port shows), and three in the LMS gate's
+mutant 101 (see Mutants that no port shows), and two in the LMS gate's
 enable, which no run of the testbench shows:
 
-* tile 105, ``xtc_tile_ctrl.sv`` line 89, ``grp_en_q | grp_en_d1 |
+* tile 105, ``xtc_tile_ctrl.sv`` line 90, ``grp_en_q | grp_en_d1 |
   grp_en_d2`` stuck at 1, so the gate never closes;
-* top 99, the same line in ``u_tile_g1_w1``, ``grp_en_q`` inverted, so
-  the gate stays open while the group is off;
 * top 103, ``xtc_tile_ctrl.sv`` line 75, ``grp_en_d3`` stuck at 0 in
   ``u_tile_g0_w2``, the enable before the LMS gate. The group run's
   three-edge disable acts on group 2 only.
 
-The first two change only when the LMS registers are clocked while no
-valid word is in them, and the refill after a restart flushes the
-regressor line before a valid word reaches it. ``make check-lms-gate``
-(``tests/lms_gate/lms_gate_tb.sv``) catches all three. It drives one tile
-with the top's two valid flops modelled and 48 ``grp_en`` pulses of 1 to
-12 edges at four offsets, and checks at every edge, through the tile's
-hierarchy, that ``err_sign_s11`` and the regressor line's stage 11 word
-take their inputs wherever ``err_valid`` enters stage 11, that ``upd_s12`` takes the update
-wherever its qualifier is set, and that ``err_sign_s11`` holds from the
-fourth edge after the registered ``grp_en`` falls until it rises. Applied
-to copies of the tile's RTL, mutants 105, 99 and 103 failed it with 180,
-180 and 80 errors, and a tile whose LMS gate takes the datapath gate's enable with 80.
+Top mutant 99, ``grp_en_q`` inverted in the gate's enable, was proved
+equivalent in this draw. Mutant 105 changes only when the LMS registers are
+clocked while no valid word is in them, and the refill after a restart
+flushes the regressor line before a valid word reaches it. ``make
+check-lms-gate`` (``tests/lms_gate/lms_gate_tb.sv``) catches both
+survivors. It drives one tile with the top's two valid flops modelled and
+48 ``grp_en`` pulses of 1 to 12 edges at four offsets, and checks at every
+edge, through the tile's hierarchy, that the stage 11 registers take their
+inputs wherever ``err_valid`` enters stage 11, that ``upd_s12`` and
+``upd_tx_s12`` take the update wherever its qualifier is set, and that
+``err_sign_s11`` holds from the fourth edge after the registered ``grp_en``
+falls until it rises. Applied to copies of the tile's RTL, mutants 105 and
+103 failed it with 180 and 799 errors, mutant 99 with 180, a tile whose LMS
+gate takes the datapath gate's enable with 799, and tiles with
+``ua_line_s11`` or ``y_line_old`` back on the datapath clock with 40 and 719.
+

@@ -10,10 +10,11 @@
 // it checks, through the tile's hierarchy:
 //
 // * fresh: where err_valid is high before the edge (the word enters stage
-//   11 with its valid), err_sign_s11 takes err_sign and the regressor
-//   line's stage 11 word takes the word before it; where the update's
-//   qualifier is high before the edge, upd_s12 takes the update computed
-//   from the registers before the edge;
+//   11 with its valid), err_sign_s11 takes err_sign, the regressor line's
+//   stage 11 words take the word before them and the oldest words take the
+//   stage 11 words; where the update's qualifier is high before the edge,
+//   upd_s12 and upd_tx_s12 take the update computed from the registers
+//   before the edge;
 // * stopped: from the fourth edge after the registered grp_en falls until
 //   the edge at which it rises again, err_sign_s11 holds its value, so the
 //   LMS gate is closed.
@@ -107,6 +108,10 @@ module lms_gate_tb;
   logic              qualifier_before;
   logic              grp_en_q_before;
   logic signed [7:0] y_stage10_before [4][4];
+  logic [1:0]        ua_stage10_before [4][4];
+  logic signed [7:0] y_stage11_before [4][4];
+  logic [1:0]        ua_stage11_before [4][4];
+  logic signed [4:0] tx_step_before [8];
   logic signed [6:0] y_step_before [9];
   logic [7:0]        err_sign_s11_before;
   int                fall_edge;           // edge at which the registered grp_en fell
@@ -118,6 +123,10 @@ module lms_gate_tb;
     qualifier_before = dut.u_lms.err_valid_s11 & dut.grp_en_q;
     grp_en_q_before = dut.grp_en_q;
     y_stage10_before = dut.u_lms.y_line[3];
+    ua_stage10_before = dut.u_lms.ua_line[3];
+    y_stage11_before = dut.u_lms.y_line_s11;
+    ua_stage11_before = dut.u_lms.ua_line_s11;
+    tx_step_before = dut.u_lms.tx_step;
     y_step_before = dut.u_lms.y_step;
     err_sign_s11_before = dut.u_lms.err_sign_s11;
   end
@@ -131,13 +140,24 @@ module lms_gate_tb;
         if (dut.u_lms.err_sign_s11 !== err_sign_before)
           report($sformatf("err_sign_s11 %02h, not the error signs %02h that enter with err_valid",
                            dut.u_lms.err_sign_s11, err_sign_before));
-        if (dut.u_lms.y_line_s11 !== y_stage10_before)
+        if (dut.u_lms.y_line_s11 !== y_stage10_before || dut.u_lms.ua_line_s11 !== ua_stage10_before)
           report("the regressor line's stage 11 word did not take the word before it with err_valid");
+        // The oldest word keeps only the lanes that stage 12 reads.
+        for (int source = 0; source < 4; source++) begin
+          for (int lane = 1; lane < 4; lane++) begin
+            if (dut.u_lms.y_line_old[source][lane] !== y_stage11_before[source][lane])
+              report($sformatf("y_line_old[%0d][%0d] did not take the stage 11 word with err_valid", source, lane));
+          end
+          for (int lane = 2; lane < 4; lane++) begin
+            if (dut.u_lms.ua_line_old[source][lane] !== ua_stage11_before[source][lane])
+              report($sformatf("ua_line_old[%0d][%0d] did not take the stage 11 word with err_valid", source, lane));
+          end
+        end
       end
       if (qualifier_before) begin
         fresh_checks++;
-        if (dut.u_lms.upd_s12 !== y_step_before)
-          report("upd_s12 is not the update of the registers before the edge that qualifies it");
+        if (dut.u_lms.upd_s12 !== y_step_before || dut.u_lms.upd_tx_s12 !== tx_step_before)
+          report("upd_s12 or upd_tx_s12 is not the update of the registers before the edge that qualifies it");
       end
       // The registered grp_en before this edge against after it.
       if (grp_en_q_before && !dut.grp_en_q) fall_edge = edge_count;
