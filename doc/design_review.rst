@@ -422,3 +422,44 @@ and where.
        budgets of the 3.0-1250 speed grade"); derived from the routed
        layouts, not at global route, for the reason that the physical plan
        gives
+
+Release 3.0.1-1250 review
+-------------------------
+
+The LMS gate of release 3.0.1-1250 was read against the specification, the
+locked testbench, the RTL and the routed tile of build ``ra``. It was
+worked through disables of 2 to 14 edges, disables overlapping a tile
+reset, a ``SKEW`` or ``PHASE`` change, integrator writes and ``ADAPT`` and
+``MU`` writes, with the RTL run beside a copy whose tile and group gates
+are held open and compared at every edge (about 20,000 update edges a
+seed, six seeds). No fault of the function was found. The RTL of 3.0-1250
+failed the same comparison. Two faults of the checks were found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run that covers it
+   * - L1
+     - low
+     - ``make check-lms-gate`` compared only ``err_sign_s11``,
+       ``y_line_s11`` and ``upd_s12``, so a tile with ``ua_line_s11`` or
+       ``y_line_old`` back on the datapath clock passed it.
+     - The check compares every stage 11 register and both update
+       registers.
+     - ``make check-lms-gate``: 40 and 719 errors on those two tiles,
+       pass on the RTL
+   * - L2
+     - low
+     - The verification notes gave the mutant draws of the first form of
+       the gate (lines covered, survivors and their line numbers).
+     - The draws of the present RTL.
+     - runs ``tile_design`` and ``top_design`` (*Maratea-XTC verification
+       notes*, Draws with the LMS gate)
+
+Not covered by the review: shift-mode timing, operation with ``scan_en``
+high, gate-level simulation and the spec's rule for an integrator write
+against an update, which the comparison with the same RTL cannot test.
