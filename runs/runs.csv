@@ -55,3 +55,9 @@ tile_3_0_1250_release_1,xtc_tile,signoff,11.7,0.0,6.8,,0,3304
 top_3_0_1250_release_1,xtc_top,signoff,8.2,0.0,5.3,0,0,3429
 tile_3_0_1250_release_2,xtc_tile,signoff,11.7,0.0,6.8,,0,3304
 top_3_0_1250_release_2,xtc_top,signoff,8.2,0.0,5.3,0,0,3429
+tile_3_0_1_1250_closure_a,xtc_tile,signoff,8.3,0.0,6.2,,,
+tile_3_0_1_1250_closure_b,xtc_tile,signoff,6.7,0.0,4.9,,,
+tile_3_0_1_1250_closure_c,xtc_tile,signoff,4.8,0.0,6.5,,,
+tile_3_0_1_1250_closure_d,xtc_tile,signoff,20.4,0.0,4.0,,,
+tile_3_0_1_1250_record_1,xtc_tile,signoff,20.4,0.0,5.5,,0,3282
+top_3_0_1_1250_record_1,xtc_top,signoff,12.1,0.0,8.6,0,0,3308

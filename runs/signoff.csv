@@ -3,18 +3,18 @@ xtc_tile,bench_cycles,2018
 xtc_tile,bench_pt_latency_cycles,2
 xtc_tile,bench_rx_bits_per_cycle,48
 xtc_tile,bench_rx_latency_cycles,11
-xtc_tile,cell_area_um2,3304.15
+xtc_tile,cell_area_um2,3282.05
 xtc_tile,core_area_um2,5209.43
 xtc_tile,die_area_um2,5441.04
 xtc_tile,excepted_endpoints,0
 xtc_tile,exceptions,2
-xtc_tile,hold_slack_ns,0.006768
+xtc_tile,hold_slack_ns,0.005531
 xtc_tile,period_ns,0.8
-xtc_tile,power_mw,16.1401
-xtc_tile,setup_slack_ns,0.011724
-xtc_tile,synth_cells,22451
-xtc_tile,timed_endpoints,14224
-xtc_tile,wire_length_um,142071
+xtc_tile,power_mw,16.0524
+xtc_tile,setup_slack_ns,0.020354
+xtc_tile,synth_cells,22432
+xtc_tile,timed_endpoints,14230
+xtc_tile,wire_length_um,142422
 xtc_tile_1_1,bench_cycles,2018
 xtc_tile_1_1,bench_pt_latency_cycles,2
 xtc_tile_1_1,bench_rx_bits_per_cycle,48
@@ -51,18 +51,18 @@ xtc_top,bench_cycles,2018
 xtc_top,bench_pt_latency_cycles,2
 xtc_top,bench_rx_bits_per_cycle,48
 xtc_top,bench_rx_latency_cycles,11
-xtc_top,cell_area_um2,3429.1
+xtc_top,cell_area_um2,3308.06
 xtc_top,core_area_um2,122203
 xtc_top,die_area_um2,123278
 xtc_top,excepted_endpoints,0
 xtc_top,exceptions,2
-xtc_top,hold_slack_ns,0.005298
+xtc_top,hold_slack_ns,0.008551
 xtc_top,period_ns,0.8
-xtc_top,power_mw,288.692
-xtc_top,setup_slack_ns,0.008191
-xtc_top,synth_cells,14249
+xtc_top,power_mw,286.743
+xtc_top,setup_slack_ns,0.012131
+xtc_top,synth_cells,14225
 xtc_top,timed_endpoints,15044
-xtc_top,wire_length_um,705588
+xtc_top,wire_length_um,702186
 xtc_top_1_1,bench_cycles,2018
 xtc_top_1_1,bench_pt_latency_cycles,2
 xtc_top_1_1,bench_rx_bits_per_cycle,48
