@@ -150,7 +150,7 @@ units-3.0:
 # DOCUMENT PICTURES
 # The README's pictures are scaled from the flow's own, and the top's clock leaves are drawn by top-picture-leaves.
 # DOC_IMAGE_TAG names the release in the files' names.
-DOC_IMAGE_TAG ?= 3_0_1250
+DOC_IMAGE_TAG ?= 3_0_1_1250
 .PHONY: doc-images
 doc-images: build/xtc_top/final.png build/xtc_tile/final.png build/xtc_top/leaves.png
 	mkdir -p doc/images

@@ -103,9 +103,35 @@ below are those of its release build ``rc``. For the chip the changes from
   3.0-1250): clock slew at TT 25.5 ps, port register skew 14.8 ps, clock
   latency 434 ps at SS, SLVT 4.2% of the top's cells.
 
+Release 3.0.1-1250 is release 3.0-1250 with a fault of the tile's LMS
+mended, a new base of both levels (*Release 3.0.1-1250, the LMS gate*).
+Its package replaces 3.0-1250's, and its figures below are those of its
+release build ``re``. For the chip the changes from 3.0-1250 are:
+
+* A ``GROUP_CTRL`` disable whose re-enabling data word is accepted three
+  edges after the disabling one now adds the update of the last valid
+  word, as the specification gives. Releases 3.0 and 3.0-1250 add the
+  update of the word before it, so their integrators, coefficients and
+  decisions then drift from the model. Software that leaves a group off
+  for four edges or more, or re-enables it within two, sees no difference.
+* ``REVISION`` still reads ``0x30``. The chip tells 3.0.1-1250 from
+  3.0-1250 by part number.
+* Clocks, modes, port budgets, pins and the SDC of both modes are
+  3.0-1250's. Every other view is new, because both levels were placed and
+  routed anew.
+* Chain 3 of each tile holds 876 flops, one more than before, so the top's
+  chains 16g + 4w + 3 are 876 long and a full scan load takes 876 cycles
+  (see Scan). Those chains no longer invert end to end.
+* Power on the bench workload is 286.74 mW at 800 ps (3.0-1250:
+  288.69 mW), of which the 16 tiles draw 256.84 mW. Static IR drop is
+  1.73% (1.74%).
+* The figures of run ``re`` (*Maratea-XTC sign-off record*, Release
+  3.0.1-1250): clock slew at TT 24.1 ps, port register skew 12.4 ps,
+  clock latency 447 ps at SS, SLVT 7.5% of the top's cells.
+
 The other figures below were measured on earlier releases, as each says,
-and were not measured again on 3.0 or 3.0-1250 unless the lists above give
-them.
+and were not measured again on 3.0, 3.0-1250 or 3.0.1-1250 unless the lists
+above give them.
 
 Outline and pins
 ----------------
@@ -561,7 +587,8 @@ Scan
 ----
 
 Every flop of the block is a scan flop, and the block has 67 chains, none
-over 1,000 flops. Each tile has four chains of 875 flops, and each of the
+over 1,000 flops. Each tile has four chains, three of 875 flops and chain 3
+of 876, and each of the
 64 tile chains runs whole between its own pair of top ports, so one set of
 tile patterns loads all 16 tiles at once. Each chain was shifted end to end
 in a gate-level simulation of the routed layouts by ``make check-scan-top``
@@ -569,7 +596,7 @@ and ``make check-scan-tile``, two of the own checks of ``make signoff``,
 which write the chain tables to ``build/checks/scan_top/chains.tsv`` and
 ``build/checks/scan_tile/chains.tsv``::
 
-  SCAN PASS: 67 chains, 58049 flops, longest 875 (8.75 us load at 100 MHz), every pattern arrived after exactly its chain length
+  SCAN PASS: 67 chains, 58065 flops, longest 876 (8.76 us load at 100 MHz), every pattern arrived after exactly its chain length
 
 .. list-table::
    :header-rows: 1
@@ -584,10 +611,10 @@ which write the chain tables to ``build/checks/scan_top/chains.tsv`` and
    * - 16g + 4w + k (0 to 63)
      - ``scan_in[16g+4w+k]``, ``scan_out[16g+4w+k]``
      - ``rx_clk``
-     - 875 each
+     - 875 each, 876 for k = 3
      - chain k of ``u_tile_g<g>_w<w>``, with 4 - g repeaters on each side
-     - yes
-     - 8.75 us
+     - yes, no for k = 3
+     - 8.75 us, 8.76 us for k = 3
    * - 64, 65
      - ``scan_in[64]``, ``scan_out[64]``, and 65
      - ``rx_clk``
@@ -615,8 +642,8 @@ band.
 The scan flops (``SDFH``) have only an inverted output, so the pattern
 inverts at every flop and at every inverter pair that repair left on a
 chain. The inversion column gives the net result for the chain as routed.
-All 67 chains shift together, so a full load or unload takes 875 cycles,
-8.75 us at 100 MHz, against 141.27 us in release 1.1. ``scan_en`` is also
+All 67 chains shift together, so a full load or unload takes 876 cycles,
+8.76 us at 100 MHz, against 141.27 us in release 1.1. ``scan_en`` is also
 the test enable of every clock gate, so shift opens all of them. A capture
 cycle has ``scan_en`` low and is timed by functional mode.
 

@@ -342,23 +342,33 @@ output, so a chain inverts at every flop.
 Clock tree
 ----------
 
-``rx_clk`` enters at the north edge in the middle column. The three clock
-gates sit near it, and the tree is built under each gate and for the free
-clock together, with the gated branches balanced against the free one.
+``rx_clk`` enters at the north edge in the middle column. The tree is
+built under each of the four clock gates and for the free clock together,
+with the gated branches balanced against the free one. The LMS gate's 280
+registers lie along the regressor line, from the FIR to the LMS, so their
+branch takes 18 buffers of its own.
 
-.. list-table:: Clock branches (``tile_cts_1``)
+.. list-table:: Clock branches (release 3.0.1-1250, build ``ra``)
    :header-rows: 1
 
    * - Branch
      - Registers
-   * - Free ``rx_clk`` (valid bits, control)
-     - 73
+     - Buffers
+   * - Free ``rx_clk`` (valid bits, control, spare flops)
+     - 90
+     - 28, with the trunk to the gates
    * - Datapath gate ``u_gate_data``
-     - 3,155
+     - 2,875
+     - 87
+   * - LMS gate ``u_gate_lms`` (stage 11)
+     - 280
+     - 18
    * - Integrator gate ``u_gate_integ``
      - 238
+     - 13
    * - Configuration gate ``u_gate_cfg``
      - 18
+     - 7
 
 The tree is built from LVT buffers (``BUFx4``, ``BUFx6f``, ``BUFx8``,
 ``BUFx12f``, root ``BUFx12f``) with skew bounded at 20 ps. Clock wires are

@@ -21,6 +21,14 @@ through ``METAL_BASE_DIGESTS``.
      - release 3.0-1250, release build ``rc``
      - ``python3 flow/checks/base_digests.py --build build --write
        eco/base_3_0_1250.sha256`` on that build
+   * - ``base_3_0_1_1250.sha256``
+     - release 3.0.1-1250, release build ``re``
+     - ``python3 flow/checks/base_digests.py --build build --write
+       eco/base_3_0_1_1250.sha256`` on that build
+
+The layouts of 3.0 and 3.0-1250 rebuild at their release commits,
+``1476b5d`` and ``67e450d``, and only there do they meet their lists. A
+metal-only release of either starts from that commit.
 
 The list is generated: it is never edited by hand. Release 2.0's list,
 the base of 2.1, stands at 2.1's release commit ``369481b`` as
