@@ -61,3 +61,5 @@ tile_3_0_1_1250_closure_c,xtc_tile,signoff,4.8,0.0,6.5,,,
 tile_3_0_1_1250_closure_d,xtc_tile,signoff,20.4,0.0,4.0,,,
 tile_3_0_1_1250_record_1,xtc_tile,signoff,20.4,0.0,5.5,,0,3282
 top_3_0_1_1250_record_1,xtc_top,signoff,12.1,0.0,8.6,0,0,3308
+tile_3_0_1_1250_release_1,xtc_tile,signoff,20.4,0.0,5.5,,0,3282
+top_3_0_1_1250_release_1,xtc_top,signoff,12.1,0.0,8.6,0,0,3308

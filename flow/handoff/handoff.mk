@@ -13,7 +13,7 @@ HANDOFF_SCRIPTS = flow/handoff
 # RELEASE
 # A release is packaged from each level's layout folder and design file. The sign-off report names its
 # configuration but not its run, so each level's run is given here.
-HANDOFF_RELEASE ?= 3.0-1250
+HANDOFF_RELEASE ?= 3.0.1-1250
 HANDOFF_SOURCE_xtc_tile ?= build/xtc_tile
 HANDOFF_SOURCE_xtc_top ?= build/xtc_top
 HANDOFF_DESIGN_xtc_tile ?= designs/xtc_tile.json
