@@ -116,9 +116,18 @@ release build ``re``. For the chip the changes from 3.0-1250 are:
   for four edges or more, or re-enables it within two, sees no difference.
 * ``REVISION`` still reads ``0x30``. The chip tells 3.0.1-1250 from
   3.0-1250 by part number.
-* Clocks, modes, port budgets, pins and the SDC of both modes are
-  3.0-1250's. Every other view is new, because both levels were placed and
-  routed anew.
+* Clocks, modes, port budgets and the SDC of both modes are 3.0-1250's. The
+  top's pins are placed by the same script, with 513, 224, 290 and 288 on
+  the south, north, west and east edges as before; its abstract was not
+  compared shape by shape with 3.0-1250's, whose build no longer stands.
+  Every other view is new, because both levels were placed and routed
+  anew.
+* The tile's abstract, which the package holds only for checks across the
+  hierarchy, differs from that of 3.0-1250's tile in its 160 exchange pins on the west and east
+  edges, which stand 0.240 to 0.288 um higher (``lef_pins_same.py``
+  against the tile rebuilt from ``b0d30fb`` in build ``rcref``, whose power
+  and slacks equal ``rc``'s). The top's routing reaches them where they
+  stand.
 * Chain 3 of each tile holds 876 flops, one more than before, so the top's
   chains 16g + 4w + 3 are 876 long and a full scan load takes 876 cycles
   (see Scan). Those chains no longer invert end to end.

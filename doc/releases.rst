@@ -1,25 +1,165 @@
 Maratea-XTC release notes
 =========================
 
-Maratea-XTC has six signed-off releases, newest first below. The rebuild
+Maratea-XTC has seven signed-off releases, newest first below. The rebuild
 command of each is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone
-of its release commit with an empty build folder. Releases 3.0-1250, 3.0,
-2.1 and 2.0 were built and signed off by that call. For 1.1 and 1.0 the
+of its release commit with an empty build folder. Releases 3.0.1-1250,
+3.0-1250, 3.0, 2.1 and 2.0 were built and signed off by that call. For 1.1 and 1.0 the
 call has not been run whole: their release runs were made on the build of
 a plain ``make signoff``, as their sections say. Every release passed the
 sign-off command with the release bars at both levels and every design
 check of its day.
 
-========  ===========  =============  =======================================================
-Release   Commit       Release build  Sign-off runs
-========  ===========  =============  =======================================================
-3.0-1250  ``67e450d``  ``rc``         ``tile_3_0_1250_release_2``, ``top_3_0_1250_release_2``
-3.0       ``1476b5d``  ``r7``         ``tile_3_0_release_1``, ``top_3_0_release_1``
-2.1       ``369481b``  ``r5``         ``tile_2_1_release_1``, ``top_2_1_release_1``
-2.0       ``6698696``  ``r4``         ``tile_2_0_release_1``, ``top_2_0_release_1``
-1.1       ``5285a9f``  ``r3``         ``tile_1_1_release_1``, ``top_1_1_release_1``
-1.0       ``cbc8619``  ``r2``         ``tile_release_1``, ``top_release_1``
-========  ===========  =============  =======================================================
+==========  ===========  =============  ===========================================================
+Release     Commit       Release build  Sign-off runs
+==========  ===========  =============  ===========================================================
+3.0.1-1250  ``2d35c1c``  ``re``         ``tile_3_0_1_1250_release_1``, ``top_3_0_1_1250_release_1``
+3.0-1250    ``67e450d``  ``rc``         ``tile_3_0_1250_release_2``, ``top_3_0_1250_release_2``
+3.0         ``1476b5d``  ``r7``         ``tile_3_0_release_1``, ``top_3_0_release_1``
+2.1         ``369481b``  ``r5``         ``tile_2_1_release_1``, ``top_2_1_release_1``
+2.0         ``6698696``  ``r4``         ``tile_2_0_release_1``, ``top_2_0_release_1``
+1.1         ``5285a9f``  ``r3``         ``tile_1_1_release_1``, ``top_1_1_release_1``
+1.0         ``cbc8619``  ``r2``         ``tile_release_1``, ``top_release_1``
+==========  ===========  =============  ===========================================================
+
+Releases 3.0 and 3.0-1250 carry a fault of the LMS that release 3.0.1-1250
+mends: a group disable whose registered ``grp_en`` stays low for exactly
+three edges applies the update of the word before the last valid one.
+
+Release 3.0.1-1250
+------------------
+
+Release 3.0.1-1250 is release 3.0-1250 with the tile's LMS fault mended,
+closed at 800 ps (1.25 GHz) as a new base layout of both levels. A group
+disable whose registered ``grp_en`` stayed low for exactly three edges
+applied the update of the word before the last valid one, because the
+datapath gate missed the one edge at which the last valid word entered
+stage 11 while its valid bit, on the free clock, took it (*Release
+3.0.1-1250, the LMS gate*).
+
+What changed
+~~~~~~~~~~~~
+
+* The tile has a fourth clock gate, ``u_gate_lms``, for the LMS stage 11
+  registers alone (the error signs and the regressor line's two stage 11
+  words, 280 registers). Its enable adds ``grp_en_d3``, so it closes one
+  edge after the datapath gate. The datapath gate and its stop, two cycles
+  after the valid clear, are unchanged. ``REVISION`` still reads ``0x30``,
+  which the locked testbench holds.
+* The testbench is the locked one, whose group run adds the three-edge
+  disable of group 2 and a read of every integrator of its tiles. ``make
+  check-lms-gate`` checks the gate's registers at every edge of 48
+  disables. ``make units-3.0`` declares the three tile units changed.
+* The tile is synthesized at the grade's 800 ps with high search effort,
+  which keeps 3.0's area (57.54% at the floorplan). At medium effort the
+  changed text drew a netlist whose layouts read 16.41 to 16.62 mW, over
+  the 16.2 mW goal.
+* The tile's ECO repairs hold to 8 ps, and the top's ECO repairs only the
+  nets that miss a slew or capacitance limit.
+* The tile has 3,501 scan flops, so its chain 3 holds 876 flops, and the
+  floorplan checks take each chain's length from the flop count.
+
+Release run
+~~~~~~~~~~~
+
+Build ``re`` is one uninterrupted ``make signoff SIGNOFF_FLAGS=--release``
+on a fresh clone of ``2d35c1c``, with ``build/`` linked to an empty folder.
+It built both levels from RTL and exited 0 after 8,606 s.
+
+* ``tile_3_0_1_1250_release_1``: SIGNOFF PASS, 29 checks passed and 5 not
+  applicable, 1,492 s.
+* ``top_3_0_1_1250_release_1``: SIGNOFF PASS, 31 checks passed and 3 not
+  applicable, 4,555 s.
+* The design checks (``make own-checks``) all passed, in 3,493 s.
+
+The record rows were written first by ``--record`` runs on build ``ra``,
+whose layouts equal ``re``'s by SHA-256. In the tile's record run the
+planted fault ``tile_leaf_moved`` failed on a leaf name that the new
+netlist no longer had, and the top's run failed ``levels``, which reads the
+tile's run; the fault was mended before the release commit.
+``signoff/pending`` is empty.
+
+Figures
+~~~~~~~
+
+The table holds the figures of 3.0.1-1250 (build ``re``) and of 3.0-1250
+(build ``rc``), from the sign-off runs and the design checks of each
+release call. The utilization is the floorplan check (``make
+tile-check-floorplan``) on each build's tile floorplan.
+
+=================================================  ======================  =====================
+Figure (limit or goal of 3.0-1250)                 3.0.1-1250 (tile, top)  3.0-1250 (tile, top)
+=================================================  ======================  =====================
+period (limit 889 ps, goal 800 ps)                 800, 800 ps             800, 800 ps
+setup WNS at SS (limit 0, goal +5 ps)              +20.4, +12.1 ps         +11.7, +8.2 ps
+hold WNS at FF (limit 0, goal +5 ps)               +5.5, +8.6 ps           +6.8, +5.3 ps
+port register skew (40 ps)                         7.6, 12.4 ps            5.2, 14.8 ps
+clock slew at TT (60 ps, goals 28 and 32 ps)       26.0, 24.1 ps           25.1, 25.5 ps
+power on the bench workload (goals 16.2, 292 mW)   16.05, 286.74 mW        16.14, 288.69 mW
+static IR drop (1.0% and 2.0%)                     0.27%, 1.73%            0.25%, 1.74%
+router and DRC violations, DRC sampled (0)         0, 0                    0, 0
+SLVT share (goal 20%)                              7.8%, 7.5%              14.0%, 4.2%
+farthest clock leaf from its sinks (10 um)         3.1, 7.8 um             7.2, 4.5 um
+flat setup at SS, hold at FF (0, hold goal +5 ps)  +13.8, +8.1 ps          +7.3, +5.3 ps
+tile views against flat timing (within 5 ps)       40 rows within 2.5 ps   40 rows within 3.0 ps
+top views against the top's own timing (5 ps)      72 of 72 rows           72 of 72 rows
+hold cells at the top (goal 2,716)                 1,705                   1,661
+tile floorplan utilization (57% to 58.5%)          57.54%                  57.67%
+cells synthesized                                  22,432, 14,225          22,451, 14,249
+cells placed, taps and fill aside                  24,896, 26,054          24,906, 26,443
+=================================================  ======================  =====================
+
+The pictures of ``re`` are ``doc/images/xtc_top_3_0_1_1250.png``,
+``doc/images/xtc_tile_3_0_1_1250.png`` and
+``doc/images/xtc_top_3_0_1_1250_leaves.png``, made by ``make doc-images``
+on build ``ra``, whose flow pictures equal ``re``'s by SHA-256.
+
+What it closed
+~~~~~~~~~~~~~~
+
+* A disable of exactly three edges adds the last valid word's update, as
+  the specification gives, and the locked group run passes at both levels.
+* The tile's setup gained 8.7 ps and the top's 3.9 ps on 3.0-1250, and the
+  top's hold 3.3 ps. Both levels draw less power than 3.0-1250.
+* A single slew miss on the routed top no longer rebuilds the top's nets
+  in the ECO.
+* The layouts' digests are in ``eco/base_3_0_1_1250.sha256``. ``make
+  metal-release-faults METAL_BASE_DIGESTS=eco/base_3_0_1_1250.sha256``
+  passed clean and failed on each of its five planted faults (run on
+  build ``ra``, equal to ``re`` by content, 283 s)::
+
+    METAL FAULTS PASS: base digests, tile and top masks and both used-spare lists fail on their faults
+
+What stayed open
+~~~~~~~~~~~~~~~~
+
+* ``REVISION`` reads ``0x30`` as in 3.0 and 3.0-1250, which the locked
+  testbench holds, so software cannot tell the parts apart by register.
+* The tile's hold at FF (+5.5 ps, on the ADC inputs) stands near its goal.
+* The LMS gate's 280 registers lie along the regressor line, and their
+  branch of the tile's tree takes 18 buffers of its own.
+* The tile is synthesized at high search effort and the top at medium.
+  The effort was chosen for the tile after its layouts at medium missed
+  the power goal, and it was not tried on the top.
+* Mutants 5 and 105 (tile) and 102 and 103 (top) survive the sign-off's
+  draws. ``make check-lms-gate`` fails on 105 and 103.
+* The top's 1,705 hold cells were not traced by endpoint, and cells put in
+  at the tree stage are not taken out when later stages no longer need
+  them.
+* The tile's ECO keeps the full design repair on an electrical miss,
+  which no tile layout has needed.
+* DRC is sampled (253 of the top's 1,265 windows, 36 of the tile's 65).
+  The sign-off command's own notes list what it did not check, as for
+  3.0-1250.
+
+Records
+~~~~~~~
+
+* *Release 3.0.1-1250, the LMS gate*.
+* *Maratea-XTC sign-off record*, "Release 3.0.1-1250".
+* *Maratea-XTC integration notes*, for what changed for the chip.
+* *Maratea-XTC verification notes*, "Draws with the LMS gate".
+* *Maratea-XTC design review*, "Release 3.0.1-1250 review".
 
 Release 3.0-1250
 ----------------

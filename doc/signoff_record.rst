@@ -1,6 +1,83 @@
 Maratea-XTC sign-off record
 ===========================
 
+Release 3.0.1-1250
+------------------
+
+Release 3.0.1-1250 of Maratea-XTC, release 3.0-1250 with the tile's LMS
+stage 11 on a gate of its own, is signed off at both levels. One
+uninterrupted ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+commit ``2d35c1c``, with ``build/`` linked to the empty folder
+``/var/cache/xtc-build-re``, built both levels from RTL to GDS and views,
+ran both sign-off runs and passed every design check, exited 0 after 8,606 s (run
+``re``, *Release 3.0.1-1250, the LMS gate*). The record rows had been
+written by ``--record`` runs on build ``ra``, whose layouts equal ``re``'s
+by SHA-256. ``signoff/pending`` is empty, and every goal of the
+configurations is met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+     - Time
+   * - ``tile_3_0_1_1250_release_1``
+     - ``signoff run signoff/xtc_tile.toml --release -j 6``
+     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+     - 1,492 s
+   * - ``top_3_0_1_1250_release_1``
+     - ``signoff run signoff/xtc_top.toml --release -j 12``
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
+     - 4,555 s
+
+From the tile's run (check lines of its log, items of its report)::
+
+    PASS  slack        30 of 30 items passed, 352 s
+          setup/func/SS: 0.020354 ns (at least 0), u_lms.y_line_old[3][2][2]$_DFF_P_/QN to u_lms.upd_s12[7][0]$_DFF_P_/D
+          output_setup/func/SS: 0.023869 ns (at least 0), eq_data[10]$_DFF_P_/QN to eq_data[10]
+          hold/func/FF: 0.005531 ns (at least 0), adc_sample[15] to u_front.hist_s2[20][3]$_DFF_P_/D
+    PASS  clocks       10 of 10 items passed, 1041 s
+          port_skew/func/SS/rx_clk: 0.0051595 ns (at most 0.04), u_lms.err_sign_s11[4]$_DFF_P_/CLK at 0.1841, mean 0.1892; 0 of 310 port registers over
+          slew/func/TT: 25.986 ps (at most 28), u_fir.fir_tx_prod_s6[2][1][9]$_DFF_P_/CLK; 0 of 3501 pins over
+    PASS  ir           2 of 2 items passed, 1090 s
+          drop/VDD: 0.265 % (at most 1), 1.85 mV at clkbuf_leaf_59__0002_ (39.474, 20.25)
+    PASS  goals        5 of 5 items passed, 0 s
+          period_ns: 0.8 (at most 0.8)
+          power_mw: 16.052 (at most 16.2)
+          setup_slack_ns: 0.020354 (at least 0.005)
+          hold_slack_ns: 0.005531 (at least 0.005)
+    PASS  mutants      2 of 2 items passed, 1360 s
+          all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+          control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    PASS  faults       12 of 12 items passed, 122 s
+          tile_slvt_over_limit: the command exited with 2 and printed 'VTMIX FAIL: SLVT 22.0%'
+    SIGNOFF PASS xtc_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+
+From the top's run::
+
+    PASS  slack        36 of 36 items passed, 405 s
+          setup/func/SS: 0.012131 ns (at least 0), u_tile_g1_w1/eq_data[30] to u_group_g1.sub_sum[3][1][10]$_DFF_P_/D
+          output_setup/func/SS: 0.047185 ns (at least 0), u_tile_g0_w3/scan_out[2] to scan_out[14]
+          hold/func/FF: 0.008551 ns (at least 0), u_cfg_decoder.target1[5]$_SDFF_PP0_/QN to u_group_g1.group_valid$_SDFF_PP0_/SI
+    PASS  clocks       16 of 16 items passed, 679 s
+          port_skew/func/SS/rx_clk: 0.010108 ns (at most 0.04), u_cfg_decoder.req_addr[0]$_DFF_P_/CLK at 0.457, mean 0.4469; 0 of 611 port registers over
+          slew/func/TT: 24.085 ps (at most 32), u_passthrough.west_stage[261]$_DFF_P_/CLK; 0 of 2049 pins over
+    PASS  ir           2 of 2 items passed, 1040 s
+          drop/VSS: 1.7324 % (at most 2), 12.1 mV at u_tile_g0_w3 (193.548, 71.862)
+    PASS  goals        9 of 9 items passed, 0 s
+          period_ns: 0.8 (at most 0.8)
+          power_mw: 286.74 (at most 292)
+          setup_slack_ns: 0.012131 (at least 0.005)
+          hold_slack_ns: 0.008551 (at least 0.005)
+    PASS  mutants      2 of 2 items passed, 1370 s
+          all: 100 % (at least 85), 30 of 30 caught (5 others proved equivalent)
+          control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+    PASS  faults       12 of 12 items passed, 2383 s
+          top_slvt_over_limit: the command exited with 2 and printed 'VTMIX FAIL: SLVT 22.0%'
+          flat_rx_clk_cut: the command exited with 2 and printed 'FLAT FAIL: setup slack'
+    SIGNOFF PASS xtc_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
 Release 3.0-1250
 ----------------
 
