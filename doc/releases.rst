@@ -123,6 +123,9 @@ What it closed
   top's hold 3.3 ps. Both levels draw less power than 3.0-1250.
 * A single slew miss on the routed top no longer rebuilds the top's nets
   in the ECO.
+* ``make handoff-as-built`` with the two release runs made the package in
+  the release clone at ``39f3a20``, with every package check passing
+  (*Hand-off package*). ``make handoff-selftest`` was not run.
 * The layouts' digests are in ``eco/base_3_0_1_1250.sha256``. ``make
   metal-release-faults METAL_BASE_DIGESTS=eco/base_3_0_1_1250.sha256``
   passed clean and failed on each of its five planted faults (run on
